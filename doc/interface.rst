@@ -57,7 +57,7 @@ bits       field     meaning
 30p+19:30p triangle  triangle ID of pixel p (p = 0 to 3), 20 bits
 30p+29:30p+20 draw   draw ID of pixel p, 10 bits
 123:120    coverage  bit p set when pixel p is covered
-127:124    reserved  carried through, not interpreted
+127:124    reserved  ignored, and not sent on
 =========  ========  ======================================================
 
 Pixels of a quad are numbered in raster order (0 top left, 1 top right, 2 bottom left,
@@ -165,7 +165,7 @@ bits     field       meaning
 13:10    coverage    fine slot: the quad's coverage. Coarse slot: bit j set when quad j
                      of the block is merged
 93:14    triangles   field j is ``bits[20*j+33:20*j+14]``. Fine slot: triangle ID of
-                     pixel j. Coarse slot: triangle ID of pixel 0 of quad j of the block
+                     pixel j as received, covered or not. Coarse slot: triangle ID of pixel 0 of quad j of the block
                      when that quad is merged, else 0
 95:94    reserved    0
 =======  ==========  ===============================================================
@@ -193,10 +193,10 @@ full or the draw changes. The last warp of a tile has ``out_last`` set. A tile w
 sends exactly one warp with ``out_last`` set, ``out_draw`` 0, ``out_state`` 0 and every slot
 invalid. Warps of one tile all leave before any warp of the next tile.
 
-Example. A tile with ``draw_base`` 4 has covered quads of draw 6 at quads 9 and 200, and of draw 5
+Example. A tile with ``draw_base`` 4 has covered quads of draw 6 at quads 20 and 200, and of draw 5
 at quads 0 to 11, all fully covered, and draw 5 is coarse. The draw-5 quads merge into coarse slots
 for blocks 0, 1 and 2, so the first warp has ``out_draw`` 5 and three coarse slots (positions 0,
-1, 2, coverage 1111 each). The second warp has ``out_draw`` 6, fine slots for quads 9 and 200 and
+1, 2, coverage 1111 each). The second warp has ``out_draw`` 6, fine slots for quads 20 and 200 and
 ``out_last`` set.
 
 Reset

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working
+concrete cases through it. A second reading later added S1 to S3. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
+are named by their plusargs (see :doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - One key buffer shared by consecutive tiles. Tile 1 writes keys 0 to 3 at about cycle 66,
+       before pass 1 of tile 0 reads them at about cycle 68.
+     - serious
+     - Two key-buffer slots, one for each record slot.
+     - ``test=back_to_back``: back-to-back tiles after reset with distinct keys in quads 0 to 31,
+       and a tile with three-way pass-1 conflicts followed by another. RTL assertion that no key of
+       a busy slot is written.
+   * - R2
+     - Two record slots cannot hold three tiles. At 64 cycles a tile, tile 2 writes slot 0 at
+       about cycle 130 while gather 0 still reads it.
+     - serious
+     - The writer starts a tile only in a slot that the gather has released. Throughput is about
+       90 cycles a tile at eight lanes without conflicts.
+     - ``test=workload`` prints ``FIGURE tile_cycles`` against the limit of 106.
+       ``test=conflicts`` prints its own figure. RTL assertion that no record of an unreleased
+       slot is written.
+   * - R3
+     - Pass 2 of the next tile overwrites descriptor half B during a long gather, for example when
+       quad q has draw ``draw_base + (q mod 8)`` so that every gather group hits one bank.
+     - serious
+     - Pass 2 of tile N+1 starts only after gather N's last descriptor read. Worst case three
+       phases of 256 cycles.
+     - ``test=one_bank``: the one-bank tile followed by plain tiles, and long stretches of
+       ``out_ready`` low. RTL assertion that pass 2 never writes half B before the gather's last
+       read.
+   * - R4
+     - Loading draws 9 and 10 while draw 8 is live rewrites word 2, and a read-modify-write per
+       entry loses draw 9.
+     - serious
+     - Configuration packets write whole aligned table words.
+     - ``test=table``: a packet that loads draws 8 to 11 with draw 8 unchanged, then a tile using
+       draws 8 to 11.
+   * - R5
+     - A registered ``out_ready`` loses or duplicates a warp when ready drops for one cycle.
+     - serious
+     - The output register's enable comes from ``out_ready`` within the cycle, through the
+       clock-gate enables of a compact east strip. A skid register carries the registered ready
+       upstream.
+     - ``test=ready_random``: ``out_ready`` random every cycle with one-cycle pulses, and a
+       scoreboard for loss and duplicates. The ``out_ready`` path read in placed timing at SS.
+   * - R6
+     - A coarse slot cannot carry the coverage of a partly covered quad, and the triangle that
+       stands for a quad was undefined.
+     - serious
+     - Only fully covered quads of a coarse draw merge. Coverage bit j marks merged quad j, and
+       triangle field j holds its pixel 0's triangle. Partly covered quads become fine slots.
+     - ``test=coarse``: a coarse draw with partly covered edge quads and mixed triangles.
+   * - R7
+     - An idle unit's clock gate closes at the first reset edge, so its registers keep random
+       values. A beat offered just before the first reset edge is accepted and lost.
+     - serious
+     - Clock-gate enables are forced on during reset. ``in_ready`` and ``out_valid`` are gated by
+       the synchronizer output, which falls at once. The minimum reset length (4 cycles) covers
+       synchronizer, latch and reset edges.
+     - ``test=reset``: reset at minimum length in mid-tile and in mid-sort, and a beat in the
+       first cycle after reset. Gate-level simulation from random starts.
+   * - R8
+     - A tile of the wrong length had no defined outcome. A reset in mid-tile gives a 43-beat
+       tile, whose histogram sums to 172 while pass 1 reads 256 keys.
+     - serious
+     - A tile ends at ``in_last`` or its 64th beat. A short tile is padded with empty quads. A
+       configuration beat inside a tile ends the tile first.
+     - ``test=tile_length``: a reset at every beat position with the source going on, 63- and
+       65-beat tiles, and a configuration beat in mid-tile.
+   * - R9
+     - An empty tile's only warp waited for a whole gather, 4 cycles under the latency limit.
+     - minor
+     - Empty quads take the reserved key 1023 and sort last, and the gather stops after the
+       covered quads.
+     - ``test=workload`` has empty and nearly empty tiles inside ``FIGURE first_warp_cycles``.
+   * - R10
+     - Clock insertion from the southwest root: a 40 um repeater spacing and a three-level leaf
+       give about 500 ps against 380, and west clusters that branch at the root spread 55 ps of
+       skew under the derates.
+     - serious
+     - A trunk to a central point, then a balanced tree on M6 and M7 to every cluster, with
+       large repeaters and a shallow leaf.
+     - The trunk placed on the floorplan with latency and skew read at SS before the leaf trees,
+       then the project's skew, insertion and trunk-layer scripts after the clock tree.
+   * - R11
+     - An 8 um channel between facing macros leaves 4 um rows, too short for taps.
+     - serious
+     - Channels carry hard placement blockages and serve only for routing. Bank registers sit at
+       the channel's mouth.
+     - ``signoff run --early`` on the placed design, and the project's floorplan check that no
+       cell lies in a channel.
+   * - R12
+     - The IR-drop limit was computed at the typical corner (17.5 mV) instead of SS (15.75 mV).
+     - minor
+     - The IR check runs at SS. M9 straps stand at most about 50 um apart, one across every SRAM.
+     - The sign-off IR check at SS with the block's M9 pins as sources.
+   * - S1
+     - A quad whose pixels belong to two draws (an object edge inside a quad) goes out entirely
+       under the draw of its lowest covered pixel, so the other pixels get the wrong state.
+     - serious
+     - Not changed in the design. The rule that a quad's covered pixels share one draw is part of
+       the HSR interface (see :doc:`interface` and :doc:`integration`), and the outcome for a quad
+       that breaks it is defined. Splitting mixed quads would need up to four sort items a quad and
+       a larger sorter, which is an architecture change that needs its own review.
+     - ``test=window`` sends quads with several draws and checks the defined outcome.
+   * - S2
+     - With dispatch stalled after gather N, pass 2 and gather of tile N+1 go ahead, and the
+       compactor reads draw 5 for tile N+1 before the configuration write queued behind tile N has
+       been applied, so N+1 leaves with stale state.
+     - serious
+     - Each queued write is tagged with the number of tiles ahead of it. The compactor issues no
+       table read for a tile while a write ahead of that tile is still queued.
+     - ``test=table``: tile N, a packet changing draw 5 to coarse, tile N+1 using draw 5, with
+       ``out_ready`` held low from the end of tile N's input until tile N+1 is inside.
+   * - S3
+     - Port budgets measured from the ``gpu_clk`` pin leave 714 - 20 - 360 - 380 < 0 ps for an
+       output, and inputs with a minimum delay of 0 fail hold by up to the insertion delay.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers at each corner, as
+       the constraints state, and the GPU clocks its neighbours in step with that arrival. The
+       arrival is published with the timing model.
+     - The sign-off timing and clocks checks, which read port budgets from the mean arrival and
+       hold port registers near it.

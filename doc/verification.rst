@@ -1,0 +1,211 @@
+Verification
+============
+
+Busselton-VBS is checked end to end by one self-checking testbench, ``busselton_vbs_tb``, against a
+reference model written from the :doc:`interface` alone. The model computes the exact warp stream
+for any input stream. A generator turns a set of hand-made and seeded random streams into case
+files that hold both the input stream and the expected warps, and the bench drives each case into
+the block, collects every warp and compares the two in order, field by field. Nothing in the bench
+depends on how the block is built inside.
+
+Reference model
+---------------
+
+The model (``model/vbs_model.py``) is plain Python 3 with no packages beyond the standard library.
+It follows the interface page step by step: tiles end at ``in_last``, at the 64th beat or at a
+configuration beat, short tiles are padded with empty quads, and a reset drops the tile in progress
+and every tile still inside together with the draw-state table and ``draw_base``. For each tile it
+finds the draw of every quad (its lowest covered pixel), forms the rank key, drops empty quads and
+quads of ``draw_base - 1``, forms fine and coarse slots, sorts them by rank and lowest quad index
+and cuts them into warps. ``out_state`` is the table entry as it stood when the tile began.
+
+Its own checks run with ``python3 -m unittest discover -s model``. They cover the example of the
+interface page, empty tiles, the lowest-pixel rule, warp cutting, partly covered quads of a coarse
+draw, 65-beat bursts, a packet inside a tile and a reset in mid-tile. One test runs the example with
+one slot a warp and expects the example check to object, so a wrong setting is seen to fail.
+
+``python3 model/vbs_model.py tests/cases/NAME.txt`` recomputes the warps of a case file and
+compares them with the stored ones (exit 1 on any difference). ``--print`` lists the warps and
+``--conflicts`` prints the bank conflicts of each tile. ``python3 model/gen_cases.py`` writes every
+case file again. The case files are committed, and each begins with a line that names its
+generator.
+
+Case files
+----------
+
+A case file is text, one record a line. The bench reads it from ``tests/cases/TEST.txt``, or
+``tests/cases/TEST_SEED.txt`` when ``+seed`` is given. Input records are carried out in order.
+Warp records follow them.
+
+======  ==================================  =====================================================
+record  fields                              meaning
+======  ==================================  =====================================================
+B       gap cfg last tile end data          One beat. The source keeps ``in_valid`` low for gap
+                                            cycles and then offers the beat until it is taken.
+                                            A gap of -1 waits until ``in_ready`` is high and
+                                            offers the beat in that same cycle. tile is the
+                                            model's tile number, and end marks the last quad beat
+                                            of a tile that the block must finish.
+R       delay length offer settled          A reset after delay idle cycles, with ``rst_n`` low
+                                            for length rising edges. With offer set, the next
+                                            beat is on offer when ``rst_n`` falls.
+Q       count                               Wait until count warps of the current segment have
+                                            arrived.
+D       cycles                              Idle cycles.
+Y       mode a b                            How dispatch drives ``out_ready`` from now on.
+W       segment tile warp last draw state   One expected warp, with its 768-bit data in hex.
+        data
+======  ==================================  =====================================================
+
+The ``out_ready`` modes are 0 (low), 1 (high), 2 (high in a percent of cycles, drawn every cycle
+from a generator seeded by the run), 3 (high for a cycles, then low for b, repeating) and 4 (low for
+a cycles, then high).
+
+How the bench runs
+------------------
+
+The clock period comes from ``+period_ns``. The source changes its inputs at the falling edge of
+``gpu_clk``, dispatch changes ``out_ready`` an eighth of a period later, and every check samples the
+ports a quarter period before the rising edge. A transfer is therefore judged from settled values,
+the same in RTL and in netlists without delays. ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_clk`` stay at 0 from time 0.
+
+At time 0 ``rst_n`` is high. It falls a quarter period later, so the block sees a real falling
+edge, and stays low for 8 cycles. Nothing is judged before that edge, which lets the netlist runs
+start from any state.
+
+The bench checks the following in every run.
+
+=====================================================  ================================================
+check                                                  fails when
+=====================================================  ================================================
+warp stream                                            a warp differs from the model in ``out_data``,
+                                                       ``out_draw``, ``out_state`` or ``out_last``, or
+                                                       is missing or extra
+held warp                                              the warp changes or ``out_valid`` falls while
+                                                       ``out_valid`` is high and ``out_ready`` low
+reset                                                  ``in_ready`` or ``out_valid`` is high while
+                                                       ``rst_n`` is low, judged a quarter period after
+                                                       it falls and before any clock edge
+clearing after reset                                   ``in_ready`` is still low 300 cycles after the
+                                                       release
+registered handshake outputs                           ``in_ready`` or ``out_valid`` changes between
+                                                       a quarter period after the rising edge and the
+                                                       sampling point, where only ``in_valid`` and
+                                                       ``out_ready`` move
+unknown values                                         ``in_ready`` or ``out_valid`` is X after reset
+                                                       (four-state simulation only)
+watchdog                                               no beat and no warp moves for 4,000 cycles, or
+                                                       the run passes 400,000 cycles
+=====================================================  ================================================
+
+A run ends 100 cycles after its last expected warp, which catches warps that come too late. It
+prints the first mismatches with tile and warp number and every differing slot, and then
+``BENCH PASS`` or ``BENCH FAIL``.
+
+Resets in a stream
+~~~~~~~~~~~~~~~~~~
+
+A reset splits the stream into segments. The model restarts at every reset, so the warps of a
+segment are exact only for tiles that finished before it. Which of them had already left when
+``rst_n`` fell depends on timing, so the bench takes the warps received before a reset as a prefix
+of the segment's expected warps. Every received warp must equal the expected warp at its place,
+and warps beyond the segment's list are extra. The rest of the segment is dropped at the reset.
+
+Where the exact count matters, the stream quiesces first with a Q record. The model writes the
+number of warps settled that way into the R record, and the bench fails when fewer than that had
+arrived by the reset. The source holds its valid beat through a reset, so the beat on offer when
+``rst_n`` fell is the first one offered afterwards, which is what a source that goes on does. The
+reset is placed by the number of beats accepted, and its delay counts idle cycles after the last
+of them, with the source idle meanwhile so that the count stays exact.
+
+Runs
+----
+
+Each run is named by its plusargs. Every run compares the whole warp stream with the model.
+
+=====================  ==============================================  ==============================================  ===================
+run                    drives                                          checks in particular                            covers
+=====================  ==============================================  ==============================================  ===================
+test=workload          26 tiles with draw-state and ``draw_base``      the tile rate and the largest first-warp        R2, R9, throughput
+                       packets between them, 1 to 6 draws a tile,      latency (figures below), with no bank           and latency
+                       coarse and blending draws, empty, nearly        conflict by construction
+                       empty and fully covered tiles, input offered
+                       every cycle, ``out_ready`` high
+test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
+                       mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
+test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2
+                       distinct keys in quads 0 to 31, a tile with     is written, and tiles behind a stalled pass 1
+                       many three-way pass-1 conflicts, then two more
+test=one_bank          tiles whose quad q has draw ``draw_base + (q    the tiles behind a 256-cycle gather, with and   R3
+                       mod 8)``, plain tiles behind them, and          without back-pressure
+                       ``out_ready`` high 30 cycles, low 400
+test=table             one word loading draws 8 to 11 with draw 8      ``out_state`` and coarse merging of draws 8     R4, S2, packet
+                       live and unchanged, after an overwritten        to 11, tile N with the old entry of draw 5 and  order
+                       write. Tile N, a packet making draw 5 coarse    tile N+1 with the new one, draw 1 dropped only
+                       and a ``draw_base`` change, tile N+1, with      in tile N+1
+                       ``out_ready`` low for 900 cycles from just
+                       after tile N
+test=ready_random      8 tiles with ``out_ready`` random at 15, 30,    no warp lost or sent twice, warps held while    R5, back-pressure
+                       50 and 85 percent, alternating every cycle,     not taken
+                       and one-cycle pulses, with input gaps
+test=coarse            coarse draws with partly covered quads in       merged coverage, triangle of pixel 0 of each    R6
+                       every position of a block, one merged quad,     merged quad, fine slots for partial quads in
+                       two coarse draws in one block, rasterized       quad order
+                       coarse draws with edge quads
+test=reset             resets of 4 cycles in mid-tile with a beat on   the tile in progress and tiles in flight lost,  R7
+                       offer, in mid-sort, in mid-gather with the      table and ``draw_base`` cleared, a beat taken
+                       output stalled, and twice while the table is    in the first cycle ``in_ready`` rises
+                       cleared, then packets first after reset
+test=tile_length       63-, 1- and 17-beat tiles, 65-beat bursts, a    padding, tile ends, and a reset at each of the  R8
+                       64-beat tile without ``in_last``, a packet      64 beat positions with the rest of the tile
+                       with ``in_last`` in mid-tile, then a reset at   sent as a short tile
+                       every beat position with the source going on
+test=window            ``draw_base`` 1020 and 1021 with draws          ranks across the wrap, draws of lowest          S1, window
+                       wrapping through 0, quads of ``draw_base - 1``  covered pixels, dropped quads, the empty-tile
+                       and ``draw_base - 2``, quads with several       warp, packets with other opcodes ignored
+                       draws, empty tiles, a tile of only dropped
+                       quads, packets with unknown opcodes and
+                       stray bits
+test=random +seed=1    about 25 seeded random tiles mixing all of        everything above, with resets at random         all
+and +seed=2            the above: random packets, ``draw_base``,       points, compared as prefixes
+                       ``out_ready`` modes, input gaps, short and
+                       long tiles, packets in mid-tile and up to
+                       three resets
+=====================  ==============================================  ==============================================  ===================
+
+Together the runs take under 40 seconds in sign-off, because netlist and mutant runs repeat them.
+The same bench runs in the four-state simulator through ``tools/sim.mk``.
+
+Figures
+-------
+
+Cycles are rising edges of ``gpu_clk``. A beat or warp is counted at the edge where it moves.
+
+``FIGURE tile_cycles`` (``test=workload``) is the mean time between the last warps of consecutive
+tiles in steady state. With tiles ordered by their ``out_last`` transfer at cycles t(0) to t(N-1),
+the first four tiles are left out as pipeline fill, and the figure is (t(N-1) - t(4)) / (N - 5),
+rounded up. Since input is offered every cycle and ``out_ready`` stays high, the block alone sets
+this rate. The specification's limit is 106.
+
+``FIGURE first_warp_cycles`` (``test=workload``) is the largest, over all tiles of the run, of the
+cycles from the transfer of a tile's last quad beat to the transfer of its first warp. Empty tiles
+count too. The specification's limit is 128.
+
+``FIGURE conflict_tile_cycles`` (``test=conflicts``) is measured as ``tile_cycles`` on the run with
+bank conflicts.
+
+No bank conflicts in the workload
+---------------------------------
+
+Each sort pass and the gather read eight consecutive positions a cycle, one per lane. In the
+workload every draw, and the empty key, covers whole aligned groups of eight quads (two beats).
+Pass 1 then reads eight quads of one key, which go to eight consecutive places of one bucket and so
+to eight different banks. Every bucket holds a multiple of eight items, so each bucket starts on a
+group boundary and pass 2 and the gather again see groups of one key, in order. The gather reads
+eight consecutive quad indices, one in each record bank.
+
+The model counts conflicts with a simple model of the three phases: destination bank (position mod
+8) for each lane of a pass, record bank (quad index mod 8) for each lane of the gather, and one
+extra cycle for every further lane in a busy bank. The generator asserts zero for every tile of the
+workload, 224 gather cycles for the one-bank tile, and more than 100 for the conflicts run.

@@ -1,0 +1,550 @@
+"""Write every bench case into tests/cases/: python3 model/gen_cases.py [OUTDIR]"""
+
+import os
+import random
+import sys
+
+import vbs_model as m
+
+FULL = 0xF
+COARSE = 1
+BLEND = 2
+
+
+# pixel geometry: blocks and quads in Morton order, pixels in raster order
+
+def pixel_xy(quad, pixel):
+    block, j = quad >> 2, quad & 3
+    bx = (block & 1) | (block >> 1 & 2) | (block >> 2 & 4)
+    by = (block >> 1 & 1) | (block >> 2 & 2) | (block >> 3 & 4)
+    return 4 * bx + 2 * (j & 1) + (pixel & 1), 4 * by + 2 * (j >> 1) + (pixel >> 1)
+
+
+def inside(triangle, x, y):
+    (ax, ay), (bx, by), (cx, cy) = triangle
+    px, py = x + 0.5, y + 0.5
+    d1 = (bx - ax) * (py - ay) - (by - ay) * (px - ax)
+    d2 = (cx - bx) * (py - by) - (cy - by) * (px - bx)
+    d3 = (ax - cx) * (py - cy) - (ay - cy) * (px - cx)
+    return (d1 >= 0 and d2 >= 0 and d3 >= 0) or (d1 <= 0 and d2 <= 0 and d3 <= 0)
+
+
+class Source:
+    """Builds an event stream and mirrors the draw-state table, so packets keep neighbours."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.events = []
+        self.table = [0] * m.DRAWS
+        self.draw_base = 0
+        self.triangle = 1
+
+    # configuration
+
+    def set_states(self, states):
+        words = sorted({draw >> 2 for draw in states})
+        for draw, value in states.items():
+            self.table[draw] = value
+        for word in words:
+            self.packet(m.state_packet(word, self.table[4 * word:4 * word + 4]))
+
+    def set_base(self, draw_base):
+        self.draw_base = draw_base % m.DRAWS
+        self.packet(m.mode_packet(self.draw_base))
+
+    def packet(self, data, gap=0, last=0):
+        self.events.append(("beat", gap, 1, last, data))
+
+    def random_state(self, coarse=None, blend=None):
+        rng = self.rng
+        coarse = rng.random() < 0.3 if coarse is None else coarse
+        blend = rng.random() < 0.3 if blend is None else blend
+        return rng.getrandbits(14) << 2 | BLEND * blend | COARSE * coarse
+
+    # control
+
+    def reset(self, delay=0, length=4, offer=1):
+        self.events.append(("reset", delay, length, offer))
+        self.table = [0] * m.DRAWS
+        self.draw_base = 0
+
+    def ready(self, mode, a=0, b=0):
+        self.events.append(("ready", mode, a, b))
+
+    def idle(self, cycles):
+        self.events.append(("idle", cycles))
+
+    def quiesce(self):
+        self.events.append(("quiesce",))
+
+    # quads and tiles
+
+    def tile(self, records, beats=None, last_at=None, gaps=None, first=0):
+        """Send beats first..beats-1 of a tile. in_last goes on beat last_at (default: the last sent)."""
+        beats = m.BEATS if beats is None else beats
+        last_at = beats - 1 if last_at is None else last_at
+        for k in range(first, beats):
+            gap = gaps(k) if callable(gaps) else (gaps or 0)
+            self.events.append(("beat", gap, 0, int(k == last_at),
+                                m.quad_beat(records[4 * k:4 * k + 4])))
+
+    def quad(self, draw, coverage=FULL, same_triangle=False, triangle=None):
+        rng = self.rng
+        if triangle is None:
+            triangle = self.triangle
+            self.triangle += 1
+        triangles = [triangle if same_triangle else rng.getrandbits(20) for _ in range(4)]
+        triangles[0] = triangle
+        draws = [draw if coverage >> p & 1 else rng.getrandbits(10) for p in range(4)]
+        return m.quad_record(draws, triangles, coverage, rng.getrandbits(4))
+
+    def rank_draw(self, rank):
+        return (self.draw_base + rank) % m.DRAWS
+
+    def painted(self, draws, triangles_per_draw=(1, 4), size=(6, 40), background=0.15):
+        """A tile rasterized from random triangles, later draws on top."""
+        rng = self.rng
+        owner = {}
+        for draw in draws:
+            for _ in range(rng.randint(*triangles_per_draw)):
+                cx, cy = rng.uniform(-4, 36), rng.uniform(-4, 36)
+                span = rng.uniform(*size)
+                corners = [(cx + rng.uniform(-span, span), cy + rng.uniform(-span, span))
+                           for _ in range(3)]
+                triangle = self.triangle
+                self.triangle += 1
+                for y in range(32):
+                    for x in range(32):
+                        if inside(corners, x, y):
+                            owner[(x, y)] = (draw, triangle)
+        # a background draw under everything leaves only a few pixels uncovered
+        if background < 1 and draws:
+            fill = (draws[0], self.triangle)
+            self.triangle += 1
+            for y in range(32):
+                for x in range(32):
+                    if (x, y) not in owner and rng.random() > background:
+                        owner[(x, y)] = fill
+        records = []
+        for quad in range(m.QUADS):
+            pixels = [owner.get(pixel_xy(quad, p)) for p in range(4)]
+            covered = [p for p in range(4) if pixels[p] is not None]
+            if not covered:
+                records.append(m.quad_record([rng.getrandbits(10) for _ in range(4)],
+                                             [rng.getrandbits(20) for _ in range(4)], 0,
+                                             rng.getrandbits(4)))
+                continue
+            draw = pixels[covered[0]][0]
+            coverage = sum(1 << p for p in covered if pixels[p][0] == draw)
+            records.append(m.quad_record(
+                [pixels[p][0] if pixels[p] else rng.getrandbits(10) for p in range(4)],
+                [pixels[p][1] if pixels[p] else rng.getrandbits(20) for p in range(4)],
+                coverage, rng.getrandbits(4)))
+        return records
+
+    def aligned(self, spans, partial=0.0):
+        """A tile of whole aligned groups of eight quads: spans is a list of (draw, groups)."""
+        rng = self.rng
+        records = []
+        for draw, groups in spans:
+            for _ in range(8 * groups):
+                if draw is None:
+                    records.append(0)
+                else:
+                    coverage = rng.randint(1, 14) if rng.random() < partial else FULL
+                    records.append(self.quad(draw, coverage))
+        assert len(records) <= m.QUADS
+        return records + [0] * (m.QUADS - len(records))
+
+
+def split_groups(rng, parts, total=32):
+    """Split total groups into parts positive sizes."""
+    cuts = sorted(rng.sample(range(1, total), parts - 1))
+    return [b - a for a, b in zip([0] + cuts, cuts + [total])]
+
+
+# the runs
+
+def workload():
+    source = Source(1)
+    rng = source.rng
+    source.ready(1)
+    newest = 0
+    kinds = ["full"] * 14 + ["empty", "nearly_empty", "dense"] * 2 + ["full_partial"] * 4
+    rng.shuffle(kinds)
+    kinds = ["full", "full"] + kinds
+    for kind in kinds:
+        # new draws come in, old ones retire
+        fresh = {newest + i: source.random_state() for i in range(rng.randint(1, 4))}
+        newest += len(fresh)
+        source.set_states(fresh)
+        if newest - source.draw_base > 12 and rng.random() < 0.5:
+            source.set_base(newest - 8)
+        live = list(range(source.draw_base, newest))
+        if kind == "empty":
+            records = [0] * m.QUADS
+        elif kind == "nearly_empty":
+            records = source.aligned([(None, rng.randint(0, 31)), (rng.choice(live), 1)])
+        elif kind == "dense":
+            records = source.aligned([(rng.choice(live), 32)])
+        else:
+            draws = rng.sample(live, min(len(live), rng.randint(2, 6)))
+            sizes = split_groups(rng, len(draws) + 1)
+            spans = [(draw, size) for draw, size in zip(draws, sizes)] + [(None, sizes[-1])]
+            rng.shuffle(spans)
+            records = source.aligned(spans, partial=0.2 if kind == "full_partial" else 0.0)
+        source.tile(records)
+    conflicts = m.stream_conflicts(source.events)
+    assert all(c == (0, 0, 0) for c in conflicts), conflicts
+    assert len(conflicts) >= 16
+    return source.events, "sustained workload without bank conflicts"
+
+
+def conflicts():
+    source = Source(2)
+    rng = source.rng
+    source.ready(1)
+    for number in range(12):
+        source.set_base(rng.randrange(m.DRAWS))
+        draws = rng.sample(range(1, 300), rng.randint(3, 8))
+        source.set_states({source.rank_draw(d): source.random_state() for d in draws})
+        source.tile(source.painted([source.rank_draw(d) for d in draws], size=(4, 24)))
+    counts = m.stream_conflicts(source.events)
+    assert sum(map(sum, counts)) > 100, counts
+    return source.events, "realistic tiles of three to eight draws, with bank conflicts"
+
+
+def back_to_back():
+    source = Source(3)
+    rng = source.rng
+    source.ready(1)
+
+    def distinct_tile(rest):
+        ranks = rng.sample(range(0, 1000), 32)
+        records = [source.quad(source.rank_draw(r)) for r in ranks]
+        return records + [source.quad(source.rank_draw(rng.choice(rest))) for _ in range(224)]
+
+    for _ in range(3):
+        source.tile(distinct_tile(rng.sample(range(1000), 6)))
+
+    # a tile where pass 1 puts three lanes of a group into one bank, found by search
+    best = None
+    for _ in range(400):
+        ranks = [rng.randrange(0, 1000) for _ in range(6)]
+        keys = [rng.choice(ranks) for _ in range(m.QUADS)]
+        order, groups = m.radix_pass(list(range(m.QUADS)), keys, 0, m.LANES)
+        worst = sum(1 for banks in groups if max(banks.count(b) for b in banks) >= 3)
+        if best is None or worst > best[0]:
+            best = (worst, keys)
+    assert best[0] >= 8, best[0]
+    source.tile([source.quad(source.rank_draw(key)) for key in best[1]])
+    source.tile(distinct_tile(rng.sample(range(1000), 3)))
+    source.tile(distinct_tile([0]))
+    return source.events, "back-to-back tiles after reset and three-way pass-1 conflicts"
+
+
+def one_bank():
+    source = Source(4)
+    rng = source.rng
+
+    def one_bank_tile():
+        return [source.quad(source.rank_draw(q % 8)) for q in range(m.QUADS)]
+
+    def plain_tile():
+        draws = rng.sample(range(0, 40), 4)
+        return source.painted([source.rank_draw(d) for d in draws])
+
+    source.ready(1)
+    source.set_base(0)
+    source.tile(one_bank_tile())
+    for _ in range(2):
+        source.tile(plain_tile())
+
+    source.ready(3, 30, 400)
+    source.set_base(200)
+    source.set_states({200 + i: COARSE * (i % 2) for i in range(8)})
+    source.tile(one_bank_tile())
+    for _ in range(2):
+        source.tile(plain_tile())
+    source.tile(one_bank_tile())
+    counts = m.stream_conflicts(source.events)
+    assert counts[0][2] == 7 * 32, counts
+    return source.events, "every gather group in one record bank, with long stretches of out_ready low"
+
+
+def table():
+    source = Source(5)
+    rng = source.rng
+    source.ready(1)
+
+    # draws 8 to 11: load one word with draw 8 live and unchanged
+    source.set_states({8: 0x0101 << 2 | COARSE})
+    source.tile(source.aligned([(8, 4), (None, 28)]))
+    source.packet(m.state_packet(2, [0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF]))
+    source.set_states({9: 0x22 << 2 | COARSE, 10: 0x33 << 2 | BLEND, 11: 0x44 << 2 | COARSE | BLEND})
+    records = []
+    for quad in range(m.QUADS):
+        draw = 8 + quad // 4 % 4 if quad < 128 else 8 + rng.randrange(4)
+        coverage = FULL if rng.random() < 0.7 else rng.randint(1, 14)
+        records.append(source.quad(draw, coverage))
+    source.tile(records)
+
+    # tile N sees the old entry of draw 5, tile N+1 the new one, while the output is blocked
+    source.set_states({4: 0x10 << 2, 5: 0x55 << 2, 6: 0x66 << 2, 7: 0x77 << 2 | BLEND})
+    tile_n = []
+    for quad in range(m.QUADS):
+        draw = 1 + quad * 5 // m.QUADS
+        tile_n.append(source.quad(draw, FULL if draw == 5 or rng.random() < 0.8 else 3))
+    source.tile(tile_n)
+    source.idle(4)
+    source.ready(4, 900)
+    source.set_states({5: 0x55 << 2 | COARSE})
+    source.set_base(2)
+    source.tile([source.quad(rng.choice([1, 2, 5, 5, 7])) for _ in range(m.QUADS)])
+    source.idle(20)
+    source.set_states({5: 0x56 << 2})
+    source.tile([source.quad(5) if q % 3 else 0 for q in range(m.QUADS)])
+    return source.events, "whole-word draw-state writes and their order against tiles in flight"
+
+
+def ready_random():
+    source = Source(6)
+    rng = source.rng
+    modes = [(2, 50, 0), (2, 15, 0), (2, 85, 0), (3, 1, 1), (3, 1, 6), (3, 6, 1), (2, 50, 0), (2, 30, 0)]
+    for mode in modes:
+        source.ready(*mode)
+        source.set_base(rng.randrange(m.DRAWS))
+        draws = rng.sample(range(0, 64), rng.randint(2, 6))
+        source.set_states({source.rank_draw(d): source.random_state() for d in draws})
+        source.tile(source.painted([source.rank_draw(d) for d in draws]),
+                    gaps=lambda k: rng.choice([0, 0, 0, 1, 2]))
+    return source.events, "out_ready random in every cycle, one-cycle pulses included"
+
+
+def coarse():
+    source = Source(7)
+    rng = source.rng
+    source.ready(2, 70)
+    source.set_states({20: 0x123 << 2 | COARSE, 21: 0x124 << 2 | COARSE | BLEND, 22: 0x125 << 2})
+
+    # hand-made blocks: partial quad first, single merged quad, two coarse draws in a block
+    records = [0] * m.QUADS
+    patterns = [
+        [(20, 0b0111), (20, FULL), (20, FULL), (20, FULL)],
+        [(20, FULL), (20, 0b1000), (20, FULL), (20, 0b0001)],
+        [None, None, None, (20, FULL)],
+        [(20, FULL), (21, FULL), (21, FULL), (20, FULL)],
+        [(21, 0b0011), (21, 0b1100), (21, 0b0101), (21, 0b1010)],
+        [(22, FULL), (22, FULL), (20, FULL), (22, FULL)],
+        [(21, FULL), None, (21, FULL), None],
+    ]
+    for block, pattern in enumerate(patterns * 4):
+        for j, cell in enumerate(pattern):
+            if cell:
+                records[4 * block + j] = source.quad(cell[0], cell[1])
+    # a covered quad with other draw IDs under its uncovered and covered pixels
+    records[250] = m.quad_record([21, 20, 22, 5], [11, 12, 13, 14], FULL)
+    records[251] = m.quad_record([3, 20, 21, 20], [15, 16, 17, 18], 0b1110)
+    source.tile(records)
+
+    # rasterized coarse draws with edge quads
+    for _ in range(3):
+        draws = [30 + i for i in range(4)]
+        source.set_states({d: source.random_state(coarse=rng.random() < 0.7) for d in draws})
+        source.tile(source.painted(draws, triangles_per_draw=(1, 2), size=(8, 30)))
+    return source.events, "coarse draws with partly covered edge quads and mixed triangles"
+
+
+def reset():
+    source = Source(8)
+    rng = source.rng
+    source.ready(1)
+
+    def tile():
+        draws = rng.sample(range(0, 20), 4)
+        return source.painted([source.rank_draw(d) for d in draws])
+
+    # draw 49 is outside the window before the first reset and live after it, when draw_base is 0 again
+    source.set_base(50)
+    source.set_states({50 + i: COARSE * (i % 2) | i << 4 for i in range(8)})
+    source.tile(source.painted([49, 20] + list(range(50, 58))))
+    source.quiesce()
+
+    # in mid-tile, with the next beat on offer, then offered in the first cycle after reset
+    records = source.painted([49, 20] + list(range(50, 58)))
+    source.tile(records, beats=20, last_at=-1)
+    source.reset(delay=0, length=4, offer=1)
+    source.tile(records, first=20)
+
+    # in mid-sort, then a beat offered in the cycle in_ready rises
+    source.tile(tile())
+    source.reset(delay=40, length=4, offer=0)
+    records = tile()
+    source.tile(records, beats=1, last_at=-1, gaps=-1)
+    source.tile(records, first=1)
+
+    # in mid-gather, with the output stalled
+    source.tile(tile())
+    source.ready(0)
+    source.idle(70)
+    source.reset(delay=0, length=4, offer=1)
+    source.ready(1)
+
+    # again while the table is being cleared, then packets first after reset
+    source.tile(tile())
+    source.reset(delay=0, length=4, offer=1)
+    source.reset(delay=100, length=4, offer=1)
+    source.set_states({3: COARSE | 0x33 << 2})
+    source.tile(source.painted([source.rank_draw(d) for d in (1, 3, 4)]))
+    source.tile(tile())
+    return source.events, "minimum-length resets in mid-tile, mid-sort and mid-gather"
+
+
+def tile_length():
+    source = Source(9)
+    rng = source.rng
+    source.ready(1)
+
+    def tile():
+        draws = rng.sample(range(0, 12), 3)
+        return source.aligned([(source.rank_draw(d), n) for d, n in zip(draws, (5, 9, 11))] + [(None, 7)],
+                              partial=0.3)
+
+    source.tile(tile(), beats=63)
+    source.tile(tile(), beats=1)
+    source.tile(tile(), beats=17)
+    source.tile(tile(), last_at=-1)
+    source.tile(tile(), beats=1)
+    source.tile(tile(), last_at=-1)
+    source.tile(tile())
+    records = tile()
+    source.tile(records, beats=30, last_at=-1)
+    source.packet(m.state_packet(0, [COARSE] * 4), last=1)
+    source.tile(records, first=30)
+
+    # a reset at every beat position of a tile, with the source going on
+    for position in range(m.BEATS):
+        source.quiesce()
+        records = tile()
+        source.tile(records, beats=position, last_at=-1)
+        source.reset(delay=0, length=4 + position % 3, offer=1)
+        source.tile(records, first=position)
+    return source.events, "tiles of the wrong length and a reset at every beat position"
+
+
+def window():
+    source = Source(10)
+    rng = source.rng
+    source.ready(2, 80)
+
+    source.set_base(1020)
+    source.set_states({1020: COARSE, 1023: BLEND | 7 << 2, 0: COARSE | 9 << 2, 1018: 5 << 2})
+    records = []
+    for quad in range(m.QUADS):
+        draw = rng.choice([1020, 1021, 1022, 1023, 0, 1, 2, 3, 1019, 1018])
+        records.append(source.quad(draw, rng.choice([FULL, FULL, rng.randint(1, 14)])))
+    # several draws in one quad: the lowest covered pixel decides
+    records[0] = m.quad_record([1019, 1021, 2, 3], [1, 2, 3, 4], 0b1110)
+    records[1] = m.quad_record([1, 2, 3, 1021], [5, 6, 7, 8], 0b1000)
+    records[2] = m.quad_record([0, 1019, 1020, 1021], [9, 10, 11, 12], FULL)
+    records[3] = m.quad_record([1019, 0, 1, 2], [13, 14, 15, 16], FULL)
+    records[4] = m.quad_record([1, 1, 1, 1], [17, 18, 19, 20], 0)
+    source.tile(records)
+
+    source.tile([0] * m.QUADS)
+    source.tile([source.quad(1019) for _ in range(m.QUADS)])
+    source.set_base(0)
+    source.tile([source.quad(rng.choice([1023, 1022, 0, 511])) for _ in range(m.QUADS)])
+
+    # packets that do nothing, one with in_last
+    for opcode in (0x00, 0x03, 0x81, 0xFF):
+        source.packet(rng.getrandbits(512) & ~0xFF | opcode)
+    source.packet(m.state_packet(255, [0x1111, 0x2222, 0x3333, 0x4445]) | rng.getrandbits(400) << 80, last=1)
+    source.packet(m.mode_packet(1021) | 0xAB << 8 | rng.getrandbits(400) << 26)
+    source.table[1020:1024] = [0x1111, 0x2222, 0x3333, 0x4445]
+    source.draw_base = 1021
+    source.tile([source.quad(rng.choice([1020, 1021, 1022, 1023, 0, 5])) for _ in range(m.QUADS)])
+    source.tile([0] * 8 + [source.quad(1023)] * 4 + [0] * 244)
+    return source.events, "draw IDs near the window, dropped draws and all-empty tiles"
+
+
+def mixed(seed):
+    source = Source(100 + seed)
+    rng = source.rng
+    source.ready(1)
+    resets = 0
+    for number in range(22):
+        choice = rng.random()
+        if choice < 0.3:
+            source.ready(*rng.choice([(1, 0, 0), (2, 50, 0), (2, 20, 0), (3, 2, 5), (3, 40, 150)]))
+        if rng.random() < 0.5:
+            source.set_base(rng.randrange(m.DRAWS))
+        draws = [source.rank_draw(r) for r in rng.sample(range(0, 60), rng.randint(1, 6))]
+        if rng.random() < 0.6:
+            source.set_states({d: source.random_state() for d in draws})
+        kind = rng.choice(["painted"] * 5 + ["aligned", "one_bank", "empty", "dropped"])
+        if kind == "painted":
+            records = source.painted(draws, size=(4, 30))
+        elif kind == "aligned":
+            records = source.aligned([(d, 4) for d in draws] + [(None, 32 - 4 * len(draws))], 0.2)
+        elif kind == "one_bank":
+            records = [source.quad(source.rank_draw(q % 8)) for q in range(m.QUADS)]
+        elif kind == "empty":
+            records = [0] * m.QUADS
+        else:
+            records = [source.quad(source.rank_draw(-1)) for _ in range(m.QUADS)]
+        gaps = (lambda k: rng.choice([0] * 6 + [1, 3, 12])) if rng.random() < 0.5 else 0
+        shape = rng.random()
+        if shape < 0.1:
+            beats = rng.randint(1, 63)
+            source.tile(records, beats=beats, gaps=gaps)
+        elif shape < 0.2:
+            source.tile(records, last_at=-1, gaps=gaps)
+            source.tile(records, beats=rng.randint(1, 3), gaps=gaps)
+        elif shape < 0.3:
+            cut = rng.randint(1, 63)
+            source.tile(records, beats=cut, last_at=-1, gaps=gaps)
+            source.set_states({d: source.random_state() for d in draws})
+            source.tile(records, first=cut, gaps=gaps)
+        elif shape < 0.4 and resets < 3:
+            resets += 1
+            cut = rng.randint(0, 63)
+            source.tile(records, beats=cut, last_at=-1, gaps=gaps)
+            source.reset(delay=rng.choice([0, 0, 20, 60, 150]), length=rng.randint(4, 9),
+                         offer=rng.randint(0, 1))
+            source.tile(records, first=cut, gaps=gaps)
+        else:
+            source.tile(records, gaps=gaps)
+    return source.events, f"seeded random stream {seed}"
+
+
+CASES = {
+    "workload": workload,
+    "conflicts": conflicts,
+    "back_to_back": back_to_back,
+    "one_bank": one_bank,
+    "table": table,
+    "ready_random": ready_random,
+    "coarse": coarse,
+    "reset": reset,
+    "tile_length": tile_length,
+    "window": window,
+    "random_1": lambda: mixed(1),
+    "random_2": lambda: mixed(2),
+}
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases")
+    os.makedirs(out, exist_ok=True)
+    for name, build in CASES.items():
+        events, title = build()
+        with open(os.path.join(out, name + ".txt"), "w") as case:
+            case.write(m.case_text(events, title))
+        _, warps, tiles = m.run(events)
+        print(f"{name}: {len(tiles)} tiles, {len(warps)} warps")
+
+
+if __name__ == "__main__":
+    main()
