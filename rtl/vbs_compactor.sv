@@ -1,0 +1,821 @@
+// Warp compactor: sorted quads in, warps of up to eight slots of one draw out.
+// A gather group is split into runs of one draw (segments). A segment that starts a
+// draw first reads that draw's table entry, two stages ahead of the slot former. The
+// slot former places each segment's slots behind those already in the warp register,
+// through an OR crossbar, so the fully covered quads of one block of a coarse draw land
+// on one coarse slot. A coarse slot whose block may go on in the next group is kept
+// open, and the warp holding it waits until the block is complete.
+module vbs_compactor #(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  input  logic                 sorted_valid,
+  output logic                 sorted_ready,
+  input  logic [LANES-1:0]     sorted_lane_valid,
+  input  logic [LANES*128-1:0] sorted_record,
+  input  logic [LANES*8-1:0]   sorted_index,
+  input  logic [LANES*10-1:0]  sorted_draw,
+  input  logic                 sorted_last,
+
+  output logic [3:0]           read_tile,
+  input  logic                 table_hold,
+  output logic                 table_read,
+  output logic [9:0]           table_read_draw,
+  input  logic                 table_read_done,
+  input  logic [15:0]          table_read_entry,
+
+  output logic                 warp_valid,
+  input  logic                 warp_ready,
+  output logic [767:0]         warp_data,
+  output logic [9:0]           warp_draw,
+  output logic [15:0]          warp_state,
+  output logic                 warp_last
+);
+
+  // A lane is kept as {draw, index, coverage, triangles of pixels 3 to 0}.
+  localparam int QUAD = 102;
+  localparam int SLOT = 96;
+
+  // group register
+  logic [LANES*QUAD-1:0] incoming_lanes;
+  logic [LANES-1:0]      incoming_boundary;
+  logic                  group_load;
+  logic [LANES*QUAD-1:0] group_lanes;
+  logic [LANES-1:0]      group_boundary;
+  logic                  group_valid;
+  logic                  group_last;
+  logic                  group_fresh;
+  logic [LANES-1:0]      pending;
+
+  for (genvar i = 0; i < LANES; i++) begin : incoming
+    logic [127:0] record;
+
+    assign record = sorted_record[128*i +: 128];
+    assign incoming_lanes[QUAD*i +: QUAD] = {sorted_draw[10*i +: 10], sorted_index[8*i +: 8], record[123:120],
+                                             record[109:90], record[79:60], record[49:30], record[19:0]};
+
+    if (i == 0) begin : first
+      assign incoming_boundary[i] = 1'b0;
+    end else begin : other
+      assign incoming_boundary[i] = sorted_draw[10*i +: 10] != sorted_draw[10*(i-1) +: 10];
+    end
+  end
+
+  // A group with no valid lane is taken and dropped, unless it ends an empty tile.
+  assign group_load = sorted_valid && sorted_ready && (sorted_lane_valid[0] || sorted_last);
+
+  vbs_gated_register #(
+    .WIDTH      (LANES*(QUAD+1)),
+    .GATE_WIDTH (16)
+  ) u_group (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (group_load),
+    .data_in  ({incoming_boundary, incoming_lanes}),
+    .data_out ({group_boundary, group_lanes})
+  );
+
+  // head segment of the group
+  logic [LANES-1:0] segment_mask;
+  logic [LANES-1:0] cut;
+  logic [9:0]       segment_draw;
+  logic             segment_final;
+  logic             segment_empty;
+  logic [LANES-1:0] segment_cont;
+  logic [9:0]       last_draw;
+  logic             tile_first;
+  logic             needs_read;
+  logic             issued;
+  logic             advance;
+  logic             stage1_accept;
+  logic [9:0]       tail_draw;
+  logic [5:0]       tail_block;
+  logic             tail_valid;
+  logic [5:0]       segment_tail_block;
+
+  always_comb begin
+    segment_draw = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (pending[i]) begin
+        segment_draw = group_lanes[QUAD*i + 92 +: 10];
+      end
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      cut[i] = (i > 0) && pending[i] && group_boundary[i] && pending[(i > 0) ? i - 1 : 0];
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      segment_mask[i] = pending[i];
+      for (int j = 0; j <= i; j++) begin
+        if (cut[j]) begin
+          segment_mask[i] = 1'b0;
+        end
+      end
+    end
+
+    segment_tail_block = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (segment_mask[i]) begin
+        segment_tail_block = group_lanes[QUAD*i + 86 +: 6];
+      end
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      segment_cont[i] = group_fresh && tail_valid && segment_mask[i] && segment_draw == tail_draw
+                        && group_lanes[QUAD*i + 86 +: 6] == tail_block;
+    end
+  end
+
+  assign segment_final = (pending & ~segment_mask) == '0;
+  assign segment_empty = segment_mask == '0;
+  assign needs_read = !segment_empty && (tile_first || segment_draw != last_draw);
+
+  assign table_read = group_valid && needs_read && !issued && !table_hold;
+  assign table_read_draw = segment_draw;
+
+  assign advance = group_valid && (!needs_read || issued) && stage1_accept;
+  assign sorted_ready = !group_valid || (advance && segment_final);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_valid <= 1'b0;
+      group_last <= 1'b0;
+      group_fresh <= 1'b0;
+      pending <= '0;
+      issued <= 1'b0;
+      tile_first <= 1'b1;
+      last_draw <= '0;
+      read_tile <= '0;
+      tail_valid <= 1'b0;
+      tail_draw <= '0;
+      tail_block <= '0;
+    end else begin
+      if (table_read) begin
+        issued <= 1'b1;
+      end
+
+      if (advance) begin
+        pending <= pending & ~segment_mask;
+        group_fresh <= 1'b0;
+        issued <= 1'b0;
+        tile_first <= segment_final && group_last;
+        if (needs_read) begin
+          last_draw <= segment_draw;
+        end
+        if (segment_final && group_last) begin
+          read_tile <= read_tile + 4'd1;
+        end
+        if (segment_final) begin
+          group_valid <= 1'b0;
+          tail_valid <= !group_last;
+          tail_draw <= segment_draw;
+          tail_block <= segment_tail_block;
+        end
+      end
+
+      if (group_load) begin
+        group_valid <= 1'b1;
+        group_last <= sorted_last;
+        group_fresh <= 1'b1;
+        pending <= sorted_lane_valid;
+      end
+    end
+  end
+
+  // stage 1: the segment, while its table read is on its way
+  logic                  stage1_valid;
+  logic [LANES-1:0]      stage1_mask;
+  logic [LANES-1:0]      stage1_cont;
+  logic [9:0]            stage1_draw;
+  logic                  stage1_new_draw;
+  logic                  stage1_trailing;
+  logic                  stage1_tile_end;
+  logic [LANES*QUAD-1:0] stage1_lanes;
+  logic                  stage2_accept;
+
+  assign stage1_accept = !stage1_valid || stage2_accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+    end else if (stage1_accept) begin
+      stage1_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage1_mask <= segment_mask;
+      stage1_cont <= segment_cont;
+      stage1_draw <= segment_draw;
+      stage1_new_draw <= needs_read;
+      stage1_trailing <= segment_final;
+      stage1_tile_end <= segment_final && group_last;
+    end
+  end
+
+  vbs_gated_register #(
+    .WIDTH      (LANES*QUAD),
+    .GATE_WIDTH (16)
+  ) u_stage1 (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (advance),
+    .data_in  (group_lanes),
+    .data_out (stage1_lanes)
+  );
+
+  // slot ranks for a fine draw (F), a coarse draw (A), and a coarse draw whose first
+  // block goes on from an open coarse slot of the previous group (B)
+  logic [LANES-1:0] full;
+  logic [LANES-1:0] coarse_full;
+  logic [LANES-1:0] merge;
+  logic [LANES-1:0] make_a;
+  logic [LANES-1:0] make_b;
+  logic [2:0]       first_lane [LANES];
+  logic [2:0]       rank_a [LANES];
+  logic [2:0]       rank_b [LANES];
+  logic [2:0]       rank_f [LANES];
+  logic [2:0]       slot_rank_a [LANES];
+  logic [2:0]       slot_rank_b [LANES];
+  logic [3:0]       count_a;
+  logic [3:0]       count_b;
+  logic [3:0]       count_f;
+  logic [5:0]       block [LANES];
+  logic [5:0]       trailing_block;
+  logic             trailing_full;
+  logic             trailing_index3;
+  logic             trailing_cont;
+  logic [2:0]       trailing_rank_a;
+  logic [2:0]       trailing_rank_b;
+  logic             all_cont;
+  logic             cont_index3;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      full[i] = stage1_lanes[QUAD*i + 80 +: 4] == 4'hf;
+      block[i] = stage1_lanes[QUAD*i + 86 +: 6];
+      coarse_full[i] = stage1_mask[i] && full[i];
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      merge[i] = 1'b0;
+      first_lane[i] = 3'(i);
+      for (int d = 1; d <= 3; d++) begin
+        if (i >= d) begin
+          if (coarse_full[i] && coarse_full[i-d] && block[i-d] == block[i]) begin
+            merge[i] = 1'b1;
+            first_lane[i] = 3'(i - d);
+          end
+        end
+      end
+      make_a[i] = stage1_mask[i] && !merge[i];
+      make_b[i] = make_a[i] && !(stage1_cont[i] && full[i]);
+    end
+
+    count_a = '0;
+    count_b = '0;
+    count_f = '0;
+    for (int i = 0; i < LANES; i++) begin
+      rank_a[i] = count_a[2:0];
+      rank_b[i] = count_b[2:0];
+      rank_f[i] = count_f[2:0];
+      count_a = count_a + 4'(make_a[i]);
+      count_b = count_b + 4'(make_b[i]);
+      count_f = count_f + 4'(stage1_mask[i]);
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      slot_rank_a[i] = rank_a[first_lane[i]];
+      slot_rank_b[i] = rank_b[first_lane[i]];
+    end
+
+    trailing_block = '0;
+    trailing_index3 = 1'b0;
+    trailing_cont = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (stage1_mask[i]) begin
+        trailing_block = block[i];
+        trailing_index3 = stage1_lanes[QUAD*i + 84 +: 2] == 2'd3;
+        trailing_cont = stage1_cont[i];
+      end
+    end
+
+    trailing_full = 1'b0;
+    trailing_rank_a = '0;
+    trailing_rank_b = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (coarse_full[i] && block[i] == trailing_block) begin
+        trailing_full = 1'b1;
+        trailing_rank_a = rank_a[i];
+        trailing_rank_b = rank_b[i];
+      end
+    end
+
+    all_cont = stage1_mask != '0 && (stage1_mask & ~stage1_cont) == '0;
+    cont_index3 = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (stage1_cont[i] && stage1_lanes[QUAD*i + 84 +: 2] == 2'd3) begin
+        cont_index3 = 1'b1;
+      end
+    end
+  end
+
+  // stage 2: the table entry arrives and the segment's slots are built in rank order
+  logic                  stage2_valid;
+  logic [LANES-1:0]      stage2_mask;
+  logic [LANES-1:0]      stage2_cont;
+  logic [LANES-1:0]      stage2_full;
+  logic [9:0]            stage2_draw;
+  logic                  stage2_new_draw;
+  logic                  stage2_trailing;
+  logic                  stage2_tile_end;
+  logic [LANES*QUAD-1:0] stage2_lanes;
+  logic [7:0]            stage2_place_a [LANES];
+  logic [7:0]            stage2_place_b [LANES];
+  logic [7:0]            stage2_place_f [LANES];
+  logic [3:0]            stage2_count_a;
+  logic [3:0]            stage2_count_b;
+  logic [3:0]            stage2_count_f;
+  logic                  stage2_trailing_full;
+  logic                  stage2_trailing_index3;
+  logic                  stage2_trailing_cont;
+  logic [2:0]            stage2_trailing_rank_a;
+  logic [2:0]            stage2_trailing_rank_b;
+  logic                  stage2_has_cont;
+  logic                  stage2_all_cont;
+  logic                  stage2_cont_index3;
+  logic                  stage2_move;
+  logic                  stage3_accept;
+
+  assign stage2_accept = !stage2_valid || stage2_move;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else if (stage2_accept) begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_accept && stage1_valid) begin
+      stage2_mask <= stage1_mask;
+      stage2_cont <= stage1_cont;
+      stage2_full <= full;
+      stage2_draw <= stage1_draw;
+      stage2_new_draw <= stage1_new_draw;
+      stage2_trailing <= stage1_trailing;
+      stage2_tile_end <= stage1_tile_end;
+      for (int i = 0; i < LANES; i++) begin
+        stage2_place_a[i] <= 8'd1 << slot_rank_a[i];
+        stage2_place_b[i] <= 8'd1 << slot_rank_b[i];
+        stage2_place_f[i] <= 8'd1 << rank_f[i];
+      end
+      stage2_count_a <= count_a;
+      stage2_count_b <= count_b;
+      stage2_count_f <= count_f;
+      stage2_trailing_full <= trailing_full;
+      stage2_trailing_index3 <= trailing_index3;
+      stage2_trailing_cont <= trailing_cont;
+      stage2_trailing_rank_a <= trailing_rank_a;
+      stage2_trailing_rank_b <= trailing_rank_b;
+      stage2_has_cont <= stage1_cont != '0;
+      stage2_all_cont <= all_cont;
+      stage2_cont_index3 <= cont_index3;
+    end
+  end
+
+  vbs_gated_register #(
+    .WIDTH      (LANES*QUAD),
+    .GATE_WIDTH (16)
+  ) u_stage2 (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (stage2_accept && stage1_valid),
+    .data_in  (stage1_lanes),
+    .data_out (stage2_lanes)
+  );
+
+  // draw-state entries, in the order of the reads
+  logic [15:0] entry_queue [4];
+  logic [1:0]  entry_head;
+  logic [1:0]  entry_tail;
+  logic [2:0]  entry_count;
+  logic        entry_ready;
+  logic [15:0] entry;
+  logic [15:0] draw_entry;
+  logic [15:0] segment_entry;
+  logic        take_entry;
+  logic        entry_push;
+  logic        entry_pop;
+
+  assign entry_ready = !stage2_new_draw || entry_count != 3'd0 || table_read_done;
+  assign entry = (entry_count != 3'd0) ? entry_queue[entry_head] : table_read_entry;
+  assign segment_entry = stage2_new_draw ? entry : draw_entry;
+  assign stage2_move = stage2_valid && entry_ready && stage3_accept;
+  assign take_entry = stage2_move && stage2_new_draw;
+  assign entry_pop = take_entry && entry_count != 3'd0;
+  assign entry_push = table_read_done && !(take_entry && entry_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_head <= '0;
+      entry_tail <= '0;
+      entry_count <= '0;
+      draw_entry <= '0;
+    end else begin
+      if (entry_push) begin
+        entry_tail <= entry_tail + 2'd1;
+      end
+      if (entry_pop) begin
+        entry_head <= entry_head + 2'd1;
+      end
+      entry_count <= entry_count + 3'(entry_push) - 3'(entry_pop);
+      if (take_entry) begin
+        draw_entry <= entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_push) begin
+      entry_queue[entry_tail] <= table_read_entry;
+    end
+  end
+
+  // Slots in rank order. Merging lanes share their block's rank, so the OR of their
+  // images is the coarse slot. Lanes that merge into the open coarse slot of the
+  // previous group are ORed into a slot of their own instead.
+  logic                  coarse;
+  logic                  open_ahead;
+  logic                  use_b;
+  logic [SLOT-1:0]       image [LANES];
+  logic [7:0]            place [LANES];
+  logic [LANES-1:0]      to_open;
+  logic [8*SLOT-1:0]     ranked;
+  logic [SLOT-1:0]       open_image;
+  logic [3:0]            count_in;
+  logic [2:0]            trailing_rank_in;
+
+  assign coarse = segment_entry[0];
+  assign use_b = coarse && stage2_has_cont && open_ahead;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [QUAD-1:0] lane;
+      logic [1:0]      quad;
+      logic [SLOT-1:0] fine_image;
+      logic [SLOT-1:0] coarse_image;
+
+      lane = stage2_lanes[QUAD*i +: QUAD];
+      quad = lane[85:84];
+      fine_image = {2'b00, lane[79:0], lane[83:80], lane[91:84], 1'b0, 1'b1};
+      coarse_image = '0;
+      coarse_image[0] = 1'b1;
+      coarse_image[1] = 1'b1;
+      coarse_image[9:2] = {2'b00, lane[91:86]};
+      coarse_image[10 + 32'(quad)] = 1'b1;
+      coarse_image[14 + 20*32'(quad) +: 20] = lane[19:0];
+      image[i] = (coarse && stage2_full[i]) ? coarse_image : fine_image;
+      to_open[i] = use_b && stage2_cont[i] && stage2_full[i];
+      if (!coarse) begin
+        place[i] = stage2_place_f[i];
+      end else if (use_b) begin
+        place[i] = stage2_place_b[i];
+      end else begin
+        place[i] = stage2_place_a[i];
+      end
+      if (!stage2_mask[i] || to_open[i]) begin
+        place[i] = '0;
+      end
+    end
+
+    for (int r = 0; r < 8; r++) begin
+      ranked[SLOT*r +: SLOT] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (place[i][r]) begin
+          ranked[SLOT*r +: SLOT] = ranked[SLOT*r +: SLOT] | image[i];
+        end
+      end
+    end
+
+    open_image = '0;
+    for (int i = 0; i < 3 && i < LANES; i++) begin
+      if (to_open[i]) begin
+        open_image = open_image | image[i];
+      end
+    end
+
+    if (!coarse) begin
+      count_in = stage2_count_f;
+    end else if (use_b) begin
+      count_in = stage2_count_b;
+    end else begin
+      count_in = stage2_count_a;
+    end
+    trailing_rank_in = use_b ? stage2_trailing_rank_b : stage2_trailing_rank_a;
+  end
+
+  // stage 3: slot placer
+  logic                  stage3_valid;
+  logic [9:0]            stage3_draw;
+  logic [15:0]           stage3_entry;
+  logic                  stage3_coarse;
+  logic                  stage3_use_b;
+  logic                  stage3_new_draw;
+  logic                  stage3_trailing;
+  logic                  stage3_tile_end;
+  logic [3:0]            stage3_count;
+  logic                  stage3_trailing_full;
+  logic                  stage3_trailing_index3;
+  logic                  stage3_trailing_cont;
+  logic [2:0]            stage3_trailing_rank;
+  logic                  stage3_all_cont;
+  logic                  stage3_cont_index3;
+  logic [8*SLOT-1:0]     stage3_ranked;
+  logic [SLOT-1:0]       stage3_open_image;
+  logic                  stage3_merged;
+  logic                  proceed;
+  logic                  absorb;
+
+  assign stage3_accept = !stage3_valid || proceed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else if (stage3_accept) begin
+      stage3_valid <= stage2_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_move) begin
+      stage3_draw <= stage2_draw;
+      stage3_entry <= segment_entry;
+      stage3_coarse <= coarse;
+      stage3_use_b <= use_b;
+      stage3_new_draw <= stage2_new_draw;
+      stage3_trailing <= stage2_trailing;
+      stage3_tile_end <= stage2_tile_end;
+      stage3_count <= count_in;
+      stage3_trailing_full <= stage2_trailing_full;
+      stage3_trailing_index3 <= stage2_trailing_index3;
+      stage3_trailing_cont <= stage2_trailing_cont;
+      stage3_trailing_rank <= trailing_rank_in;
+      stage3_all_cont <= stage2_all_cont;
+      stage3_cont_index3 <= stage2_cont_index3;
+    end
+  end
+
+  vbs_gated_register #(
+    .WIDTH      (9*SLOT),
+    .GATE_WIDTH (16)
+  ) u_stage3 (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (stage2_move),
+    .data_in  ({open_image, ranked}),
+    .data_out ({stage3_open_image, stage3_ranked})
+  );
+
+  // warp register, output register and the open coarse slot
+  logic [767:0] warp;
+  logic [3:0]   warp_count;
+  logic [9:0]   warp_draw_id;
+  logic [15:0]  warp_entry;
+  logic         close_pending;
+  logic [767:0] final_data;
+  logic [9:0]   final_draw;
+  logic [15:0]  final_state;
+  logic         final_last;
+  logic         final_valid;
+  logic         final_wait;
+  logic         final_leaving;
+  logic         final_free;
+  logic         open_valid;
+  logic [2:0]   open_position;
+  logic         open_in_final;
+
+  assign final_leaving = final_valid && !final_wait && warp_ready;
+  assign final_free = !final_valid || final_leaving;
+
+  assign warp_valid = final_valid && !final_wait;
+  assign warp_data = final_data;
+  assign warp_draw = final_draw;
+  assign warp_state = final_state;
+  assign warp_last = final_last;
+
+  // merge into the open coarse slot
+  logic open_stays;
+  logic open_closes;
+
+  assign open_stays = stage3_all_cont && stage3_trailing && !stage3_tile_end && !stage3_cont_index3;
+  assign open_closes = absorb && !open_stays;
+  assign absorb = stage3_valid && open_valid && !stage3_merged && !close_pending;
+
+  // slot placement
+  logic [3:0]      base;
+  logic [4:0]      total;
+  logic            overflow;
+  logic            close_now;
+  logic            emit;
+  logic [SLOT-1:0] placed [8];
+  logic [7:0]      placed_next;
+  logic [SLOT-1:0] warp_merged [8];
+  logic [767:0]    emitted;
+  logic [767:0]    warp_next;
+  logic [767:0]    final_absorbed;
+  logic            create_open;
+  logic [4:0]      open_target;
+  logic            keep_open;
+
+  assign base = (stage3_new_draw && warp_count != 4'd0) ? 4'd8 : warp_count;
+  assign total = 5'(base) + 5'(stage3_count);
+  assign overflow = total > 5'd8;
+  assign close_now = stage3_tile_end && !overflow;
+  assign emit = overflow || close_now;
+  assign proceed = stage3_valid && !close_pending && (!emit || final_free);
+
+  // Position s takes rank (s - base) mod 8, and belongs to the next warp below base.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [2:0] rank;
+
+      rank = 3'(s) - base[2:0];
+      placed[s] = '0;
+      if (4'(rank) < stage3_count) begin
+        placed[s] = stage3_ranked[SLOT*rank +: SLOT];
+      end
+      placed_next[s] = 4'(s) < base;
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      warp_merged[s] = warp[SLOT*s +: SLOT];
+      if (absorb && !open_in_final && open_position == 3'(s)) begin
+        warp_merged[s] = warp_merged[s] | stage3_open_image;
+      end
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      emitted[SLOT*s +: SLOT] = warp_merged[s] | (placed_next[s] ? '0 : placed[s]);
+      if (close_pending) begin
+        warp_next[SLOT*s +: SLOT] = '0;
+      end else if (proceed && emit) begin
+        warp_next[SLOT*s +: SLOT] = placed_next[s] ? placed[s] : '0;
+      end else if (proceed) begin
+        warp_next[SLOT*s +: SLOT] = warp_merged[s] | placed[s];
+      end else begin
+        warp_next[SLOT*s +: SLOT] = warp_merged[s];
+      end
+      if (reset) begin
+        warp_next[SLOT*s +: SLOT] = '0;
+      end
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      final_absorbed[SLOT*s +: SLOT] = final_data[SLOT*s +: SLOT];
+      if (absorb && open_in_final && open_position == 3'(s)) begin
+        final_absorbed[SLOT*s +: SLOT] = final_data[SLOT*s +: SLOT] | stage3_open_image;
+      end
+    end
+  end
+
+  // A new open coarse slot: the segment ends its group, the tile goes on, and the
+  // trailing block has a fully covered quad but not yet its last quad.
+  assign open_target = 5'(base) + 5'(stage3_trailing_rank);
+  assign create_open = stage3_coarse && stage3_trailing && !stage3_tile_end && stage3_trailing_full
+                       && !stage3_trailing_index3 && !(stage3_use_b && stage3_trailing_cont);
+  assign keep_open = stage3_use_b && stage3_trailing_cont && open_stays;
+
+  // Stage 2 moves on only when stage 3 is empty or proceeds, and every segment that
+  // proceeds while a slot is open either keeps it open or closes it.
+  assign open_ahead = stage3_valid ? (create_open || keep_open) : open_valid;
+
+  logic        load_final;
+  logic        final_gets_open;
+  logic [9:0]  emitted_draw;
+  logic [15:0] emitted_state;
+
+  assign load_final = (proceed && emit) || (close_pending && final_free);
+
+  always_comb begin
+    if (warp_count != 4'd0) begin
+      emitted_draw = warp_draw_id;
+      emitted_state = warp_entry;
+    end else if (stage3_count != 4'd0) begin
+      emitted_draw = stage3_draw;
+      emitted_state = stage3_entry;
+    end else begin
+      emitted_draw = '0;
+      emitted_state = '0;
+    end
+
+    final_gets_open = 1'b0;
+    if (proceed && emit && create_open && !open_target[3]) begin
+      final_gets_open = 1'b1;
+    end
+    if (proceed && emit && keep_open && !open_in_final) begin
+      final_gets_open = 1'b1;
+    end
+  end
+
+  vbs_gated_register #(
+    .WIDTH      (768),
+    .GATE_WIDTH (16)
+  ) u_warp (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (proceed || absorb || (close_pending && final_free)),
+    .data_in  (warp_next),
+    .data_out (warp)
+  );
+
+  vbs_gated_register #(
+    .WIDTH      (768 + 10 + 16 + 1),
+    .GATE_WIDTH (16)
+  ) u_final (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (load_final || (absorb && open_in_final)),
+    .data_in  (load_final ? {close_pending || close_now, emitted_state, emitted_draw, close_pending ? warp : emitted}
+                          : {final_last, final_state, final_draw, final_absorbed}),
+    .data_out ({final_last, final_state, final_draw, final_data})
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      warp_count <= '0;
+      warp_draw_id <= '0;
+      warp_entry <= '0;
+      close_pending <= 1'b0;
+      final_valid <= 1'b0;
+      final_wait <= 1'b0;
+      open_valid <= 1'b0;
+      open_position <= '0;
+      open_in_final <= 1'b0;
+      stage3_merged <= 1'b0;
+    end else begin
+      if (close_pending && final_free) begin
+        close_pending <= 1'b0;
+        warp_count <= '0;
+      end else if (proceed) begin
+        close_pending <= stage3_tile_end && overflow;
+        if (close_now) begin
+          warp_count <= '0;
+        end else if (overflow) begin
+          warp_count <= 4'(total - 5'd8);
+        end else begin
+          warp_count <= total[3:0];
+        end
+        if (stage3_new_draw) begin
+          warp_draw_id <= stage3_draw;
+          warp_entry <= stage3_entry;
+        end
+      end
+
+      if (load_final) begin
+        final_valid <= 1'b1;
+        final_wait <= final_gets_open;
+      end else if (final_leaving) begin
+        final_valid <= 1'b0;
+      end else if (absorb && open_in_final && !open_stays) begin
+        final_wait <= 1'b0;
+      end
+
+      if (proceed) begin
+        stage3_merged <= 1'b0;
+      end else if (absorb) begin
+        stage3_merged <= 1'b1;
+      end
+
+      if (proceed && create_open) begin
+        open_valid <= 1'b1;
+        open_position <= open_target[2:0];
+        open_in_final <= emit && !open_target[3];
+      end else if (proceed && keep_open) begin
+        open_in_final <= open_in_final || emit;
+      end else if (open_closes) begin
+        open_valid <= 1'b0;
+      end
+    end
+  end
+
+  // checks
+  no_read_while_held: assert property (@(posedge clk) disable iff (reset)
+    table_read |-> !table_hold);
+
+  no_lost_open_slot: assert property (@(posedge clk) disable iff (reset)
+    (final_valid && final_wait) |-> (open_valid && open_in_final));
+
+endmodule

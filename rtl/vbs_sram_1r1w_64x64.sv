@@ -1,0 +1,41 @@
+// One fakeregfile_64x64 with its read data registered beside it
+module vbs_sram_1r1w_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic        read_done;
+  logic [63:0] macro_data;
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // Capture
+  always_ff @(posedge clk) begin
+    read_done <= read_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      read_data <= macro_data;
+    end
+  end
+
+  no_read_write_collision: assert property (@(posedge clk)
+    (read_enable && write_enable) |-> (read_address != write_address));
+
+endmodule
