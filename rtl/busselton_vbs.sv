@@ -286,6 +286,12 @@ module busselton_vbs #(
 
   assign out_valid = fence_out_valid & reset_sync_n;
 
+  // Both qualifiers only matter while reset_sync_n falls, which is asynchronous. When it
+  // rises, the writer and the fence are still held in reset, so its rising edge never
+  // reaches a port.
+  quiet_at_reset_release: assert property (@(posedge clk)
+    $rose(reset_sync_n) |-> (!fence_out_valid && !writer_in_ready));
+
   // draw-state table
   vbs_draw_state u_draw_state (
     .clk           (clk),

@@ -1,10 +1,8 @@
 // Warp compactor: sorted quads in, warps of up to eight slots of one draw out.
-// A gather group is split into runs of one draw (segments). A segment that starts a
-// draw first reads that draw's table entry, two stages ahead of the slot former. The
-// slot former places each segment's slots behind those already in the warp register,
-// through an OR crossbar, so the fully covered quads of one block of a coarse draw land
-// on one coarse slot. A coarse slot whose block may go on in the next group is kept
-// open, and the warp holding it waits until the block is complete.
+// Each gather group is cut into segments of one draw, and a segment that starts a draw
+// reads that draw's table entry on its way down the pipeline. Stage 2 ORs the slot
+// images into rank order, so the fully covered quads of a coarse block share one slot,
+// and stage 3 rotates them into the warp register behind the slots already there.
 module vbs_compactor #(
   parameter int LANES = 8
 ) (
@@ -132,8 +130,9 @@ module vbs_compactor #(
   end
 
   assign segment_final = (pending & ~segment_mask) == '0;
-  assign segment_empty = segment_mask == '0;
-  assign needs_read = !segment_empty && (tile_first || segment_draw != last_draw);
+  assign segment_empty = pending == '0;
+  // Later segments of a group always start a new draw, so only lane 0 is compared.
+  assign needs_read = !segment_empty && (!group_fresh || tile_first || group_lanes[92 +: 10] != last_draw);
 
   assign table_read = group_valid && needs_read && !issued && !table_hold;
   assign table_read_draw = segment_draw;
@@ -231,19 +230,22 @@ module vbs_compactor #(
     .data_out (stage1_lanes)
   );
 
-  // slot ranks for a fine draw (F), a coarse draw (A), and a coarse draw whose first
-  // block goes on from an open coarse slot of the previous group (B)
+  // Slot ranks for a fine draw (F), a coarse draw (A), and a coarse draw whose first
+  // block goes on from an open coarse slot of the previous group (B). A rank is kept
+  // one-hot and moves up one place past each lane that makes a slot, which is one
+  // AND-OR level a lane instead of an adder chain.
   logic [LANES-1:0] full;
   logic [LANES-1:0] coarse_full;
   logic [LANES-1:0] merge;
   logic [LANES-1:0] make_a;
   logic [LANES-1:0] make_b;
   logic [2:0]       first_lane [LANES];
-  logic [2:0]       rank_a [LANES];
-  logic [2:0]       rank_b [LANES];
-  logic [2:0]       rank_f [LANES];
-  logic [2:0]       slot_rank_a [LANES];
-  logic [2:0]       slot_rank_b [LANES];
+  logic [8:0]       onehot_a [LANES+1];
+  logic [8:0]       onehot_b [LANES+1];
+  logic [8:0]       onehot_f [LANES+1];
+  logic [7:0]       place_a [LANES];
+  logic [7:0]       place_b [LANES];
+  logic [7:0]       place_f [LANES];
   logic [3:0]       count_a;
   logic [3:0]       count_b;
   logic [3:0]       count_f;
@@ -252,10 +254,21 @@ module vbs_compactor #(
   logic             trailing_full;
   logic             trailing_index3;
   logic             trailing_cont;
+  logic [8:0]       trailing_onehot_a;
+  logic [8:0]       trailing_onehot_b;
   logic [2:0]       trailing_rank_a;
   logic [2:0]       trailing_rank_b;
   logic             all_cont;
   logic             cont_index3;
+
+  function automatic logic [3:0] rank_of(input logic [8:0] onehot);
+    rank_of = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (onehot[k]) begin
+        rank_of = rank_of | 4'(k);
+      end
+    end
+  endfunction
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -279,22 +292,24 @@ module vbs_compactor #(
       make_b[i] = make_a[i] && !(stage1_cont[i] && full[i]);
     end
 
-    count_a = '0;
-    count_b = '0;
-    count_f = '0;
+    onehot_a[0] = 9'd1;
+    onehot_b[0] = 9'd1;
+    onehot_f[0] = 9'd1;
     for (int i = 0; i < LANES; i++) begin
-      rank_a[i] = count_a[2:0];
-      rank_b[i] = count_b[2:0];
-      rank_f[i] = count_f[2:0];
-      count_a = count_a + 4'(make_a[i]);
-      count_b = count_b + 4'(make_b[i]);
-      count_f = count_f + 4'(stage1_mask[i]);
+      onehot_a[i+1] = make_a[i] ? onehot_a[i] << 1 : onehot_a[i];
+      onehot_b[i+1] = make_b[i] ? onehot_b[i] << 1 : onehot_b[i];
+      onehot_f[i+1] = stage1_mask[i] ? onehot_f[i] << 1 : onehot_f[i];
     end
 
     for (int i = 0; i < LANES; i++) begin
-      slot_rank_a[i] = rank_a[first_lane[i]];
-      slot_rank_b[i] = rank_b[first_lane[i]];
+      place_a[i] = onehot_a[first_lane[i]][7:0];
+      place_b[i] = onehot_b[first_lane[i]][7:0];
+      place_f[i] = onehot_f[i][7:0];
     end
+
+    count_a = rank_of(onehot_a[LANES]);
+    count_b = rank_of(onehot_b[LANES]);
+    count_f = rank_of(onehot_f[LANES]);
 
     trailing_block = '0;
     trailing_index3 = 1'b0;
@@ -308,15 +323,17 @@ module vbs_compactor #(
     end
 
     trailing_full = 1'b0;
-    trailing_rank_a = '0;
-    trailing_rank_b = '0;
+    trailing_onehot_a = '0;
+    trailing_onehot_b = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
       if (coarse_full[i] && block[i] == trailing_block) begin
         trailing_full = 1'b1;
-        trailing_rank_a = rank_a[i];
-        trailing_rank_b = rank_b[i];
+        trailing_onehot_a = onehot_a[i];
+        trailing_onehot_b = onehot_b[i];
       end
     end
+    trailing_rank_a = rank_of(trailing_onehot_a)[2:0];
+    trailing_rank_b = rank_of(trailing_onehot_b)[2:0];
 
     all_cont = stage1_mask != '0 && (stage1_mask & ~stage1_cont) == '0;
     cont_index3 = 1'b0;
@@ -327,7 +344,7 @@ module vbs_compactor #(
     end
   end
 
-  // stage 2: the table entry arrives and the segment's slots are built in rank order
+  // stage 2: the entry is taken from the queue and the slots are built in rank order
   logic                  stage2_valid;
   logic [LANES-1:0]      stage2_mask;
   logic [LANES-1:0]      stage2_cont;
@@ -374,9 +391,9 @@ module vbs_compactor #(
       stage2_trailing <= stage1_trailing;
       stage2_tile_end <= stage1_tile_end;
       for (int i = 0; i < LANES; i++) begin
-        stage2_place_a[i] <= 8'd1 << slot_rank_a[i];
-        stage2_place_b[i] <= 8'd1 << slot_rank_b[i];
-        stage2_place_f[i] <= 8'd1 << rank_f[i];
+        stage2_place_a[i] <= place_a[i];
+        stage2_place_b[i] <= place_b[i];
+        stage2_place_f[i] <= place_f[i];
       end
       stage2_count_a <= count_a;
       stage2_count_b <= count_b;
@@ -417,13 +434,15 @@ module vbs_compactor #(
   logic        entry_push;
   logic        entry_pop;
 
-  assign entry_ready = !stage2_new_draw || entry_count != 3'd0 || table_read_done;
-  assign entry = (entry_count != 3'd0) ? entry_queue[entry_head] : table_read_entry;
+  // The entry is always taken from the queue, one cycle after it arrives, so that the
+  // coarse bit, which selects every slot image, starts from a register.
+  assign entry_ready = !stage2_new_draw || entry_count != 3'd0;
+  assign entry = entry_queue[entry_head];
   assign segment_entry = stage2_new_draw ? entry : draw_entry;
   assign stage2_move = stage2_valid && entry_ready && stage3_accept;
   assign take_entry = stage2_move && stage2_new_draw;
-  assign entry_pop = take_entry && entry_count != 3'd0;
-  assign entry_push = table_read_done && !(take_entry && entry_count == 3'd0);
+  assign entry_pop = take_entry;
+  assign entry_push = table_read_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -646,16 +665,60 @@ module vbs_compactor #(
   assign proceed = stage3_valid && !close_pending && (!emit || final_free);
 
   // Position s takes rank (s - base) mod 8, and belongs to the next warp below base.
+  // The selects are registered one cycle ahead from the next fill count, because each
+  // one fans out to a whole slot.
+  logic [3:0] warp_count_next;
+  logic       next_new_draw;
+  logic [3:0] next_count;
+  logic [3:0] next_base;
+  logic [7:0] select_next [8];
+  logic [7:0] select [8];
+  logic [7:0] next_placed_next;
+
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
+    warp_count_next = warp_count;
+    if (reset) begin
+      warp_count_next = '0;
+    end else if (close_pending && final_free) begin
+      warp_count_next = '0;
+    end else if (proceed) begin
+      if (close_now) begin
+        warp_count_next = '0;
+      end else if (overflow) begin
+        warp_count_next = 4'(total - 5'd8);
+      end else begin
+        warp_count_next = total[3:0];
+      end
+    end
+
+    next_new_draw = stage2_move ? stage2_new_draw : stage3_new_draw;
+    next_count = stage2_move ? count_in : stage3_count;
+    next_base = (next_new_draw && warp_count_next != 4'd0) ? 4'd8 : warp_count_next;
+    for (int p = 0; p < 8; p++) begin
       logic [2:0] rank;
 
-      rank = 3'(s) - base[2:0];
-      placed[s] = '0;
-      if (4'(rank) < stage3_count) begin
-        placed[s] = stage3_ranked[SLOT*rank +: SLOT];
+      rank = 3'(p) - next_base[2:0];
+      select_next[p] = '0;
+      if (4'(rank) < next_count) begin
+        select_next[p][rank] = 1'b1;
       end
-      placed_next[s] = 4'(s) < base;
+      next_placed_next[p] = 4'(p) < next_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select <= select_next;
+    placed_next <= next_placed_next;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      placed[p] = '0;
+      for (int r = 0; r < 8; r++) begin
+        if (select[p][r]) begin
+          placed[p] = placed[p] | stage3_ranked[SLOT*r +: SLOT];
+        end
+      end
     end
 
     for (int s = 0; s < 8; s++) begin
@@ -766,18 +829,11 @@ module vbs_compactor #(
       open_in_final <= 1'b0;
       stage3_merged <= 1'b0;
     end else begin
+      warp_count <= warp_count_next;
       if (close_pending && final_free) begin
         close_pending <= 1'b0;
-        warp_count <= '0;
       end else if (proceed) begin
         close_pending <= stage3_tile_end && overflow;
-        if (close_now) begin
-          warp_count <= '0;
-        end else if (overflow) begin
-          warp_count <= 4'(total - 5'd8);
-        end else begin
-          warp_count <= total[3:0];
-        end
         if (stage3_new_draw) begin
           warp_draw_id <= stage3_draw;
           warp_entry <= stage3_entry;

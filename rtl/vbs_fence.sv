@@ -1,11 +1,8 @@
 // Draw-order fence and the output register at the east edge.
-// Draw-state words from configuration packets wait in a queue, each tagged with the
-// number of tiles started before it, and go to the table only once every earlier tile
-// has made its last table read. While the queue head belongs to the tile at the
-// compactor's read side, that tile's reads are held. After reset the whole table is
-// cleared first. The output register loads whenever out_ready is high or it is empty,
-// through its clock gates, and a skid register behind it lets the compactor see a
-// registered ready.
+// Draw-state words wait in a queue, tagged with the number of tiles started before them,
+// and are written only once every earlier tile has made its last table read, while the
+// reads of later tiles are held. The output register loads through clock gates enabled
+// straight from out_ready, with a skid register behind it for a registered ready.
 module vbs_fence (
   input  logic         clk,
   input  logic         reset,

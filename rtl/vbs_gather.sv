@@ -239,6 +239,7 @@ module vbs_gather #(
     end
   end
 
+  // the read addresses load whenever a group waits, only the enables follow the grants
   for (genvar b = 0; b < 8; b++) begin : bank
     vbs_gated_register #(
       .WIDTH (6)
@@ -246,7 +247,7 @@ module vbs_gather #(
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
-      .enable   (issue_wave && bank_read[b]),
+      .enable   (queue_has),
       .data_in  (bank_address[b*6 +: 6]),
       .data_out (record_read_address[b*6 +: 6])
     );
@@ -326,7 +327,6 @@ module vbs_gather #(
   logic [LANES-1:0]     group_lane_valid;
   logic [LANES*8-1:0]   group_index;
   logic                 group_last;
-  logic                 group_slot;
 
   assign free_entry = queue[free_pointer[2:0]];
   assign group_move = group_complete && (!output_valid || sorted_ready);
@@ -353,14 +353,14 @@ module vbs_gather #(
   end
 
   vbs_gated_register #(
-    .WIDTH (ENTRY)
+    .WIDTH (ENTRY - 1)
   ) u_group_info (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
     .enable   (accept),
-    .data_in  (free_entry),
-    .data_out ({group_slot, group_last, group_lane_valid, group_index})
+    .data_in  (free_entry[ENTRY-2:0]),
+    .data_out ({group_last, group_lane_valid, group_index})
   );
 
   always_ff @(posedge clk) begin

@@ -15,6 +15,7 @@ module vbs_scatter #(
   input  logic                group_half,
   input  logic [LANES-1:0]    lane_valid,
   input  logic [LANES*5-1:0]  lane_digit,
+  input  logic [LANES*32-1:0] lane_bucket,
   input  logic [LANES*18-1:0] lane_descriptor,
   output logic                stall,
 
@@ -38,7 +39,9 @@ module vbs_scatter #(
   logic [7:0]   destination [LANES];
   logic [LANES*8-1:0] destination_bits;
 
-  // rank among earlier lanes and running bucket offsets
+  // Rank among earlier lanes and running bucket offsets. The bucket counts come
+  // from the lanes' one-hot digits, decoded ahead of the first stage, because the
+  // offsets update is the longest path of this stage.
   always_comb begin
     logic [3:0] rank;
     logic [3:0] bucket_count;
@@ -57,9 +60,7 @@ module vbs_scatter #(
     for (int bucket = 0; bucket < 32; bucket++) begin
       bucket_count = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_valid[lane] && lane_digit[lane*5 +: 5] == bucket) begin
-          bucket_count = bucket_count + 4'd1;
-        end
+        bucket_count = bucket_count + 4'(lane_bucket[lane*32 + bucket]);
       end
       offsets_next[bucket*8 +: 8] = offsets_load ? offsets_in[bucket*8 +: 8] : offsets[bucket*8 +: 8] + 8'(bucket_count);
     end
@@ -152,12 +153,13 @@ module vbs_scatter #(
   end
 
   always_ff @(posedge clk) begin
-    if (|bank_enable) begin
+    if (pending_any) begin
       write_half <= held_half;
     end
   end
 
-  // bank registers beside the macros
+  // Bank registers beside the macros. They load whenever a group is pending, because
+  // a gate enable taken from the grants would come too late for the clock gate.
   for (genvar b = 0; b < 8; b++) begin : bank
     logic [23:0] stored;
 
@@ -167,7 +169,7 @@ module vbs_scatter #(
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
-      .enable   (bank_enable[b]),
+      .enable   (pending_any),
       .data_in  (bank_word[b]),
       .data_out (stored)
     );

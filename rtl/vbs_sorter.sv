@@ -72,6 +72,7 @@ module vbs_sorter #(
   logic        s1_half;
   logic [LANES-1:0]    s1_lane_valid;
   logic [LANES*5-1:0]  s1_digit;
+  logic [LANES*32-1:0] s1_bucket;
   logic [LANES*18-1:0] s1_descriptor;
 
   logic        pending_any;
@@ -255,6 +256,7 @@ module vbs_sorter #(
   logic                s1_next_half;
   logic [LANES-1:0]    s1_next_lane_valid;
   logic [LANES*5-1:0]  s1_next_digit;
+  logic [LANES*32-1:0] s1_next_bucket;
   logic [LANES*18-1:0] s1_next_descriptor;
 
   always_comb begin
@@ -275,6 +277,11 @@ module vbs_sorter #(
         s1_next_descriptor[lane*18 +: 18] = head_items[lane*19 +: 18];
       end
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bucket = 0; bucket < 32; bucket++) begin
+        s1_next_bucket[lane*32 + bucket] = s1_next_lane_valid[lane] && s1_next_digit[lane*5 +: 5] == bucket;
+      end
+    end
     s1_next_valid = (state == FIRST_PASS) || head_valid;
     s1_next_half = (state != FIRST_PASS);
   end
@@ -288,14 +295,14 @@ module vbs_sorter #(
   end
 
   vbs_gated_register #(
-    .WIDTH (LANES*24 + 1)
+    .WIDTH (LANES*56 + 1)
   ) u_first_stage (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
     .enable   (!stall),
-    .data_in  ({s1_next_half, s1_next_lane_valid, s1_next_digit, s1_next_descriptor}),
-    .data_out ({s1_half, s1_lane_valid, s1_digit, s1_descriptor})
+    .data_in  ({s1_next_half, s1_next_lane_valid, s1_next_digit, s1_next_bucket, s1_next_descriptor}),
+    .data_out ({s1_half, s1_lane_valid, s1_digit, s1_bucket, s1_descriptor})
   );
 
   // scatter into the descriptor banks
@@ -309,6 +316,7 @@ module vbs_sorter #(
     .group_half      (s1_half),
     .lane_valid      (s1_lane_valid),
     .lane_digit      (s1_digit),
+    .lane_bucket     (s1_bucket),
     .lane_descriptor (s1_descriptor),
     .stall           (stall),
     .offsets_load    (prefix_done),
