@@ -501,8 +501,10 @@ module vbs_compactor #(
       coarse_image[0] = 1'b1;
       coarse_image[1] = 1'b1;
       coarse_image[9:2] = {2'b00, lane[91:86]};
-      coarse_image[10 + 32'(quad)] = 1'b1;
-      coarse_image[14 + 20*32'(quad) +: 20] = lane[19:0];
+      for (int j = 0; j < 4; j++) begin
+        coarse_image[10 + j] = (quad == 2'(j));
+        coarse_image[14 + 20*j +: 20] = (quad == 2'(j)) ? lane[19:0] : 20'd0;
+      end
       image[i] = (coarse && stage2_full[i]) ? coarse_image : fine_image;
       to_open[i] = use_b && stage2_cont[i] && stage2_full[i];
       if (!coarse) begin
