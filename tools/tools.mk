@@ -1,0 +1,27 @@
+# Tools of the flow, their fixed options and versions
+
+THREADS := 4
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -n 1)
+PNR_VERSION   := $(shell $(PNR) -version 2>&1 | head -n 1)
+SIM_VERSION   := $(shell $(SIM) --version 2>&1 | head -n 1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>&1 | head -n 1)
+
+SYNTH_SCRIPT := tools/synth.tcl
+EQUIV_SCRIPT := tools/eqcheck.sh
+EQUIV_JOB    := tools/eqcheck.yaml.in
+
+# $(call synthesize,LIB_LIST,SDC,OUT_DIR,RTL_FILES)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
+
+# $(call prove_equal,NETLIST,STAGES_DIR,WORK_DIR,LIB_LIST,RTL_FILES)
+prove_equal = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) $(5)
+
+# The layout scripts take OpenROAD's commands, so the router runs them as they stand.
+# $(call layout,SCRIPT)
+layout = $(PNR) -exit -no_init -threads $(THREADS) $(1)
