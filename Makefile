@@ -1,0 +1,121 @@
+# Busselton-VBS build, from the derived libraries to the routed block
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+TOP          := busselton_vbs
+BUILD        ?= build
+LIBS         := $(BUILD)/libs
+SYNTH_DIR    := $(BUILD)/synth
+STAMPS       := $(BUILD)/stamps
+EQUIV_DIR  := $(BUILD)/equiv
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC   := constraints/func.sdc
+SDC_SHIFT  := constraints/shift.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+SIGNOFF    := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+# Content stamps
+# $(call stamp,NAME,FILES,TEXT) declares $(STAMPS)/NAME.stamp, which holds a
+# hash of the files' content and the text and is rewritten only when that hash
+# changes. A stage depends on its stamp, never on the dates of its inputs.
+define stamp
+$(STAMPS)/$(1).stamp: $(2) FORCE
+	@scripts/stamp.sh $$@ -t '$(1) $(strip $(3))' $(2)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Libraries
+LIB_SOURCES := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_*_nldm_*.lib*)))
+LIB_SOURCES += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LIB_LISTS   := $(LIBS)/SS.list $(LIBS)/TT.list $(LIBS)/FF.list
+
+$(eval $(call stamp,libs,scripts/derive_libs.py $(LIB_SOURCES),$(PLATFORM_DIR)))
+
+$(LIB_LISTS) &: $(STAMPS)/libs.stamp
+	rm -rf $(LIBS)
+	python3 scripts/derive_libs.py --platform $(PLATFORM_DIR) --out $(LIBS) --jobs $(THREADS)
+
+.PHONY: libs
+libs: $(LIB_LISTS)
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(eval $(call stamp,synth,$(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) $(SDC_HELPER) scripts/cell_report.py $(STAMPS)/libs.stamp,$(SYNTH_VERSION) threads $(THREADS)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.stamp | $(LIB_LISTS)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	start=$$(date +%s); \
+	$(call synthesize,$(LIBS)/SS.list,$(SDC_FUNC),$(SYNTH_DIR),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis_seconds $$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/runtime.txt
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	python3 scripts/cell_report.py $@ -o $(SYNTH_DIR)/cells.txt || { mv $@ $@.rejected; exit 1; }
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Layout
+# flow/flow.mk appends its stage targets to FLOW_STAGES and the netlists that
+# they write to FLOW_NETLISTS, both in flow order, and may set EARLY_INPUT to
+# the placed DEF. A stage it does not provide fails when asked for.
+FLOW_STAGES    :=
+FLOW_NETLISTS  :=
+LAYOUT_STAGES  := floorplan place cts route final
+-include flow/flow.mk
+
+define missing_stage
+.PHONY: $(1)
+$(1):
+	@echo "$(1): the flow has no such stage yet" >&2; exit 1
+endef
+$(foreach stage,$(filter-out $(FLOW_STAGES),$(LAYOUT_STAGES)),$(eval $(call missing_stage,$(stage))))
+
+.PHONY: all
+all: libs synth $(FLOW_STAGES)
+
+# Equivalence of the last netlist that the flow wrote, or of NETLIST
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	netlist="$(NETLIST)"; \
+	if [ -z "$$netlist" ]; then \
+	  for candidate in $(SYNTH_NETLIST) $(FLOW_NETLISTS); do \
+	    if [ -f "$$candidate" ]; then netlist=$$candidate; fi; \
+	  done; \
+	fi; \
+	echo "equivalence: $$netlist"; \
+	$(call prove_equal,$$netlist,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(LIBS)/SS.list,$(RTL))
+
+# Sign-off
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.PHONY: early
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF) --early $(EARLY_INPUT)
+
+.PHONY: signoff
+signoff: all
+	signoff run $(SIGNOFF)
+
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) all
+	$(MAKE) equiv
+	$(MAKE) early
+
+-include tools/sim.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(LIBS) $(SYNTH_DIR) $(STAMPS) $(EQUIV_DIR)

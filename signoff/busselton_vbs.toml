@@ -1,0 +1,69 @@
+include = "signoff/busselton_vbs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/busselton_vbs.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# derived library set: 80 ps data and 45 ps clock transition caps
+[[corner]]
+name = "SS"
+lib = ["build/libs/SS/asap7sc7p5t_*.lib"]
+
+[[corner]]
+name = "TT"
+lib = ["build/libs/TT/asap7sc7p5t_*.lib"]
+
+[[corner]]
+name = "FF"
+lib = ["build/libs/FF/asap7sc7p5t_*.lib"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { SS = "build/libs/SS/fakeregfile_64x64.lib", TT = "build/libs/TT/fakeregfile_64x64.lib", FF = "build/libs/FF/fakeregfile_64x64.lib" }
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { SS = "build/libs/SS/fakeram_256x64.lib", TT = "build/libs/TT/fakeram_256x64.lib", FF = "build/libs/FF/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains are stitched by location after placement"
+
+# drivers and loads, as the constraints state them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# shift mode: the tester drives and samples at half the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset from outside, released through the two-stage synchronizer in u_clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronizer, and rst_n is held high while shifting"
