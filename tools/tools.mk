@@ -15,6 +15,7 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>&1 | head -n 1)
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_SCRIPT := tools/eqcheck.sh
 EQUIV_JOB    := tools/eqcheck.yaml.in
+PNR_HOOKS    := tools/layout_hooks.tcl
 
 # $(call synthesize,LIB_LIST,SDC,OUT_DIR,RTL_FILES)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
