@@ -1,0 +1,111 @@
+# Layout stages of busselton_vbs, included by the Makefile
+#
+# Each stage reads the checkpoint of the one before and writes its own .odb
+# and a DEF for the open tools. A stage runs again when the content of its
+# scripts, its settings or the stage before it changes.
+
+LAYOUT_DIR     := $(BUILD)/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_PIN     ?=
+LAYOUT_HOOKS   ?= $(PNR_HOOKS)
+OPENROAD       ?= openroad
+
+layout_env = NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(SDC_FUNC)" LIB_LIST=$(LIBS)/SS.list \
+             LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
+
+# $(call run_stage,NAME)
+define run_stage
+	mkdir -p $(LAYOUT_DIR)
+	start=$$(date +%s); \
+	$(layout_env) $(LAYOUT_PIN) $(let THREADS,$(LAYOUT_THREADS),$(call layout,flow/$(1).tcl)) > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	echo "$(1)_seconds $$(( $$(date +%s) - start ))" > $(LAYOUT_DIR)/$(1).runtime
+endef
+
+# Floorplan: outline, macros, channels, taps, pins, clock root, grid, scan flops
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/load.tcl flow/settings.tcl flow/settings/platform.tcl \
+                    flow/settings/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+                    flow/pin_order.cfg flow/clock_root.tcl flow/grid.tcl \
+                    $(SYNTH_NETLIST) $(SDC_FUNC) $(STAMPS)/libs.stamp $(LAYOUT_HOOKS)
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
+
+$(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(STAMPS)/floorplan.stamp | $(LIB_LISTS)
+	$(call run_stage,floorplan)
+
+.PHONY: floorplan
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+
+# Place: global placement, scan stitch, port buffers, repair, legal placement
+PLACE_INPUTS := flow/place.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(STAMPS)/floorplan.stamp
+
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
+
+$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v &: \
+        $(STAMPS)/place.stamp $(LAYOUT_DIR)/floorplan.odb
+	$(call run_stage,place)
+
+.PHONY: place
+place: $(LAYOUT_DIR)/place.odb
+
+# Clock tree: trunk and H-tree of our own, clock gates sized, leaf trees
+CTS_INPUTS := flow/cts.tcl flow/settings/cts.tcl flow/clock_trunk.tcl flow/clock_gates.tcl \
+              flow/sram_clocks.tcl $(STAMPS)/place.stamp
+
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
+
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.v &: \
+        $(STAMPS)/cts.stamp $(LAYOUT_DIR)/place.odb
+	$(call run_stage,cts)
+
+.PHONY: cts
+cts: $(LAYOUT_DIR)/cts.odb
+
+FLOW_STAGES   += floorplan place cts
+FLOW_NETLISTS += $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/cts.v
+EARLY_INPUT   := $(LAYOUT_DIR)/place.def
+
+# Floorplan and scan targets of the layout, and the check's own test on a
+# spoiled copy of the placed DEF, which it must reject
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
+	@for def in $^; do \
+	  CHECK_DEF=$$def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $$def.check 2>&1 || { grep -E "FAIL|Error" $$def.check; exit 1; }; \
+	  grep -E "^(PASS|FAIL)|check_floorplan" $$def.check; \
+	done
+
+check-floorplan-test: $(LAYOUT_DIR)/place.def
+	BAD_FROM=$< BAD_TO=$(LAYOUT_DIR)/spoiled.def $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/floorplan_bad.tcl > $(LAYOUT_DIR)/spoiled.log 2>&1
+	@if CHECK_DEF=$(LAYOUT_DIR)/spoiled.def $(OPENROAD) -no_init -no_splash -exit \
+	     scripts/check_floorplan.tcl > $(LAYOUT_DIR)/spoiled.check 2>&1; then \
+	  echo "check_floorplan passed a spoiled layout" >&2; exit 1; \
+	fi
+	@for item in macros keep_outs pins scan_chains; do \
+	  grep -q "^FAIL  $$item " $(LAYOUT_DIR)/spoiled.check \
+	    || { echo "check_floorplan missed the spoiled $$item" >&2; exit 1; }; \
+	done
+	@echo "check_floorplan rejects the spoiled layout"
+
+# Share of the clock trunk on M6 and M7, from a routed DEF (ROUTED_DEF), and
+# the script's own test on a trunk routed low
+.PHONY: check-trunk check-trunk-test
+ROUTED_DEF ?= $(LAYOUT_DIR)/route.def
+check-trunk: $(ROUTED_DEF)
+	python3 scripts/trunk_layers.py $<
+
+check-trunk-test:
+	@if python3 scripts/trunk_layers.py tests/cases/trunk_layers_bad.def; then \
+	  echo "trunk_layers.py passed a trunk routed low" >&2; exit 1; \
+	fi
+	@echo "trunk_layers.py rejects the trunk routed low"
+
+# Picture of the placed layout
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+
+.PHONY: picture
+picture: $(LAYOUT_DIR)/place.png

@@ -1,0 +1,150 @@
+# Route stage: timing repair at two corners, global and detailed routing, fill
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/settings/route.tcl
+
+foreach name {LIB_LIST LAYOUT_DIR SDC_FILES} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
+}
+set layout_dir $::env(LAYOUT_DIR)
+file mkdir $layout_dir/reports
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+
+# One library set a corner, from the lists beside LIB_LIST
+define_corners {*}$timing_corners
+set lib_dir [file dirname $::env(LIB_LIST)]
+foreach corner $timing_corners {
+    set list_file [open $lib_dir/$corner.list]
+    set lib_files [split [string trim [read $list_file]] "\n"]
+    close $list_file
+    if {[llength $lib_files] == 0} {
+        error "$lib_dir/$corner.list names no library"
+    }
+    foreach lib $lib_files {
+        read_liberty -corner $corner $lib
+    }
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+proc run_hook {name args} {
+    if {[info procs hook_$name] ne ""} {
+        hook_$name {*}$args
+    }
+}
+
+# Slack at each corner, one line a corner
+proc report_corners {label} {
+    global timing_corners layout_dir
+    set report [open $layout_dir/reports/route_slack.rpt a]
+    foreach corner $timing_corners {
+        set wns [worst_slack -max -corner $corner]
+        set tns [total_negative_slack -max -corner $corner]
+        set hold [worst_slack -min -corner $corner]
+        set line [format "%-14s %-3s wns %8.1f ps  tns %10.1f ps  hold %7.1f ps" \
+            $label $corner $wns $tns $hold]
+        puts $line
+        puts $report $line
+    }
+    close $report
+}
+
+read_db $layout_dir/cts.odb
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+file delete $layout_dir/reports/route_slack.rpt
+
+set block [ord::get_db_block]
+
+# Trunk nets were fixed by the clock tree stage and keep their layers
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+if {[llength $trunk_nets] > 0} {
+    run_hook trunk_layers $trunk_nets $trunk_layers
+}
+
+# Repair on placement estimates
+estimate_parasitics -placement
+report_corners placed
+repair_timing -setup -setup_margin $route_setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# Global route, then repair on its estimates
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -congestion_report_file $layout_dir/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners global
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $layout_dir/reports/route_congestion.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_corners repaired
+
+# Detailed route
+detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $drc_iterations
+set drc_count 0
+if {[file exists $layout_dir/reports/route_drc.rpt]} {
+    set drc_file [open $layout_dir/reports/route_drc.rpt]
+    foreach line [split [read $drc_file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr drc_count
+        }
+    }
+    close $drc_file
+}
+puts "router violations: $drc_count"
+
+# Fill, taps kept
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $layout_dir/route.odb
+write_def $layout_dir/route.def
+write_verilog $layout_dir/route.v
+
+# Slack on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/route.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $layout_dir/route.spef
+}
+report_corners extracted
+set summary [open $layout_dir/reports/route_summary.rpt w]
+puts $summary "router_violations $drc_count"
+close $summary
+report_checks -corner $setup_corner -path_delay max -group_path_count 10 \
+    > $layout_dir/reports/route_setup.rpt
+report_checks -corner $hold_corner -path_delay min -group_path_count 10 \
+    > $layout_dir/reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $layout_dir/reports/route_electrical.rpt
+if {$drc_count > 0} {
+    error "the router left $drc_count violations"
+}

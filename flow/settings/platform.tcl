@@ -1,0 +1,17 @@
+# Platform views and cells
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeregfile_64x64.lef \
+    $platform_dir/lef/fakeram_256x64.lef]
+set site_name asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Signals and clocks up to M7, M8 and M9 carry the grid alone
+set signal_layers {M2 M7}
+set clock_layers {M2 M7}

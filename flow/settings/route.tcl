@@ -1,0 +1,21 @@
+# Routing settings
+
+# Setup is repaired at SS and hold at FF, in one session with both corners
+set timing_corners {SS FF}
+set setup_corner SS
+set hold_corner FF
+
+# The SRAM inputs carry 50 ps of hold in their views. The margin covers the
+# difference between global-route estimates and extraction at FF.
+set hold_margin_ps 5
+set route_setup_margin_ps 0
+set hold_buffer_percent 10
+
+# Global routing capacity held back on every signal layer
+set route_adjustment 0.25
+
+# Detailed routing
+set drc_iterations 64
+
+# Fill, by the platform's filler cells, in the three flavours
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
