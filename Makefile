@@ -109,10 +109,7 @@ signoff: all
 
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
-	$(MAKE) all
-	$(MAKE) equiv
-	$(MAKE) early
+	scripts/ci.sh
 
 -include tools/sim.mk
 

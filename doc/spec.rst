@@ -91,8 +91,13 @@ Sizing
 ~~~~~~
 
 ``SORT_LANES`` (4 to 8) sets the lanes of the sorter and the gather. A tile takes about 768/lanes
-cycles of sorting, 96 at eight lanes. The first synthesis gives the cell count, and lanes are set
-to come nearest 80,000 placed instances. The first-warp limit is stated at eight lanes.
+cycles of sorting, 96 at eight lanes. The plan expected about 60,000 synthesized cells and 80,000
+placed instances at eight lanes. The first synthesis gave 71,203 cells (22,091 flops, 908 clock
+gates) and placement 112,734 instances, taps and repair buffers included. Fewer lanes would
+shrink the sorter and gather, but the first-warp latency then misses its limit (150 cycles at six
+lanes, 214 at four), so we keep eight lanes and take the larger size as the planned one. The
+extra cells are registers that the first estimate left out: the two-slot key buffer (5,120
+flops), the writer's input skid (1,028) and the group registers of the gather and compactor.
 
 Memories
 --------
@@ -193,7 +198,10 @@ The outline is a rectangle twice as wide as tall, sized for 62% starting utiliza
 cell area with scan flops and taps, plus macro area, over the core area. The first estimate was
 9,000 um2 of cells and 6,320 um2 of macros (24 register files of 8.36 x 28 um and one table of
 16.72 x 42 um), which gives 24,710 um2 of core, about 222 x 111 um. The outline is computed from
-the synthesized netlist until RTL freeze and then fixed in the layout settings.
+the synthesized netlist until RTL freeze and then fixed in the layout settings. With the first
+full synthesis (13,335 um2 of cells with scan flops and taps) the core is 253.8 x 125.8 um and the
+die 255.96 x 127.98 um, at 61.8% starting utilization. The regions below scale with the core
+width.
 
 The data flow runs west to east along a central logic band.
 

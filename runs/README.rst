@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each layout or synthesis run that decided something. Slacks are at SS with the
+derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
+Runs marked scratch were made outside the committed tree, on the RTL of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - s01
+     - scratch
+     - synthesis
+     - -156 (estimate)
+     -
+     -
+     -
+     -
+     - 17,333
+     - :doc:`s01_first_synthesis`
+   * - s02
+     - 716d001
+     - synthesis
+     - -83 (estimate)
+     -
+     -
+     -
+     -
+     - 17,916
+     - :doc:`s01_first_synthesis`
+   * - p01
+     - scratch
+     - placement
+     - -141
+     -
+     - not read
+     -
+     -
+     -
+     - :doc:`p01_placement`
+   * - p02
+     - 3d63642
+     - placement
+     - -35.7
+     - -84
+     - not read
+     - 94 edges, 95 tracks (estimate)
+     -
+     - 22,970
+     - :doc:`p01_placement`
+   * - c01
+     - scratch (p02's RTL)
+     - clock tree
+     - +16.9
+     - 0
+     - not read
+     -
+     -
+     -
+     - :doc:`c01_clock_tree`

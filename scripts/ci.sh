@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# CI steps: each runs to its end, and the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+logs=build/ci
+mkdir -p "$logs"
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# function: lock, design, bench, coverage, mutants
+step signoff_function signoff run signoff/busselton_vbs.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
+
+# model self-checks
+step model_tests python3 -m unittest discover -s model
+
+# the project's own checks seen to fail on bad input
+step slack_gate_test bash -c '! python3 scripts/slack_gate.py tests/cases/slack_gate_bad.log --pending /dev/null'
+step trunk_layers_test make check-trunk-test
+
+# the flow at full size, as far as it goes
+step flow make all
+for stage in place cts route; do
+  if [ -f "build/layout/$stage.log" ]; then
+    step "slack_$stage" python3 scripts/slack_gate.py "build/layout/$stage.log"
+  fi
+done
+step floorplan_check make check-floorplan check-floorplan-test
+step equivalence make equiv
+step early_signoff signoff run signoff/busselton_vbs.toml --early build/layout/place.def --out build/signoff/ci_early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
