@@ -17,6 +17,10 @@ set core_ly [expr {double([$core yMin]) / $db_units}]
 set core_w [expr {double([$core dx]) / $db_units}]
 set core_h [expr {double([$core dy]) / $db_units}]
 
+# Clock gates split and placed beside their registers first, so that every
+# copy joins the cluster nearest to it and not the one of its original gate
+source $flow_dir/clock_gates.tcl
+
 source $flow_dir/clock_trunk.tcl
 
 # Legal places for the trunk, then keep it as built
@@ -47,13 +51,7 @@ puts $trunk_report [format "cluster inputs: latest %.1f ps, spread %.1f ps" \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 close $trunk_report
 
-# Clock gates sized for their registers, so that the trees behind them stay
-# shallow
-source $flow_dir/clock_gates.tcl
-
-# Leaf trees under each cluster buffer and behind each clock gate. The SRAM clock pins wait off the
-# tree, so that the builder puts them on no tree of their own, and then get
-# a buffer beside a leaf buffer of their cluster.
+# SRAM clock pins come off the cluster nets and get buffers of their own
 set sram_pins {}
 foreach net $leaf_nets {
     foreach iterm [$net getITerms] {
@@ -63,33 +61,78 @@ foreach net $leaf_nets {
         }
     }
 }
-set tree_nets {}
-foreach net $leaf_nets {
-    lappend tree_nets [$net getName]
-}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend tree_nets [$gated getName]
+source $flow_dir/sram_clocks.tcl
+
+# Leaf level
+# Registers without a gate sit behind a buffer in its place, so that every
+# sink sees the same depth. Below each cluster buffer, one level of leaf
+# buffers then drives the gates, these buffers and the SRAM buffers. A
+# cluster with more leaves than one buffer should drive gets further cluster
+# buffers, each at the centre of its share of the leaves, and the first
+# keeps the share nearest to it.
+set leaf_cells $sram_clock_cells
+set leaf_count 0
+set free_count 0
+set cluster_copies 0
+foreach cluster $cluster_cells net $leaf_nets {
+    set free {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {![string match ICG* $master_name] && ![string match BUF* $master_name]} {
+                lappend free $iterm
+            }
         }
     }
-}
-set_wire_rc -clock -layer $leaf_wire_layer
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_buffers -root_buf $cluster_buffer \
-    -sink_clustering_enable -sink_clustering_size $leaf_cluster_size \
-    -sink_clustering_max_diameter $leaf_cluster_diameter_um -balance_levels -apply_ndr none
-
-source $flow_dir/sram_clocks.tcl
-estimate_parasitics -placement
-repair_clock_nets
-for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    if {[step_up_clock_gates] == 0} {
-        break
+    if {[llength $free] > 0} {
+        foreach group [group_pins $free $gate_group_size $gate_group_span_um] {
+            lappend leaf_cells [add_clock_driver [size_for [llength $group] $free_buffer_sizes] \
+                clock_free_$free_count $net $group]
+            incr free_count
+        }
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set leaf_pins {}
+    foreach group [group_pins $sinks $leaf_group_size $leaf_group_span_um] {
+        set leaf [add_clock_driver [size_for [llength $group] $leaf_buffer_sizes] clock_leaf_$leaf_count $net $group]
+        lappend leaf_cells $leaf
+        lappend leaf_pins [$leaf findITerm A]
+        incr leaf_count
+    }
+    set input [[$cluster findITerm A] getNet]
+    lassign [$cluster getLocation] cluster_x cluster_y
+    set parts {}
+    foreach part [group_pins $leaf_pins $cluster_leaves 1e6] {
+        lassign [centre_of $part] x y
+        lappend parts [list [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}] $part]
+    }
+    set parts [lmap entry [lsort -real -index 0 $parts] {lindex $entry 1}]
+    foreach part [lrange $parts 1 end] {
+        $input setDoNotTouch 0
+        lappend leaf_cells [add_clock_driver [[$cluster getMaster] getName] [$cluster getName]_$cluster_copies $input $part]
+        $input setDoNotTouch 1
+        incr cluster_copies
     }
 }
+puts "leaf level: $leaf_count leaf buffers, $free_count buffers for free registers, $cluster_copies more cluster buffers"
 detailed_placement
+
+# Sizes of the leaf level and the gates: first for the slew limit, then
+# toward one arrival at the registers
+set_wire_rc -clock -layer $leaf_wire_layer
+size_clock_cells $leaf_cells $clock_sizing_passes
+detailed_placement
+set clock_nets {}
+foreach inst $leaf_cells {
+    lappend clock_nets [[[$inst findITerm Y] getNet] getName]
+}
+set_dont_touch [get_cells [lmap inst $leaf_cells {$inst getName}]]
+set_dont_touch [get_nets $clock_nets]
 
 global_connect
 

@@ -4,25 +4,45 @@
 # htree_levels splits to the cluster buffers: the first split runs east and
 # west, the second north and south, the rest east and west again. A large
 # buffer beside the root mux drives the trunk, because the mux is weak.
+# Every level is buffered. With the last fork unbuffered, one level-2 buffer
+# drove four clusters and all their extra cluster buffers across a quarter of
+# the core, and those inputs saw up to 155 ps of slew.
 # Clock inverters as repeaters gained 8 ps at the clusters and broke the
 # slew limit with their 12 fF inputs, so the trunk stays on buffers.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_repeater BUFx24_ASAP7_75t_SL
-set trunk_spacing_um 80.0
+set trunk_spacing_um 100.0
 set htree_levels 4
-set htree_buffered_levels {0 1 2}
+set htree_buffered_levels {0 1 2 3}
 set htree_buffer BUFx24_ASAP7_75t_SL
 set cluster_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 
-# Leaf trees below the cluster buffers
-set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Leaf level below the cluster buffers, sized by load count
+set leaf_group_size 12
+set leaf_group_span_um 40.0
+set leaf_buffer_sizes {4 BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 12 BUFx12f_ASAP7_75t_SL}
+set cluster_leaves 10
 set leaf_wire_layer M5
 set clock_slew_limit_ps 45
-set max_skew_ps 40
-set leaf_cluster_size 20
-set leaf_cluster_diameter_um 30
 set sram_clock_buffer BUFx24_ASAP7_75t_SL
 
-# Clock gates by register count: up to 8 registers take ICGx1, and so on
-set clock_gate_sizes {8 ICGx1 16 ICGx2 24 ICGx3 32 ICGx4 48 ICGx5}
+# Registers without a gate get a buffer in its place, of about its delay
+set free_buffer_sizes {8 BUFx3_ASAP7_75t_SL 16 BUFx4_ASAP7_75t_SL 24 BUFx6f_ASAP7_75t_SL}
+
+# Clock gates drive their registers directly: at most gate_group_size
+# registers within gate_group_span_um each, sized by register count
+set gate_group_size 20
+set gate_group_span_um 20.0
+set clock_gate_sizes {8 ICGx2 16 ICGx3 24 ICGx4 48 ICGx5}
+
+# Gates in SLVT: the netlist's RVT gates took up to 57 ps to their registers
+set clock_gate_vt ASAP7_75t_SL
+
+# Sizing of the leaf level and the gates toward one arrival at SS, the
+# arrival that this share of the registers' drivers reaches
+set clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set clock_gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_target_share 0.5
+set clock_tolerance_ps 8
+set clock_sizing_passes 6
