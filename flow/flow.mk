@@ -10,7 +10,8 @@ LAYOUT_PIN     ?=
 LAYOUT_HOOKS   ?= $(PNR_HOOKS)
 OPENROAD       ?= openroad
 
-layout_env = NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(SDC_FUNC)" LIB_LIST=$(LIBS)/SS.list \
+LAYOUT_SDC     := $(SDC_FUNC)
+layout_env = NETLIST=$(SYNTH_NETLIST) SDC_FILES="$(LAYOUT_SDC)" LIB_LIST=$(LIBS)/SS.list \
              LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
 
 # $(call run_stage,NAME)
@@ -109,3 +110,78 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
 
 .PHONY: picture
 picture: $(LAYOUT_DIR)/place.png
+
+# Route: repair at SS and FF, global and detailed routing, fill
+ROUTE_INPUTS := flow/corners.tcl flow/shift_hold.tcl flow/route.tcl flow/settings/route.tcl $(SDC_SHIFT) $(STAMPS)/cts.stamp
+
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
+
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/route.v $(LAYOUT_DIR)/route.spef &: \
+        $(STAMPS)/route.stamp $(LAYOUT_DIR)/cts.odb
+	$(let LAYOUT_SDC,$(SDC_SHIFT),$(call run_stage,shift_hold))
+	$(call run_stage,route)
+	grep -h "^router violations\|^extracted" $(LAYOUT_DIR)/route.log
+
+.PHONY: route
+route: $(LAYOUT_DIR)/route.odb
+
+FLOW_STAGES   += route
+FLOW_NETLISTS += $(LAYOUT_DIR)/route.v
+
+# Final: checked database, DEF, netlist and parasitics, then the GDS merged
+# from the DEF and the kit's cell layouts. The SRAM models have no layout and
+# stay black boxes.
+HANDOFF_DIR := $(BUILD)/handoff
+FINAL_INPUTS := flow/final.tcl flow/settings/final.tcl scripts/def_to_gds.py $(STAMPS)/route.stamp
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: \
+        $(STAMPS)/final.stamp $(LAYOUT_DIR)/route.odb
+	mkdir -p $(HANDOFF_DIR)
+	$(let layout_env,$(layout_env) HANDOFF_DIR=$(HANDOFF_DIR),$(call run_stage,final))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
+	  --black-box 'fakeregfile_*' --black-box 'fakeram_*' --out $@
+
+.PHONY: final
+final: $(LAYOUT_DIR)/final.gds
+
+FLOW_STAGES   += final
+FLOW_NETLISTS += $(LAYOUT_DIR)/final.v
+
+# Hand-off views: GDS, abstract, netlist, parasitics, constraints, and a
+# timing model for each corner, each written in a session of its own. The
+# models are timed from the constraints without their driving cell, which
+# would otherwise be counted into every arc.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+$(HANDOFF_DIR)/model.sdc: $(SDC_FUNC)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v "set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/model.sdc \
+        scripts/timing_model.tcl | $(LIB_LISTS)
+	$(layout_env) LIB_LIST=$(LIBS)/$*.list MODEL_CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc MODEL_LIB=$@ \
+	  $(call layout,scripts/timing_model.tcl) > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(LAYOUT_DIR)/final.gds $(HANDOFF_MODELS)
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
+	ls -l $(HANDOFF_DIR)
+
+# Picture of the routed block for the README
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH_PX=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }

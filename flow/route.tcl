@@ -1,64 +1,9 @@
 # Route stage: timing repair at two corners, global and detailed routing, fill
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings.tcl
-source $flow_dir/settings/route.tcl
+source $flow_dir/corners.tcl
 
-foreach name {LIB_LIST LAYOUT_DIR SDC_FILES} {
-    if {![info exists ::env($name)]} {
-        error "$name is not set"
-    }
-}
-set layout_dir $::env(LAYOUT_DIR)
-file mkdir $layout_dir/reports
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-
-# One library set a corner, from the lists beside LIB_LIST
-define_corners {*}$timing_corners
-set lib_dir [file dirname $::env(LIB_LIST)]
-foreach corner $timing_corners {
-    set list_file [open $lib_dir/$corner.list]
-    set lib_files [split [string trim [read $list_file]] "\n"]
-    close $list_file
-    if {[llength $lib_files] == 0} {
-        error "$lib_dir/$corner.list names no library"
-    }
-    foreach lib $lib_files {
-        read_liberty -corner $corner $lib
-    }
-}
-
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    source $::env(LAYOUT_HOOKS)
-}
-
-proc run_hook {name args} {
-    if {[info procs hook_$name] ne ""} {
-        hook_$name {*}$args
-    }
-}
-
-# Slack at each corner, one line a corner
-proc report_corners {label} {
-    global timing_corners layout_dir
-    set report [open $layout_dir/reports/route_slack.rpt a]
-    foreach corner $timing_corners {
-        set wns [worst_slack -max -corner $corner]
-        set tns [total_negative_slack -max -corner $corner]
-        set hold [worst_slack -min -corner $corner]
-        set line [format "%-14s %-3s wns %8.1f ps  tns %10.1f ps  hold %7.1f ps" \
-            $label $corner $wns $tns $hold]
-        puts $line
-        puts $report $line
-    }
-    close $report
-}
-
-read_db $layout_dir/cts.odb
+read_db $layout_dir/shift_hold.odb
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
@@ -67,7 +12,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-file delete $layout_dir/reports/route_slack.rpt
+file delete $slack_report
 
 set block [ord::get_db_block]
 
@@ -107,17 +52,16 @@ estimate_parasitics -global_routing
 report_corners repaired
 
 # Detailed route
+file delete $layout_dir/reports/route_drc.rpt
 detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $drc_iterations
 set drc_count 0
-if {[file exists $layout_dir/reports/route_drc.rpt]} {
-    set drc_file [open $layout_dir/reports/route_drc.rpt]
-    foreach line [split [read $drc_file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr drc_count
-        }
+set drc_file [open $layout_dir/reports/route_drc.rpt]
+foreach line [split [read $drc_file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr drc_count
     }
-    close $drc_file
 }
+close $drc_file
 puts "router violations: $drc_count"
 
 # Fill, taps kept

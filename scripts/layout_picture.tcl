@@ -23,7 +23,14 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.1 {*}$options $png_file
+# Microns a pixel, 0.1 unless a width in pixels is asked for
+set resolution 0.1
+if {[info exists ::env(LAYOUT_WIDTH_PX)]} {
+    set die [[ord::get_db_block] getDieArea]
+    set die_um [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set resolution [expr {$die_um / $::env(LAYOUT_WIDTH_PX)}]
+}
+save_image -resolution $resolution {*}$options $png_file
 if {![file exists $png_file]} {
     error "no picture written"
 }

@@ -11,6 +11,9 @@ set hold_margin_ps 5
 set route_setup_margin_ps 0
 set hold_buffer_percent 10
 
+# Scan shift hold, from the scan inputs and along the chains
+set shift_hold_margin_ps 5
+
 # Global routing capacity held back on every signal layer
 set route_adjustment 0.25
 

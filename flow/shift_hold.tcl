@@ -1,0 +1,27 @@
+# Hold repair in scan shift mode, ahead of the route stage
+
+# The func constraints cut the scan inputs, and a session can't drop its
+# constraints, so shift hold is repaired in a session of its own.
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/corners.tcl
+set slack_report $layout_dir/reports/shift_hold_slack.rpt
+file delete $slack_report
+
+read_db $layout_dir/cts.odb
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+estimate_parasitics -placement
+report_corners shift_placed
+repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners shift_repaired
+
+write_db $layout_dir/shift_hold.odb
