@@ -73,6 +73,7 @@ FLOW_STAGES    :=
 FLOW_NETLISTS  :=
 LAYOUT_STAGES  := floorplan place cts route final
 -include flow/flow.mk
+-include flow/checks.mk
 
 define missing_stage
 .PHONY: $(1)

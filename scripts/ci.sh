@@ -24,6 +24,9 @@ step() {
   fi
 }
 
+# the derived libraries, which the sign-off configuration names
+step libraries make libs
+
 # function: lock, design, bench, coverage, mutants
 step signoff_function signoff run signoff/busselton_vbs.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 
