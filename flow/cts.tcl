@@ -68,8 +68,9 @@ source $flow_dir/sram_clocks.tcl
 # sink sees the same depth. Below each cluster buffer, one level of leaf
 # buffers then drives the gates, these buffers and the SRAM buffers. A
 # cluster with more leaves than one buffer should drive gets further cluster
-# buffers, each at the centre of its share of the leaves, and the first
-# keeps the share nearest to it.
+# buffers on the same H-tree net. Every cluster buffer then moves to the
+# centre of its share of the leaves, the first keeping the share nearest to
+# it, and is sized with the leaf level.
 set leaf_cells $sram_clock_cells
 set leaf_count 0
 set free_count 0
@@ -118,8 +119,51 @@ foreach cluster $cluster_cells net $leaf_nets {
         $input setDoNotTouch 1
         incr cluster_copies
     }
+    set master [$cluster getMaster]
+    lassign [centre_of [lindex $parts 0]] x y
+    $cluster setPlacementStatus PLACED
+    $cluster setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    lappend leaf_cells $cluster
 }
 puts "leaf level: $leaf_count leaf buffers, $free_count buffers for free registers, $cluster_copies more cluster buffers"
+
+# H-tree ends that drive more cluster buffers than htree_end_loads get
+# copies of their buffer, each at the centre of its share, on the same net
+set end_nets [dict create]
+foreach cluster $cluster_cells {
+    set net [[$cluster findITerm A] getNet]
+    dict set end_nets [$net getName] $net
+}
+set end_copies 0
+dict for {name net} $end_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    set parts {}
+    if {[llength $loads] <= $htree_end_loads} {
+        continue
+    }
+    foreach part [group_pins $loads $htree_end_loads 1e6] {
+        lassign [centre_of $part] x y
+        lappend parts [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $part]
+    }
+    set parts [lmap entry [lsort -real -index 0 $parts] {lindex $entry 1}]
+    $input setDoNotTouch 0
+    $net setDoNotTouch 0
+    foreach part [lrange $parts 1 end] {
+        add_clock_driver $htree_buffer [$driver getName]_$end_copies $input $part
+        incr end_copies
+    }
+    $input setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+puts "H-tree ends: $end_copies more end buffers"
 detailed_placement
 
 # Sizes of the leaf level and the gates: first for the slew limit, then

@@ -37,11 +37,40 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
 }
 set m9_positions [lsort -real [concat $m9_positions $m9_fill]]
 
+# Rows that end at a macro's halo are fed from one side only, and the dense
+# logic beside the north macro row dropped most there. An extra M5 pair just
+# outside each macro edge feeds those row ends, unless a regular pair is too
+# close for it.
+set m5_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set reach [expr {$macro_halo_um + $m5_pair / 2.0 + $m5_edge_gap_um}]
+        lappend m5_edges [expr {double([$box xMin]) / $db_units - $reach}] \
+            [expr {double([$box xMax]) / $db_units + $reach}]
+    }
+}
+set m5_extra {}
+foreach x [lsort -real -unique $m5_edges] {
+    set regular [expr {$core_lx + $m5_pitch_um / 2.0 + round(($x - $core_lx - $m5_pitch_um / 2.0) / $m5_pitch_um) * $m5_pitch_um}]
+    if {$x - $m5_pair / 2.0 < $core_lx || $x + $m5_pair / 2.0 > $core_lx + $core_w
+        || abs($x - $regular) < $m5_pair + $m5_spacing_um
+        || ([llength $m5_extra] > 0 && $x - [lindex $m5_extra end] < $m5_pair + $m5_spacing_um)} {
+        continue
+    }
+    lappend m5_extra $x
+}
+puts "M5 pairs beside macros: [llength $m5_extra]"
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width_um -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width_um -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width_um -spacing $m5_spacing_um \
     -pitch $m5_pitch_um -offset [expr {($m5_pitch_um - $m5_pair) / 2.0}]
+foreach x $m5_extra {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width_um -spacing $m5_spacing_um \
+        -pitch $core_w -offset [expr {$x - $core_lx - $m5_pair / 2.0}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_width_um -spacing $wide_spacing_um \
     -pitch $m8_pitch_um -offset [expr {$m8_pitch_um / 2.0}]
 foreach x $m9_positions {

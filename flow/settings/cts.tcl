@@ -8,21 +8,30 @@
 # drove four clusters and all their extra cluster buffers across a quarter of
 # the core, and those inputs saw up to 155 ps of slew.
 # Clock inverters as repeaters gained 8 ps at the clusters and broke the
-# slew limit with their 12 fF inputs, so the trunk stays on buffers.
+# slew limit with their 12 fF inputs, so the trunk stays on buffers. Two
+# trunk segments of 94 um left 44 and 53 ps at the next buffer, so the 188 um
+# from the root to the centre take three.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_repeater BUFx24_ASAP7_75t_SL
-set trunk_spacing_um 100.0
+set trunk_spacing_um 80.0
 set htree_levels 4
 set htree_buffered_levels {0 1 2 3}
 set htree_buffer BUFx24_ASAP7_75t_SL
 set cluster_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 
-# Leaf level below the cluster buffers, sized by load count
+# Leaf level below the cluster buffers, sized by load count. A cluster
+# buffer drives at most cluster_leaves leaf buffers, and an H-tree end at
+# most htree_end_loads cluster buffers. Shares are halved at the median, so
+# cluster_leaves 18 gave shares of up to 18 leaves and 67 ps at their
+# inputs, and an end with twelve cluster buffers over 46 by 47 um gave 60 ps at
+# theirs. Smaller shares put more copies of the end buffers on the level-2
+# nets, whose inputs then saw 58 to 93 ps.
 set leaf_group_size 12
 set leaf_group_span_um 40.0
 set leaf_buffer_sizes {4 BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 12 BUFx12f_ASAP7_75t_SL}
 set cluster_leaves 10
+set htree_end_loads 6
 set leaf_wire_layer M5
 set clock_slew_limit_ps 45
 set sram_clock_buffer BUFx24_ASAP7_75t_SL

@@ -29,8 +29,10 @@ set pin_order_file [file join [file dirname [file dirname [file normalize [info 
 # Power grid
 set rail_width_um 0.018
 set m5_width_um 0.408
-set m5_pitch_um 10.8
+# M5 pairs at 10.8 um let the clock tree stage drop up to 5.3% at SS
+set m5_pitch_um 5.4
 set m5_spacing_um 0.072
+set m5_edge_gap_um 0.2
 set m5_sram_pitch_um 2.4
 set m8_width_um 1.6
 set m8_pitch_um 10.8

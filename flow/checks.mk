@@ -1,0 +1,64 @@
+# Clock tree and power grid checks of the layout, each with a test on a bad
+# input that the check must reject
+
+CHECK_DIR := $(BUILD)/checks
+check_env = LIB_LIST=$(LIBS)/SS.list SDC_FILES="$(SDC_FUNC)" LAYOUT_DIR=$(CHECK_DIR)
+
+# Clock tree on the latest stage that has one: the routed layout with its
+# extracted parasitics once it exists, else the clock tree stage
+CLOCK_STAGE := $(if $(wildcard $(LAYOUT_DIR)/route.odb),route,cts)
+CLOCK_SPEF  := $(if $(filter route,$(CLOCK_STAGE)),$(LAYOUT_DIR)/route.spef)
+
+.PHONY: check-clock check-clock-test
+check-clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) | $(LIB_LISTS)
+	mkdir -p $(CHECK_DIR)
+	$(check_env) CLOCK_DB=$< CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_REPORT=$(CHECK_DIR)/clock_$(CLOCK_STAGE).rpt \
+	  $(call layout,scripts/clock_skew.tcl) > $(CHECK_DIR)/clock_$(CLOCK_STAGE).log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/clock_$(CLOCK_STAGE).log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(CHECK_DIR)/clock_$(CLOCK_STAGE).rpt
+
+# The placed layout has no tree yet, so one net from the root mux drives
+# every clock pin, and the check must fail it on slew
+check-clock-test: $(LAYOUT_DIR)/place.odb | $(LIB_LISTS)
+	mkdir -p $(CHECK_DIR)
+	@if $(check_env) CLOCK_DB=$< CLOCK_REPORT=$(CHECK_DIR)/clock_bad.rpt \
+	     $(call layout,scripts/clock_skew.tcl) > $(CHECK_DIR)/clock_bad.log 2>&1; then \
+	  echo "clock_skew.tcl passed a layout without a clock tree" >&2; exit 1; \
+	fi
+	@grep -q "^FAIL  slew" $(CHECK_DIR)/clock_bad.rpt \
+	  || { echo "clock_skew.tcl failed the layout without a tree, but not on slew" >&2; \
+	       tail -n 20 $(CHECK_DIR)/clock_bad.log; exit 1; }
+	@echo "clock_skew.tcl rejects the layout without a clock tree"
+
+# Static IR drop on the clock tree stage, whose cell power includes the tree
+.PHONY: check-ir check-ir-test
+check-ir: $(LAYOUT_DIR)/cts.odb | $(LIB_LISTS)
+	mkdir -p $(CHECK_DIR)
+	$(check_env) IR_DB=$< IR_REPORT=$(CHECK_DIR)/ir_cts.rpt \
+	  $(call layout,scripts/ir_drop.tcl) > $(CHECK_DIR)/ir_cts.log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/ir_cts.log; exit 1; }
+	cat $(CHECK_DIR)/ir_cts.rpt
+
+# A copy of the clock tree stage whose M5 straps stand four times as far
+# apart, which must fail on drop and not on an error of its own
+check-ir-test: $(LAYOUT_DIR)/cts.odb | $(LIB_LISTS)
+	mkdir -p $(CHECK_DIR)
+	printf '%s\n' 'source flow/load.tcl' 'read_db $$::env(IR_FROM)' \
+	  'set block [ord::get_db_block]' 'set db_units [$$block getDbUnitsPerMicron]' \
+	  'set core [$$block getCoreArea]' \
+	  'set core_lx [expr {double([$$core xMin]) / $$db_units}]' \
+	  'set core_w [expr {double([$$core dx]) / $$db_units}]' \
+	  'pdngen -ripup' 'set m5_pitch_um [expr {4 * $$m5_pitch_um}]' 'source flow/grid.tcl' \
+	  'write_db $$::env(IR_TO)' > $(CHECK_DIR)/sparse_grid.tcl
+	$(check_env) IR_FROM=$< IR_TO=$(CHECK_DIR)/sparse_grid.odb \
+	  $(call layout,$(CHECK_DIR)/sparse_grid.tcl) > $(CHECK_DIR)/sparse_grid.log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/sparse_grid.log; exit 1; }
+	@if $(check_env) IR_DB=$(CHECK_DIR)/sparse_grid.odb IR_REPORT=$(CHECK_DIR)/ir_bad.rpt \
+	     $(call layout,scripts/ir_drop.tcl) > $(CHECK_DIR)/ir_bad.log 2>&1; then \
+	  echo "ir_drop.tcl passed the sparse grid" >&2; exit 1; \
+	fi
+	@grep -q "^FAIL  V" $(CHECK_DIR)/ir_bad.rpt \
+	  || { echo "ir_drop.tcl failed the sparse grid, but not on drop" >&2; \
+	       tail -n 20 $(CHECK_DIR)/ir_bad.log; exit 1; }
+	@grep "^FAIL" $(CHECK_DIR)/ir_bad.rpt
+	@echo "ir_drop.tcl rejects the sparse grid"
