@@ -52,7 +52,9 @@ R       delay length offer settled          A reset after delay idle cycles, wit
 Q       count                               Wait until count warps of the current segment have
                                             arrived.
 D       cycles                              Idle cycles.
-Y       mode a b                            How dispatch drives ``out_ready`` from now on.
+Y       mode a b [clock]                    How dispatch drives ``out_ready`` from now on. With
+                                            clock 1 the block moves to test-mode capture, with
+                                            clock 0 back to functional mode.
 W       segment tile warp last draw state   One expected warp, with its 768-bit data in hex.
         data
 ======  ==================================  =====================================================
@@ -67,8 +69,16 @@ How the bench runs
 The clock period comes from ``+period_ns``. The source changes its inputs at the falling edge of
 ``gpu_clk``, dispatch changes ``out_ready`` an eighth of a period later, and every check samples the
 ports a quarter period before the rising edge. A transfer is therefore judged from settled values,
-the same in RTL and in netlists without delays. ``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_clk`` stay at 0 from time 0.
+the same in RTL and in netlists without delays. ``scan_en`` and ``scan_in`` stay at 0 from time 0.
+
+``scan_clk`` runs at its 10 ns period in every run, although nothing in functional mode uses it.
+That way every run also shows that the root clock select keeps ``scan_clk`` away from the logic.
+A Y record with clock 1 raises ``test_mode`` and leaves ``scan_en`` at 0, which is test-mode
+capture: the block runs from ``scan_clk``, and its reset bypasses the synchronizer. ``gpu_clk``
+keeps running, so the select must keep it out in turn. From then on the bench times everything by
+``scan_clk`` exactly as it did by ``gpu_clk``, and the warp stream is checked against the model as
+before. We change ``test_mode`` only while both clocks are low and after the bench has sampled
+its last cycle, so the block sees no extra edge and no check straddles two periods.
 
 At time 0 ``rst_n`` is high. It falls a quarter period later, so the block sees a real falling
 edge, and stays low for 8 cycles. Nothing is judged before that edge, which lets the netlist runs
@@ -95,9 +105,23 @@ registered handshake outputs                           ``in_ready`` or ``out_val
                                                        ``out_ready`` move
 unknown values                                         ``in_ready`` or ``out_valid`` is X after reset
                                                        (four-state simulation only)
+output rate                                            12 or more warps in a row, each of eight fine
+                                                       slots of one draw and with the quad indices
+                                                       following on from warp to warp, take more
+                                                       than 1.5 cycles a warp on average, while
+                                                       ``out_ready`` has been high since the run's
+                                                       start or its last reset
 watchdog                                               no beat and no warp moves for 4,000 cycles, or
                                                        the run passes 400,000 cycles
 =====================================================  ================================================
+
+The output rate comes from the compactor, which places the eight fine slots of a group in one
+cycle, so a long run of full warps of one fine draw leaves at about one warp a cycle. Bubbles occur
+only where a draw starts or ends and where the gather replays a group, and they cost a few cycles
+in a run. In the runs with ``out_ready`` always high the worst run of 12 or more warps averages
+1.33 cycles a warp. A stage that stalls once a group, or a final register that waits for a slot
+that is not there, gives 2 or more. The bench cannot tell these apart from the warp stream alone,
+because the warps themselves come out right.
 
 A run ends 100 cycles after its last expected warp, which catches warps that come too late. It
 prints the first mismatches with tile and warp number and every differing slot, and then
@@ -134,9 +158,11 @@ test=workload          26 tiles with draw-state and ``draw_base``      the tile 
                        every cycle, ``out_ready`` high
 test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
                        mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
-test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2
-                       distinct keys in quads 0 to 31, a tile with     is written, and tiles behind a stalled pass 1
-                       many three-way pass-1 conflicts, then two more
+test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2, output
+                       distinct keys in quads 0 to 31, a tile with     is written, tiles behind a stalled pass 1, and  rate
+                       many three-way pass-1 conflicts, then two       the output rate with fine blocks cut by
+                       more, and three tiles of one fine draw that     every group boundary
+                       starts 2, 5 or 6 quads into the sorted order
 test=one_bank          tiles whose quad q has draw ``draw_base + (q    the tiles behind a 256-cycle gather, with and   R3
                        mod 8)``, plain tiles behind them, and          without back-pressure
                        ``out_ready`` high 30 cycles, low 400
@@ -153,10 +179,13 @@ test=coarse            coarse draws with partly covered quads in       merged co
                        every position of a block, one merged quad,     merged quad, fine slots for partial quads in
                        two coarse draws in one block, rasterized       quad order
                        coarse draws with edge quads
-test=reset             resets of 4 cycles in mid-tile with a beat on   the tile in progress and tiles in flight lost,  R7
+test=reset             resets of 4 cycles in mid-tile with a beat on   the tile in progress and tiles in flight lost,  R7, test mode
                        offer, in mid-sort, in mid-gather with the      table and ``draw_base`` cleared, a beat taken
-                       output stalled, and twice while the table is    in the first cycle ``in_ready`` rises
-                       cleared, then packets first after reset
+                       output stalled, and twice while the table is    in the first cycle ``in_ready`` rises, the
+                       cleared, then packets first after reset. Then   warp stream in test-mode capture, where only
+                       test-mode capture from ``scan_clk``: three      ``scan_clk`` may clock the block, and a reset
+                       tiles with a reset in mid-tile, and one more    through the bypass
+                       tile back in functional mode
 test=tile_length       63-, 1- and 17-beat tiles, 65-beat bursts, a    padding, tile ends, and a reset at each of the  R8
                        64-beat tile without ``in_last``, a packet      64 beat positions with the rest of the tile
                        with ``in_last`` in mid-tile, then a reset at   sent as a short tile
@@ -180,7 +209,8 @@ The same bench runs in the four-state simulator through ``tools/sim.mk``.
 Figures
 -------
 
-Cycles are rising edges of ``gpu_clk``. A beat or warp is counted at the edge where it moves.
+Cycles are rising edges of the clock that runs the block. A beat or warp is counted at the edge
+where it moves.
 
 ``FIGURE tile_cycles`` (``test=workload``) is the mean time between the last warps of consecutive
 tiles in steady state. With tiles ordered by their ``out_last`` transfer at cycles t(0) to t(N-1),
@@ -209,3 +239,128 @@ The model counts conflicts with a simple model of the three phases: destination 
 8) for each lane of a pass, record bank (quad index mod 8) for each lane of the gather, and one
 extra cycle for every further lane in a busy bank. The generator asserts zero for every tile of the
 workload, 224 gather cycles for the one-bank tile, and more than 100 for the conflicts run.
+
+Netlist checks
+--------------
+
+Two short simulations run on a stitched netlist, the last one that the flow wrote or the one given
+as ``NETLIST``: ``make scan-shift`` and ``make reset-x``. They use the kit's cell models with timing
+off. The kit models its cells at regular Vt only, so ``scripts/netlist_sim.py`` writes a wrapper
+for each low- and super-low-Vt cell of the netlist and an empty module for the tap cells, next to
+the run. Each check has a target that feeds it a netlist with a deliberate fault and passes only
+when the check rejects it: ``make scan-shift-test`` and ``make reset-x-test``.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` finds the chains in the netlist. It walks back from every SI pin and
+every ``scan_out`` port through buffers and inverters to the flop or ``scan_in`` port behind it,
+because a QN also feeds functional logic while every net has one driver. It fails when a flop or
+port feeds two scan inputs, when a scan input has nothing behind it, when a flop is on no chain,
+and when a length differs from the layout's chain report. It writes the length of each chain and
+whether the chain inverts. ASAP7's scan flops have only a QN output, so every flop inverts, and a
+chain of odd length gives its pattern back inverted.
+
+``tb/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` high and ``rst_n`` high, and clocks
+``scan_clk`` at 10 ns from an unknown start. It drives a random bit into every ``scan_in`` at each
+falling edge and, a quarter period before the rising edge, compares each ``scan_out[i]`` with the
+bit driven length(i) shifts earlier, inverted for an inverting chain. Every chain is checked for
+at least 64 bits after it has filled, and an unknown value counts as wrong. On the placed netlist
+the 16 chains hold 22,089 flops: chains 0, 2, 4, 6, 9, 11 and 13 have 1,380 flops and keep the
+polarity, the other nine have 1,381 and invert.
+
+``make scan-shift-test`` ties the SI pin of the middle flop of chain 0 low in a copy. The chain
+tracer must reject the copy, and the simulation, given the chain lengths of the good netlist, must
+report the broken chain.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/reset_x_tb.sv`` runs the block in four states from an unknown start, on the RTL and on the
+netlist. ``gpu_clk`` runs for 10 cycles, ``rst_n`` is low for the minimum 4 rising edges, and the
+bench then waits for ``in_ready``, offers one empty tile and waits for its warp. From the first
+sample after ``rst_n`` falls, ``in_ready`` and ``out_valid`` must never be unknown and must be low
+while ``rst_n`` is low, and ``out_last`` must be known whenever ``out_valid`` is high. The design's
+own assertions are held off until ``rst_n`` rises, because before the reset they can only judge
+unknown state.
+
+``make reset-x-test`` cuts the fence's ``out_valid`` flop off from its reset in a copy of the
+netlist (its D pin takes its own output), and the check must fail on it.
+
+Mutants that change no output
+-----------------------------
+
+Sign-off's mutant check leaves some mutants that no stimulus at the ports can expose. Its proof
+cuts the memories out, so it cannot use what a memory holds, and a large design can run past its
+time limit. We list them by the change they make, since their numbers depend on the draw.
+
+=============================================  ================================================
+change                                         why no output can differ
+=============================================  ================================================
+``read_enable[5]`` of the descriptors at 1     The bank reads its last address again every
+                                               cycle, and the wrapper reloads the same word.
+                                               The gather copies descriptors into its queue in
+                                               the cycle they land. Pass 2 of the sorter may
+                                               leave landed data in the wrapper while its first
+                                               stage stalls, but pass 2 writes only half B
+                                               while it reads half A, and pass 1 of the next
+                                               tile waits until pass 2's reads are consumed. So
+                                               the word is never rewritten while it is held
+draw-state macro clocked on the falling edge   The macro's inputs come from registers beside it
+                                               and hold for the whole cycle. Its data come half
+                                               a cycle early and the wrapper still takes them
+                                               at the same rising edge, unless a second read
+                                               follows in the next cycle. The compactor reads
+                                               at most every other cycle, because it waits for
+                                               its issued flag, and a write leaves the macro's
+                                               read register alone. Only timing analysis can
+                                               see this change
+``final_valid`` at 1 in ``final_leaving``      With ``final_valid`` low, the mutant may take
+                                               the branch that clears ``final_valid``, which is
+                                               already low, in place of the one that clears
+                                               ``final_wait``, which is already low because
+                                               ``final_leaving`` needs it so. ``final_free`` is
+                                               high either way. No register differs in any
+                                               state
+no reset on the gather's ``group_complete``    ``output_valid`` and the tag pipeline are reset
+                                               at the first edge of the logic reset.
+                                               ``group_move`` then equals ``group_complete``
+                                               and clears it at the second edge, with
+                                               ``group_free`` held low. The logic reset lasts
+                                               at least three edges in functional mode, through
+                                               the synchronizer, and four in test mode
+lane 4 of ``trailing_index3`` at 1             Every gather group of a tile but the last has
+                                               all eight lanes, so the last segment of a group
+                                               ends at lane 7. Lane 4 as the last lane decides
+                                               only in the tile's last group, where no slot is
+                                               left open. The same holds for bit 2 of
+                                               ``trailing_block`` at 1 when lane 7 is not in
+                                               the segment
+lane 6 of ``cont_index3`` at 1                 A coarse block has at most four quads, and the
+                                               previous group's last lane is one of them, so
+                                               only lanes 0 to 2 can continue an open block.
+                                               Lane 6 never does. The same holds for
+                                               ``stage2_trailing_cont`` at 0: a last segment
+                                               whose last lane continues the block would need
+                                               nine quads in it
+``has_cont`` term of ``use_b`` at 1            ``use_b`` then follows the open slot alone. An
+                                               open slot belongs to a coarse draw, and a
+                                               segment with continuation lanes has that draw,
+                                               so the two differ only for a segment without
+                                               them. Its B ranks equal its A ranks, nothing
+                                               goes into the open slot, and a fine draw takes
+                                               its own ranks anyway
+no reset on the scatter's ``write_enable``     ``pending`` is reset at the first edge of the
+                                               logic reset, so ``write_enable`` falls at the
+                                               second. The one write it may let through lands
+                                               in the descriptor banks, whose words pass 1 and
+                                               pass 2 always write before anything reads them
+one key-buffer row gate not opened by reset    The writer writes all 64 rows of a tile, the
+                                               padding included, before pass 1 reads any of
+                                               them, so what the reset loads into a row is
+                                               never read
+``input_stays`` at 1 in the writer's skid      The first skid register of the writer then also
+                                               loads a beat that is taken at once. The skid
+                                               count stays at 0, so that copy is never read.
+                                               The enable only saves power
+=============================================  ================================================

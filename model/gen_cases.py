@@ -68,8 +68,12 @@ class Source:
         self.table = [0] * m.DRAWS
         self.draw_base = 0
 
-    def ready(self, mode, a=0, b=0):
-        self.events.append(("ready", mode, a, b))
+    def ready(self, mode, a=0, b=0, clock=None):
+        """out_ready mode, and with clock 1 or 0 a switch to or from test-mode capture."""
+        if clock is None:
+            self.events.append(("ready", mode, a, b))
+        else:
+            self.events.append(("ready", mode, a, b, clock))
 
     def idle(self, cycles):
         self.events.append(("idle", cycles))
@@ -157,6 +161,16 @@ class Source:
         return records + [0] * (m.QUADS - len(records))
 
 
+def shifted(source, rank, offset):
+    """A fine draw on quads 0 to 255-offset, behind offset quads of the rank below.
+
+    The lower rank sorts first, so every gather group starts offset quads into a block of the
+    fine draw and ends inside one.
+    """
+    return ([source.quad(source.rank_draw(rank)) for _ in range(m.QUADS - offset)] +
+            [source.quad(source.rank_draw(rank - 1)) for _ in range(offset)])
+
+
 def split_groups(rng, parts, total=32):
     """Split total groups into parts positive sizes."""
     cuts = sorted(rng.sample(range(1, total), parts - 1))
@@ -240,7 +254,11 @@ def back_to_back():
     source.tile([source.quad(source.rank_draw(key)) for key in best[1]])
     source.tile(distinct_tile(rng.sample(range(1000), 3)))
     source.tile(distinct_tile([0]))
-    return source.events, "back-to-back tiles after reset and three-way pass-1 conflicts"
+
+    # long fine draws whose blocks are cut by every group boundary
+    for offset in (2, 5, 6):
+        source.tile(shifted(source, 20 + offset, offset))
+    return source.events, "back-to-back tiles after reset, three-way pass-1 conflicts and shifted fine draws"
 
 
 def one_bank():
@@ -397,7 +415,21 @@ def reset():
     source.set_states({3: COARSE | 0x33 << 2})
     source.tile(source.painted([source.rank_draw(d) for d in (1, 3, 4)]))
     source.tile(tile())
-    return source.events, "minimum-length resets in mid-tile, mid-sort and mid-gather"
+
+    # test-mode capture from scan_clk with gpu_clk still running, and a reset through the bypass
+    source.quiesce()
+    source.ready(1, clock=1)
+    source.set_states({5: COARSE | 0x55 << 2, 6: 0x66 << 2})
+    source.tile(source.painted([source.rank_draw(d) for d in (5, 6, 7)]))
+    records = tile()
+    source.tile(records, beats=30, last_at=-1)
+    source.reset(delay=0, length=4, offer=1)
+    source.tile(records, first=30)
+    source.tile(shifted(source, 9, 3))
+    source.quiesce()
+    source.ready(1, clock=0)
+    source.tile(tile())
+    return source.events, "minimum-length resets in mid-tile, mid-sort and mid-gather, also in test mode"
 
 
 def tile_length():
