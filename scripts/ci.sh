@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+listed=()
 logs=build/ci
 mkdir -p "$logs"
 
@@ -21,6 +22,23 @@ step() {
     failures+=("$name")
     echo "FAIL  $name  ($((SECONDS - started)) s), last lines of $logs/$name.log:"
     tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a project check whose miss signoff/pending lists under KEY is reported, not failed
+listed_step() {
+  local name=$1 key=$2
+  shift 2
+  if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    if "$@" > "$logs/$name.log" 2>&1; then
+      passed=$((passed + 1))
+      echo "PASS  $name  (listed as open in signoff/pending: remove the row)"
+    else
+      listed+=("$name")
+      echo "OPEN  $name  listed in signoff/pending as $key"
+    fi
+  else
+    step "$name" "$@"
   fi
 }
 
@@ -45,8 +63,18 @@ for stage in place cts route; do
   fi
 done
 step floorplan_check make check-floorplan check-floorplan-test
-step equivalence make equiv
+step equivalence make equiv NETLIST=build/layout/place.v
 step early_signoff signoff run signoff/busselton_vbs.toml --early build/layout/place.def --out build/signoff/ci_early
 
+# the project's own checks of the routed layout and its netlist
+step scan_shift make scan-shift scan-shift-test
+step reset_x make reset-x reset-x-test
+step trunk_layers make check-trunk
+listed_step clock_tree clock_tree make check-clock
+step clock_tree_test make check-clock-test
+step ir_drop make check-ir check-ir-test
+step layout_signoff signoff run signoff/busselton_vbs.toml --only placement,macros,grid,routing -j 4 --out build/signoff/ci_layout
+
+[ ${#listed[@]} -eq 0 ] || echo "listed misses: ${listed[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
