@@ -16,7 +16,13 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# scan_en is held by case analysis in both modes, which hides its tree from
+# the slew repair; set it free here, so that its tree meets the 80 ps cap and
+# the shift paths are repaired for hold with either value.
+unset_case_analysis [get_ports scan_en]
+
 estimate_parasitics -placement
+repair_design
 report_corners shift_placed
 repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
