@@ -17,12 +17,15 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # scan_en is held by case analysis in both modes, which hides its tree from
-# the slew repair; set it free here, so that its tree meets the 80 ps cap and
-# the shift paths are repaired for hold with either value.
+# the slew repair. It is set free for that repair alone, so that its tree meets
+# the 80 ps cap, and held again before hold repair, which would otherwise pad
+# every scan enable for a hold check that no mode makes.
 unset_case_analysis [get_ports scan_en]
-
 estimate_parasitics -placement
 repair_design
+set_case_analysis 1 [get_ports scan_en]
+
+estimate_parasitics -placement
 report_corners shift_placed
 repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
