@@ -68,3 +68,43 @@ Runs marked scratch were made outside the committed tree, on the RTL of the time
      -
      -
      - :doc:`c01_clock_tree`
+   * - c02
+     - d450d3b
+     - clock tree
+     - +16.9
+     - 0
+     - not read
+     -
+     -
+     -
+     - :doc:`c02_clock_leaf`
+   * - c03
+     - ee64514
+     - clock tree
+     - +15.3
+     - 0
+     - not read
+     -
+     -
+     -
+     - :doc:`c03_clock_slew_ir`
+   * - r01
+     - ee64514
+     - detailed route, whole sign-off
+     - +30.9 (sign-off), -1.0 (flow)
+     - 0
+     - +5.9 at FF (sign-off)
+     - none (658 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 76.1% utilization
+     - :doc:`r01_first_route`, :doc:`r01_signoff`
+   * - r02
+     - db8c972
+     - detailed route
+     - +11.9 (flow)
+     - 0
+     - +6.3 at FF (flow)
+     - none
+     - 0
+     -
+     - :doc:`r01_signoff`

@@ -6,42 +6,53 @@ by draw in submission order with a two-pass radix sort, and sends them to shader
 warps of eight slots of one draw. One flat block on ASAP7 at 1.4 GHz, with 25 SRAM macros, placed
 four times in the GPU.
 
-![placed layout](doc/images/busselton_vbs_placed.png)
+![routed layout](doc/images/busselton_vbs_routed.png)
 
-Placed layout of run p02 (commit 3d63642): input at the west, warp output at the east, record
+Routed layout of run r01 (commit ee64514): input at the west, warp output at the east, record
 storage in two rows of lo/hi pairs, descriptor storage east of it, draw-state table at the
-northeast.
+northeast, signal wires on M2 to M7.
 
 ## Status
 
-Not signed off. The design is placed at full size with a first clock tree; routing, the final
-GDS and a whole sign-off run are still open.
+Not signed off. The design is routed at full size with no router violation, and a whole
+sign-off run has been made on run r01 (commit ee64514). It passed lock, design, bench, coverage,
+placement, size, structure, grid, crossings, lvs, equiv, rtl, macros, parasitics, corners and
+every setup and hold item in both modes at SS, TT and FF. It failed electrical on 13,007
+scan-enable pins over the 80 ps slew cap (398 ps at SS), which commit db8c972 repairs (run r02),
+and slack on a stale open-item row only. The rest of that run and the re-check of r02 are in
+`runs/r01_signoff.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | bench, 467f60c |
-| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | bench, 467f60c |
-| setup slack at SS, func | 0 ps | -35.7 ps placed, +16.9 ps after the first tree (estimates) | p02 3d63642, c01 scratch |
-| hold slack at SS and FF | 0 ps | not yet measured | |
-| clock insertion at SS | at most 380 ps | 507 ps | c01, scratch |
-| clock skew at SS | at most 60 ps | 240 ps | c01, scratch |
-| trunk wire on M6 and M7 | at least 95% | 99.8% (trial route) | c01, scratch |
-| SLVT share | at most 28% of cells | 6.3% (synthesized netlist) | s02, 716d001 |
-| max transition | 80 ps data, 45 ps clock | not yet measured on a routed layout | |
-| static IR drop at SS | at most 2.5% | 3.3% (own estimate, 10% activity) | c01, scratch |
+| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | bench, e752b6c |
+| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | bench, e752b6c |
+| setup slack, func, SS | 0 ps | +30.9 ps (sign-off, estimate: SRAM views are typical-only) | r01, ee64514 |
+| hold slack, func, FF | 0 ps | +5.9 ps (sign-off) | r01, ee64514 |
+| setup and hold, shift | 0 ps | +4,600 ps and +5.9 ps (sign-off) | r01, ee64514 |
+| max transition, data pins | 80 ps | 398 ps on scan-enable pins in r01; repaired in r02, see the record | r01 ee64514, r02 db8c972 |
+| clock-pin slew | 45 ps | 43.7 ps (own script, clock-tree stage) | c03, ee64514 |
+| clock insertion at SS | at most 380 ps | 429 ps (own script) | c03, ee64514 |
+| clock skew at SS | at most 60 ps | 52 ps (own script) | c03, ee64514 |
+| trunk wire on M6 and M7 | at least 95% | 98.7% of 1,452 um (own script, routed) | r01, ee64514 |
+| SLVT share | at most 28% of cells | 6.3% of synthesized cells | s02, 716d001 |
+| static IR drop at SS | at most 2.5% | 1.89% (own script, clock-tree stage) | c03, ee64514 |
 | outline, 2:1 at 62% | 2:1, 62% | 253.8 x 125.8 um core, 61.8% | p02, 3d63642 |
-| cells | planned 80,000 placed, ceiling 160,000 | 71,203 synthesized, 112,734 placed | s02, p02 |
-| equivalence of the placed netlist to the RTL | proved | proved | p02, 3d63642 |
+| cells | planned 80,000 placed, ceiling 160,000 | 70,150 synthesized (sign-off size check) | r01, ee64514 |
+| router violations | 0 | 0 | r01, ee64514 |
+| equivalence of the routed netlist | proved | proved by the sign-off's equiv and rtl checks; the project's own run of the equivalence checker gave no answer | r01, ee64514 |
 
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage
-and mutants pass), the RTL of every unit, synthesis, floorplan, placement with scan stitched, and
-the first clock tree. Open: the clock tree's insertion and skew, IR drop, routing, GDS, hand-off
-views and a whole sign-off run. Each miss stands in `signoff/pending` with its figure. Run records
-are in `runs/`.
+and mutants pass), the RTL of every unit, synthesis, floorplan, placement with 16 scan chains,
+the clock tree's skew and slew, routing, the GDS, LVS and the scan shift and four-state reset
+simulations. Open: clock insertion (429 ps against 380), the items of the whole sign-off run
+listed in its record, and equivalence of the routed netlist by the project's own checker. Each
+miss stands in `signoff/pending` with its figure. The RTL is not frozen yet. Run records are in
+`runs/`.
 
 ## Building
 
-    make            # libraries, synthesis, floorplan, placement, clock tree under build/
+    make            # libraries, synthesis, layout through routing and the GDS, under build/
+    make handoff    # GDS, LEF abstract, netlist, parasitics and a timing model a corner
     make ci         # the test command: function checks, the flow, the project's checks
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
