@@ -91,7 +91,8 @@ at its 64th beat, whichever comes first.
 Tiles of the wrong length are handled as follows.
 
 * A tile that ends at ``in_last`` before its 64th beat is padded with empty quads up to 256
-  quads. The block pads four quads per cycle and holds ``in_ready`` low meanwhile.
+  quads. The block pads four quads per cycle and holds ``in_ready`` low meanwhile, except that
+  a beat taken in the cycle after ``in_last`` waits in the input buffer until padding is done.
 * A 64th beat without ``in_last`` ends the tile all the same. The next quad beat starts a new
   tile, so a 65-beat burst becomes a full tile followed by a tile of one beat (padded), provided
   that the 65th beat has ``in_last``.
