@@ -30,6 +30,8 @@ Results read so far, in the order the run printed them::
             fail pending/setup/func/SS: nothing fails under the pending row busselton_vbs:slack:setup/func/SS: remove the row
     PASS  corners      17 of 17 items passed
     PASS  rtl          7 of 7 items passed
+    PASS  power        3 of 3 items passed      (macro power from Liberty and the 1.5 mW each: an estimate)
+    PASS  routing      6 of 6 items passed
 
 Worst slack of each mode and corner, from the run's own reports:
 
@@ -57,5 +59,5 @@ enable again before hold repair. That layout (r02) routed with no router violati
 at SS and hold +6.3 ps at FF on the flow's own extraction.
 
 Not read at the time of this record: the rest of the whole run (sdc, constrained, exceptions,
-clocks, power, ir, drc, gatesim, mutants, routing, goals, faults, levels, record), and the
-re-check of electrical and slack on r02. Where a figure of those is known, the README says so.
+clocks, ir, drc, gatesim, mutants, goals, faults, levels, record), and the re-check of
+electrical and slack on r02. Where a figure of those is known, the README says so.

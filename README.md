@@ -16,7 +16,8 @@ northeast, signal wires on M2 to M7.
 
 Not signed off. The design is routed at full size with no router violation, and a whole
 sign-off run has been made on run r01 (commit ee64514). It passed lock, design, bench, coverage,
-placement, size, structure, grid, crossings, lvs, equiv, rtl, macros, parasitics, corners and
+placement, size, structure, grid, crossings, lvs, equiv, rtl, macros, parasitics, corners, power,
+routing and
 every setup and hold item in both modes at SS, TT and FF. It failed electrical on 13,007
 scan-enable pins over the 80 ps slew cap (398 ps at SS), which commit db8c972 repairs (run r02),
 and slack on a stale open-item row only. The rest of that run and the re-check of r02 are in
