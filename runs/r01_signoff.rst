@@ -61,3 +61,32 @@ at SS and hold +6.3 ps at FF on the flow's own extraction.
 Not read at the time of this record: the rest of the whole run (sdc, constrained, exceptions,
 clocks, ir, drc, gatesim, mutants, goals, faults, levels, record), and the re-check of
 electrical and slack on r02. Where a figure of those is known, the README says so.
+
+Re-check of r02
+---------------
+
+``signoff run signoff/busselton_vbs.toml --only parasitics,slack,electrical,clocks -j 4`` on the
+routed layout of r02 (commit db8c972), in a clean clone of that commit::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        41 of 42 items passed
+            fail hold/shift/FF: -0.003896 ns (at least 0), scan_in[0] to u_writer.u_input.chunk[0].stored[16]$_DFF_P_/SI; 3 of 48003 endpoints miss
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   SS      +48.9       +16.7
+func   TT      +129.2      +10.5
+func   FF      +174.8      +6.0
+shift  SS      +4633       +16.7
+shift  TT      +4735       +10.2
+shift  FF      +4793       -3.9
+=====  ======  ==========  =========
+
+The scan-enable repair cleared every slew item. Three scan-input paths miss hold at FF by up to
+3.9 ps: the shift session repairs them with a 5 ps margin on placement estimates, and the routed
+wires take it. The margin is the next change; the miss is listed in ``signoff/pending``.
+
+The whole run on r01 also passed ir (2 of 2), gatesim (24 of 24) and routing (6 of 6) by the time
+of this addition.

@@ -18,19 +18,20 @@ Not signed off. The design is routed at full size with no router violation, and 
 sign-off run has been made on run r01 (commit ee64514). It passed lock, design, bench, coverage,
 placement, size, structure, grid, crossings, lvs, equiv, rtl, macros, parasitics, corners, power,
 routing and
-every setup and hold item in both modes at SS, TT and FF. It failed electrical on 13,007
-scan-enable pins over the 80 ps slew cap (398 ps at SS), which commit db8c972 repairs (run r02),
-and slack on a stale open-item row only. The rest of that run and the re-check of r02 are in
-`runs/r01_signoff.rst`.
+every setup and hold item in both modes at SS, TT and FF, then power, routing, ir and gatesim.
+It failed electrical on 13,007 scan-enable pins over the 80 ps slew cap (398 ps at SS), and slack
+on a stale open-item row only. Commit db8c972 repairs the scan-enable tree; its re-check (run r02)
+passes electrical and misses hold in shift mode at FF by 3.9 ps on three scan-input paths. Both
+are in `runs/r01_signoff.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | bench, e752b6c |
 | first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | bench, e752b6c |
-| setup slack, func, SS | 0 ps | +30.9 ps (sign-off, estimate: SRAM views are typical-only) | r01, ee64514 |
-| hold slack, func, FF | 0 ps | +5.9 ps (sign-off) | r01, ee64514 |
-| setup and hold, shift | 0 ps | +4,600 ps and +5.9 ps (sign-off) | r01, ee64514 |
-| max transition, data pins | 80 ps | 398 ps on scan-enable pins in r01; repaired in r02, see the record | r01 ee64514, r02 db8c972 |
+| setup slack, func, SS | 0 ps | +48.9 ps (sign-off, estimate: SRAM views are typical-only) | r02, db8c972 |
+| hold slack, func, FF | 0 ps | +6.0 ps (sign-off) | r02, db8c972 |
+| setup and hold, shift | 0 ps | +4,633 ps and -3.9 ps at FF on 3 scan-input paths (sign-off) | r02, db8c972 |
+| max transition, data pins | 80 ps | met, electrical 13 of 13 (sign-off); r01 had 398 ps on scan-enable pins | r02, db8c972 |
 | clock-pin slew | 45 ps | 43.7 ps (own script, clock-tree stage) | c03, ee64514 |
 | clock insertion at SS | at most 380 ps | 429 ps (own script) | c03, ee64514 |
 | clock skew at SS | at most 60 ps | 52 ps (own script) | c03, ee64514 |
