@@ -46,8 +46,8 @@ are in `runs/r01_signoff.rst`.
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage
 and mutants pass), the RTL of every unit, synthesis, floorplan, placement with 16 scan chains,
 the clock tree's skew and slew, routing, the GDS, LVS and the scan shift and four-state reset
-simulations. Open: clock insertion (429 ps against 380), the items of the whole sign-off run
-listed in its record, and equivalence of the routed netlist by the project's own checker. Each
+simulations. Open: clock insertion (429 ps against 380), shift-mode hold at FF (3.9 ps short on
+three scan-input paths), the items of the whole sign-off run not yet read (see its record), and equivalence of the routed netlist by the project's own checker. Each
 miss stands in `signoff/pending` with its figure. The RTL is not frozen yet. Run records are in
 `runs/`.
 
