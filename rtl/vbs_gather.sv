@@ -48,37 +48,23 @@ module vbs_gather #(
   logic [5:0] reader_group;
   logic [3:0] reserved;
   logic       reader_issue;
-  logic [9:0] reader_base;
   logic [2:0] reader_low;
   logic [LANES-1:0] reader_lanes;
   logic       reader_last;
   logic       group_free;
 
   assign reader_issue = reader_active && reserved < 4'(DEPTH);
-  assign reader_base = 10'(reader_group) * 10'(LANES);
-  assign reader_low = ROTATE ? reader_base[2:0] : 3'd0;
-  assign reader_last = reader_base + 10'(LANES) >= 10'(reader_covered);
 
-  always_comb begin
-    logic [2:0] lane;
-    logic [4:0] word;
-
-    for (int candidate = 0; candidate < LANES; candidate++) begin
-      reader_lanes[candidate] = reader_base + 10'(candidate) < 10'(reader_covered);
-    end
-
-    for (int bank = 0; bank < 8; bank++) begin
-      lane = 3'(bank) - reader_low;
-      word = reader_base[7:3] + 5'(bank < reader_low);
-      descriptor_read_enable[bank] = 1'b0;
-      for (int candidate = 0; candidate < LANES; candidate++) begin
-        if (lane == candidate) begin
-          descriptor_read_enable[bank] = reader_issue && reader_lanes[candidate];
-        end
-      end
-      descriptor_read_address[bank*6 +: 6] = {1'b1, word};
-    end
-  end
+  vbs_bank_read #(.LANES(LANES), .HALF(1'b1)) u_reader (
+    .group(reader_group),
+    .covered(reader_covered),
+    .issue(reader_issue),
+    .low(reader_low),
+    .lanes(reader_lanes),
+    .last(reader_last),
+    .read_enable(descriptor_read_enable),
+    .read_address(descriptor_read_address)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -114,7 +114,6 @@ module vbs_sorter #(
   );
 
   // pass 2 reads of half A, tracked to the wrapper's read register
-  logic [9:0]  second_base;
   logic [2:0]  second_low;
   logic [LANES-1:0] second_lanes;
   logic        second_last;
@@ -144,37 +143,22 @@ module vbs_sorter #(
   logic [1:0]  skid_after_take;
   logic [2:0]  outstanding;
 
-  assign second_base = 10'(group) * 10'(LANES);
-  assign second_low = ROTATE ? second_base[2:0] : 3'd0;
-  assign second_last = second_base + 10'(LANES) >= 10'(current_covered);
   assign second_want = (state == SECOND_PASS);
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      second_lanes[lane] = second_base + 10'(lane) < 10'(current_covered);
-    end
-  end
 
   // at most three items between the request and the first stage: two in the skid, one in the wrapper
   assign outstanding = 3'(read_a_valid) + 3'(read_m_valid) + 3'(landed_pending) + 3'(skid_count);
   assign second_issue = second_want && (outstanding - 3'(consume) <= 3'd2);
 
-  always_comb begin
-    logic [2:0] lane;
-    logic [4:0] word;
-
-    for (int bank = 0; bank < 8; bank++) begin
-      lane = 3'(bank) - second_low;
-      word = second_base[7:3] + 5'(bank < second_low);
-      descriptor_read_enable[bank] = 1'b0;
-      for (int candidate = 0; candidate < LANES; candidate++) begin
-        if (lane == candidate) begin
-          descriptor_read_enable[bank] = second_issue && second_lanes[candidate];
-        end
-      end
-      descriptor_read_address[bank*6 +: 6] = {1'b0, word};
-    end
-  end
+  vbs_bank_read #(.LANES(LANES), .HALF(1'b0)) u_second_read (
+    .group(group),
+    .covered(current_covered),
+    .issue(second_issue),
+    .low(second_low),
+    .lanes(second_lanes),
+    .last(second_last),
+    .read_enable(descriptor_read_enable),
+    .read_address(descriptor_read_address)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
