@@ -16,14 +16,28 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 
-set list_file [open $::env(LIB_LIST)]
-set lib_files [split [string trim [read $list_file]] "\n"]
-close $list_file
-if {[llength $lib_files] == 0} {
-    error "$::env(LIB_LIST) names no library"
+proc read_lib_list {path args} {
+    set list_file [open $path]
+    set lib_files [split [string trim [read $list_file]] "\n"]
+    close $list_file
+    if {[llength $lib_files] == 0} {
+        error "$path names no library"
+    }
+    foreach lib $lib_files {
+        read_liberty {*}$args $lib
+    }
 }
-foreach lib $lib_files {
-    read_liberty $lib
+
+# A session that sets load_corners first gets one library set a corner, from
+# the lists beside LIB_LIST
+if {[info exists load_corners]} {
+    define_corners {*}$load_corners
+    set lib_dir [file dirname $::env(LIB_LIST)]
+    foreach corner $load_corners {
+        read_lib_list $lib_dir/$corner.list -corner $corner
+    }
+} else {
+    read_lib_list $::env(LIB_LIST)
 }
 
 # Steps of the router's own, where the make include names a hook file
