@@ -25,6 +25,12 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan inputs' minimum delay is lowered in this session alone, so that
+# hold repair pads those 16 paths by the wider margin and no others.
+set outside [at_mean_arrival scan_clk]
+set port_extra_ps [expr {$shift_port_hold_margin_ps - $shift_hold_margin_ps}]
+set_input_delay {*}$outside -min -$port_extra_ps [get_ports {scan_in[*]}]
+
 estimate_parasitics -placement
 report_corners shift_placed
 repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent $hold_buffer_percent

@@ -11,8 +11,11 @@ set hold_margin_ps 5
 set route_setup_margin_ps 0
 set hold_buffer_percent 10
 
-# Scan shift hold, from the scan inputs and along the chains
+# Scan shift hold, from the scan inputs and along the chains. The scan inputs
+# are timed from the mean clock arrival, which moved 9 ps at FF from placement
+# estimates to extraction, so their paths get a wider margin of their own.
 set shift_hold_margin_ps 5
+set shift_port_hold_margin_ps 20
 
 # Global routing capacity held back on every signal layer
 set route_adjustment 0.25
