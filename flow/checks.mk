@@ -62,3 +62,20 @@ check-ir-test: $(LAYOUT_DIR)/cts.odb | $(LIB_LISTS)
 	       tail -n 20 $(CHECK_DIR)/ir_bad.log; exit 1; }
 	@grep "^FAIL" $(CHECK_DIR)/ir_bad.rpt
 	@echo "ir_drop.tcl rejects the sparse grid"
+
+# Cell counts of the routed netlist: SLVT share, scan flops and macros. Fill
+# and taps count apart from the logic.
+.PHONY: check-cells check-cells-test
+check-cells: $(LAYOUT_DIR)/final.v
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_report.py $< -o $(CHECK_DIR)/cells_final.txt
+	grep -E "^(cells|physical_cells|slvt_pct) " $(CHECK_DIR)/cells_final.txt
+
+check-cells-test:
+	mkdir -p $(CHECK_DIR)
+	@if python3 scripts/cell_report.py tests/cases/cells_bad.v -o $(CHECK_DIR)/cells_bad.txt 2> $(CHECK_DIR)/cells_bad.log; then \
+	  echo "cell_report.py passed a netlist with half its cells SLVT" >&2; exit 1; \
+	fi
+	@grep -q "SLVT holds 50.0%" $(CHECK_DIR)/cells_bad.log \
+	  || { echo "cell_report.py failed the bad netlist, but not on SLVT" >&2; exit 1; }
+	@echo "cell_report.py rejects the netlist with half its cells SLVT"

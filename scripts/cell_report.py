@@ -12,6 +12,7 @@ MACROS = {"fakeregfile_64x64": 24, "fakeram_256x64": 1}
 SCAN_READY = {"DFFHQNx1", "DFFHQNx2", "SDFHx1", "SDFHx2", "SDFHx3", "SDFHx4"}
 ASYNC_FLOPS = {"DFFASRHQNx1"}
 SYNCHRONIZER = "u_clocks."
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
@@ -47,7 +48,10 @@ def main():
     parser.add_argument("-o", "--out", type=Path, required=True)
     args = parser.parse_args()
 
-    cells = instances(args.netlist)
+    # fill and taps of a layout's netlist count apart from the logic
+    everything = instances(args.netlist)
+    cells = [(cell, name) for cell, name in everything if not PHYSICAL.match(cell)]
+    physical = len(everything) - len(cells)
     by_type = collections.Counter(cell for cell, _ in cells)
     flavours = collections.Counter(flavour(cell) for cell, _ in cells if flavour(cell))
     kit_cells = sum(flavours.values())
@@ -66,7 +70,7 @@ def main():
     if slvt_pct > SLVT_LIMIT_PCT:
         faults.append(f"SLVT holds {slvt_pct:.1f}% of the cells (at most {SLVT_LIMIT_PCT:g}%)")
 
-    lines = [f"netlist {args.netlist}", f"cells {len(cells)}", f"kit_cells {kit_cells}", f"flops {len(flops)}",
+    lines = [f"netlist {args.netlist}", f"cells {len(cells)}", f"physical_cells {physical}", f"kit_cells {kit_cells}", f"flops {len(flops)}",
              f"clock_gates {len(gates)}", f"macros {sum(by_type[name] for name in MACROS)}"]
     lines += [f"{name.lower()}_cells {flavours[name]}" for name in ("LVT", "RVT", "SLVT")]
     lines += [f"slvt_pct {slvt_pct:.2f}", ""]
