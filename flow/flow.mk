@@ -76,6 +76,13 @@ check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
 	  grep -E "^(PASS|FAIL)|check_floorplan" $$def.check; \
 	done
 
+# The same targets on the routed layout, fill left out of the utilization
+.PHONY: check-final
+check-final: $(LAYOUT_DIR)/final.def
+	CHECK_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $<.check 2>&1 \
+	  || { grep -E "FAIL|Error" $<.check; exit 1; }
+	grep -E "^(PASS|FAIL)|check_floorplan" $<.check
+
 check-floorplan-test: $(LAYOUT_DIR)/place.def
 	BAD_FROM=$< BAD_TO=$(LAYOUT_DIR)/spoiled.def $(OPENROAD) -no_init -no_splash -exit \
 	  tests/cases/floorplan_bad.tcl > $(LAYOUT_DIR)/spoiled.log 2>&1

@@ -61,6 +61,9 @@ set macros {}
 set cells {}
 set placed 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     } else {
@@ -277,9 +280,12 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-            lappend high "[$net getName] on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+            lappend high "[$net getName] on [$layer getName]"
             break
         }
     }
@@ -296,7 +302,8 @@ proc is_buffer {master} {
 }
 
 # Next stage of a chain from a net: the one SI pin among its loads, found
-# through buffers, or the scan_out port
+# through buffers (hold repair strings a dozen or more on the scan inputs), or
+# the scan_out port
 proc next_stage {net depth} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -312,7 +319,7 @@ proc next_stage {net depth} {
         set master [$inst getMaster]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {[is_buffer $master] && $depth < 8} {
+        } elseif {[is_buffer $master] && $depth < 64} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     set found [concat $found [next_stage [$out getNet] [expr {$depth + 1}]]]
