@@ -104,9 +104,20 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF) --early $(EARLY_INPUT)
 
+# The whole sign-off, then the project's own checks of the routed layout and
+# its netlist. Every check runs, and the target fails when any of them fails.
+OWN_CHECKS   := scan-shift reset-x check-clock check-trunk check-cells check-final check-ir
+SIGNOFF_JOBS ?= 4
+
 .PHONY: signoff
 signoff: all
-	signoff run $(SIGNOFF)
+	rc=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) || rc=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; rc=1; }; \
+	done; \
+	exit $$rc
 
 .PHONY: ci
 ci:

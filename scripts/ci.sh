@@ -25,14 +25,16 @@ step() {
   fi
 }
 
-# a project check whose miss signoff/pending lists under KEY is reported, not failed
+# a project check whose miss signoff/pending lists under KEY is reported, not
+# failed, and one that passes while still listed fails
 listed_step() {
   local name=$1 key=$2
   shift 2
   if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
     if "$@" > "$logs/$name.log" 2>&1; then
-      passed=$((passed + 1))
-      echo "PASS  $name  (listed as open in signoff/pending: remove the row)"
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name  passes, but signoff/pending still lists it as $key: remove the row"
     else
       listed+=("$name")
       echo "OPEN  $name  listed in signoff/pending as $key"
@@ -57,7 +59,7 @@ step trunk_layers_test make check-trunk-test
 
 # the flow at full size, as far as it goes
 step flow make all
-for stage in place cts route; do
+for stage in place cts shift_hold route; do
   if [ -f "build/layout/$stage.log" ]; then
     step "slack_$stage" python3 scripts/slack_gate.py "build/layout/$stage.log"
   fi
@@ -68,6 +70,8 @@ listed_step equivalence_final equivalence_final make equiv NETLIST=build/layout/
 step early_signoff signoff run signoff/busselton_vbs.toml --early build/layout/place.def --out build/signoff/ci_early
 
 # the project's own checks of the routed layout and its netlist
+step final_layout_check make check-final
+step cells make check-cells check-cells-test
 step scan_shift make scan-shift scan-shift-test
 step reset_x make reset-x reset-x-test
 step trunk_layers make check-trunk
