@@ -197,10 +197,22 @@ Floorplan
 The outline is a rectangle twice as wide as tall, sized for 62% starting utilization: synthesized
 cell area with scan flops and taps, plus macro area, over the core area. The first estimate was
 9,000 um2 of cells and 6,320 um2 of macros (24 register files of 8.36 x 28 um and one table of
-16.72 x 42 um), which gives 24,710 um2 of core, about 222 x 111 um. The outline is computed from
-the synthesized netlist until RTL freeze and then fixed in the layout settings. With the first
-full synthesis (13,335 um2 of cells with scan flops and taps) the core is 253.8 x 125.8 um and the
-die 255.96 x 127.98 um, at 61.8% starting utilization. The regions below scale with the core
+16.72 x 42 um), which gives 24,710 um2 of core, about 222 x 111 um.
+
+The RTL is frozen, and the outline is fixed in the layout settings from the frozen synthesis:
+13,334.9 um2 of cells with scan flops, 43.2 um2 of taps (1,481) and 6,320.2 um2 of macros. At 62%
+that asks for 31,771 um2 of core, which rounds up to 466 rows of 0.27 um.
+
+=====  ===========  ===========  ==========
+       width (um)   height (um)  area (um2)
+=====  ===========  ===========  ==========
+core   253.80       125.82       31,933.1
+die    255.96       127.98       32,757.8
+=====  ===========  ===========  ==========
+
+The core margin is 1.08 um (four rows) on every side, and the starting utilization is 61.7% with
+the taps. After the freeze an RTL change needs a reason from a report, a review or a failing test,
+and the outline is computed again only with such a change. The regions below scale with the core
 width.
 
 The data flow runs west to east along a central logic band.

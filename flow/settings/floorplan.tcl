@@ -1,12 +1,14 @@
 # Floorplan settings
 
 # Outline
-# The outline stays provisional until RTL freeze: with core_width_um and
-# core_height_um empty, the floorplan script sizes the core from the netlist.
+# Fixed at RTL freeze from the frozen synthesis: 13,334.9 um2 of cells with
+# scan flops, 1,481 taps and 6,320.2 um2 of macros at 62% give 466 rows. With
+# core_width_um and core_height_um empty, the floorplan script sizes the core
+# from the netlist again.
 set core_utilization 0.62
 set core_aspect 2.0
-set core_width_um {}
-set core_height_um {}
+set core_width_um 253.8
+set core_height_um 125.82
 set core_margin_um 1.08
 
 # Macro rows, as shares of the core width (220 um in the plan)
