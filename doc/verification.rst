@@ -159,10 +159,13 @@ test=workload          26 tiles with draw-state and ``draw_base``      the tile 
 test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
                        mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
 test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2, output
-                       distinct keys in quads 0 to 31, a tile with     is written, tiles behind a stalled pass 1, and  rate
-                       many three-way pass-1 conflicts, then two       the output rate with fine blocks cut by
-                       more, and three tiles of one fine draw that     every group boundary
-                       starts 2, 5 or 6 quads into the sorted order
+                       distinct keys in quads 0 to 31, a tile with     is written, tiles behind a stalled pass 1, the  rate
+                       many three-way pass-1 conflicts, then two       output rate with fine blocks cut by every
+                       more, three tiles of one fine draw that         group boundary, and pass 2 reading no lane
+                       starts 2, 5 or 6 quads into the sorted order,   beyond the covered count, where half A still
+                       then a full tile of rank 0 and seven tiles of   holds rank-0 descriptors that would sort first
+                       17 to 119 covered quads (17 times 1 to 7), so
+                       the last group of eight holds 1 to 7 lanes
 test=one_bank          tiles whose quad q has draw ``draw_base + (q    the tiles behind a 256-cycle gather, with and   R3
                        mod 8)``, plain tiles behind them, and          without back-pressure
                        ``out_ready`` high 30 cycles, low 400
@@ -306,8 +309,9 @@ change                                         why no output can differ
                                                while it reads half A, and pass 1 of the next
                                                tile waits until pass 2's reads are consumed. So
                                                the word is never rewritten while it is held
-draw-state macro clocked on the falling edge   The macro's inputs come from registers beside it
-                                               and hold for the whole cycle. Its data come half
+clock inverted at pin ``clk`` of               The macro's inputs come from registers beside it
+``u_draw_state.u_ram.u_macro``, so the         and hold for the whole cycle. Its data come half
+draw-state macro runs on the falling edge
                                                a cycle early and the wrapper still takes them
                                                at the same rising edge, unless a second read
                                                follows in the next cycle. The compactor reads
@@ -329,38 +333,18 @@ no reset on the gather's ``group_complete``    ``output_valid`` and the tag pipe
                                                ``group_free`` held low. The logic reset lasts
                                                at least three edges in functional mode, through
                                                the synchronizer, and four in test mode
-lane 4 of ``trailing_index3`` at 1             Every gather group of a tile but the last has
-                                               all eight lanes, so the last segment of a group
-                                               ends at lane 7. Lane 4 as the last lane decides
-                                               only in the tile's last group, where no slot is
+``stage1_lanes[QUAD*i + 84 +: 2] == 2'd3`` at  Every gather group of a tile but the last has
+1 under ``if (stage1_mask[i])`` for lane 4     all eight lanes, so the last segment of a group
+(``i`` = 4), in the logic of                   ends at lane 7. Lane 4 as the last lane decides
+``trailing_index3``                            only in the tile's last group, where no slot is
                                                left open. The same holds for bit 2 of
                                                ``trailing_block`` at 1 when lane 7 is not in
                                                the segment
-lane 6 of ``cont_index3`` at 1                 A coarse block has at most four quads, and the
-                                               previous group's last lane is one of them, so
-                                               only lanes 0 to 2 can continue an open block.
+``stage1_lanes[QUAD*i + 84 +: 2] == 2'd3`` at  A coarse block has at most four quads, and the
+1 for lane 6 (``i`` = 6), in the logic of      previous group's last lane is one of them, so
+``cont_index3``                                only lanes 0 to 2 can continue an open block.
                                                Lane 6 never does. The same holds for
                                                ``stage2_trailing_cont`` at 0: a last segment
                                                whose last lane continues the block would need
                                                nine quads in it
-``has_cont`` term of ``use_b`` at 1            ``use_b`` then follows the open slot alone. An
-                                               open slot belongs to a coarse draw, and a
-                                               segment with continuation lanes has that draw,
-                                               so the two differ only for a segment without
-                                               them. Its B ranks equal its A ranks, nothing
-                                               goes into the open slot, and a fine draw takes
-                                               its own ranks anyway
-no reset on the scatter's ``write_enable``     ``pending`` is reset at the first edge of the
-                                               logic reset, so ``write_enable`` falls at the
-                                               second. The one write it may let through lands
-                                               in the descriptor banks, whose words pass 1 and
-                                               pass 2 always write before anything reads them
-one key-buffer row gate not opened by reset    The writer writes all 64 rows of a tile, the
-                                               padding included, before pass 1 reads any of
-                                               them, so what the reset loads into a row is
-                                               never read
-``input_stays`` at 1 in the writer's skid      The first skid register of the writer then also
-                                               loads a beat that is taken at once. The skid
-                                               count stays at 0, so that copy is never read.
-                                               The enable only saves power
 =============================================  ================================================

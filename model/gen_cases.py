@@ -258,7 +258,18 @@ def back_to_back():
     # long fine draws whose blocks are cut by every group boundary
     for offset in (2, 5, 6):
         source.tile(shifted(source, 20 + offset, offset))
-    return source.events, "back-to-back tiles after reset, three-way pass-1 conflicts and shifted fine draws"
+
+    # last sort groups of 1 to 7 lanes
+    source.tile([source.quad(source.rank_draw(0)) for _ in range(m.QUADS)])
+    for used in range(1, 8):
+        # The counts grow, so the unused lanes of the last group find rank-0 descriptors in
+        # half A. One taken by mistake would sort ahead of ranks 32 and up and show at once.
+        ranks = rng.sample(range(32, 1000), 3)
+        quads = set(rng.sample(range(m.QUADS), 17 * used))
+        source.tile([source.quad(source.rank_draw(rng.choice(ranks))) if q in quads else 0
+                     for q in range(m.QUADS)])
+    return source.events, ("back-to-back tiles after reset, three-way pass-1 conflicts, shifted fine draws "
+                           "and partly filled last sort groups")
 
 
 def one_bank():
