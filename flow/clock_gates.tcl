@@ -177,8 +177,21 @@ proc sink_arrival {inst} {
     return $latest
 }
 
+# Worst rising or falling slew at a clock cell's output and at its loads
+proc clock_cell_slew {inst output} {
+    set pin [get_pins [$inst getName]/$output]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+        }
+    }
+    return $slew
+}
+
 proc size_clock_cells {cells passes} {
-    global block db clock_slew_limit_ps clock_target_share clock_tolerance_ps
+    global block db clock_sizing_slew_ps clock_target_share clock_tolerance_ps
     set gates {}
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -204,14 +217,7 @@ proc size_clock_cells {cells passes} {
             }
             lassign $step ladder index suffix
             set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-            set slew [get_property [get_pins [$inst getName]/$output] slew_max_rise]
-            set late 0
-            foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set pin_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
-                    set slew [expr {max($slew, $pin_slew)}]
-                }
-            }
+            set slew [clock_cell_slew $inst $output]
             set last_stage 1
             foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
                 if {[$iterm isInputSignal] && [llength [clock_ladder [[[$iterm getInst] getMaster] getName]]] > 0} {
@@ -219,9 +225,9 @@ proc size_clock_cells {cells passes} {
                 }
             }
             set arrival [expr {$last_stage ? [sink_arrival $inst] : $clock_target_ps}]
-            if {$slew > 0.9 * $clock_slew_limit_ps || $arrival > $clock_target_ps + $clock_tolerance_ps} {
+            if {$slew > $clock_sizing_slew_ps || $arrival > $clock_target_ps + $clock_tolerance_ps} {
                 set index [expr {min($index + 1, [llength $ladder] - 1)}]
-            } elseif {$arrival < $clock_target_ps - $clock_tolerance_ps && $slew < 0.6 * $clock_slew_limit_ps} {
+            } elseif {$arrival < $clock_target_ps - $clock_tolerance_ps && $slew < 0.6 * $clock_sizing_slew_ps} {
                 set index [expr {max($index - 1, 0)}]
             }
             set master_name [lindex $ladder $index]_$suffix
@@ -231,6 +237,28 @@ proc size_clock_cells {cells passes} {
             }
         }
         puts [format "clock sizing pass %d: %d cells resized toward %.1f ps" $pass $changed $clock_target_ps]
+        if {$changed == 0} {
+            break
+        }
+    }
+
+    # The passes above may end on a step down, so slew gets the last word
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach inst $cells {
+            set step [clock_ladder [[$inst getMaster] getName]]
+            if {$step eq {}} {
+                continue
+            }
+            lassign $step ladder index suffix
+            set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+            if {[clock_cell_slew $inst $output] > $clock_sizing_slew_ps && $index < [llength $ladder] - 1} {
+                $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]_$suffix]
+                incr changed
+            }
+        }
+        puts "clock slew pass $pass: $changed cells sized up"
         if {$changed == 0} {
             break
         }

@@ -71,8 +71,10 @@ proc inverting {master_name} {
     return [string match *INV* $master_name]
 }
 set inversions [expr {($segments - 1) * [inverting $trunk_repeater] \
-                          + [llength $htree_buffered_levels] * [inverting $htree_buffer] \
                           + [inverting $trunk_buffer] + [inverting $cluster_buffer]}]
+foreach level $htree_buffered_levels {
+    incr inversions [inverting [lindex $htree_buffers $level]]
+}
 if {$inversions % 2} {
     incr segments
 }
@@ -101,7 +103,8 @@ for {set index 0} {$index < $repeaters} {incr index} {
 # and each later one east and west at half the step before. A level without
 # a buffer is a plain fork of the net above.
 proc add_tree_node {level index x y input} {
-    global htree_levels htree_buffered_levels htree_buffer cluster_buffer core_w core_h cluster_cells leaf_nets trunk_nets
+    global htree_levels htree_buffered_levels htree_buffers cluster_buffer core_w core_h \
+        cluster_cells leaf_nets trunk_nets
     if {$level == $htree_levels} {
         set output [add_clock_buffer $cluster_buffer clock_cluster_$index $x $y $input]
         set trunk_nets [lrange $trunk_nets 0 end-1]
@@ -110,7 +113,7 @@ proc add_tree_node {level index x y input} {
         return
     }
     if {$level in $htree_buffered_levels} {
-        set output [add_clock_buffer $htree_buffer clock_tree_${level}_$index $x $y $input]
+        set output [add_clock_buffer [lindex $htree_buffers $level] clock_tree_${level}_$index $x $y $input]
     } else {
         set output $input
     }

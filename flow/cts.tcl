@@ -66,15 +66,18 @@ source $flow_dir/sram_clocks.tcl
 # Leaf level
 # Registers without a gate sit behind a buffer in its place, so that every
 # sink sees the same depth. Below each cluster buffer, one level of leaf
-# buffers then drives the gates, these buffers and the SRAM buffers. A
-# cluster with more leaves than one buffer should drive gets further cluster
-# buffers on the same H-tree net. Every cluster buffer then moves to the
-# centre of its share of the leaves, the first keeping the share nearest to
-# it, and is sized with the leaf level.
+# buffers then drives the gates and these buffers. The SRAM buffers stand
+# beside the leaf buffers, because their 50 fF of clock pins take as long as
+# a gate and its registers. A cluster with more leaves than one buffer should
+# drive gets further cluster buffers on the same H-tree net. Every cluster
+# buffer then moves to the centre of its share of the leaves, the first
+# keeping the share nearest to it, and is sized with the leaf level.
 set leaf_cells $sram_clock_cells
 set leaf_count 0
 set free_count 0
 set cluster_copies 0
+set cluster_drivers {}
+set sram_inputs {}
 foreach cluster $cluster_cells net $leaf_nets {
     set free {}
     foreach iterm [$net getITerms] {
@@ -94,7 +97,12 @@ foreach cluster $cluster_cells net $leaf_nets {
     }
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[$iterm getInst] in $sram_clock_cells} {
+            lappend sram_inputs $iterm
+        } else {
             lappend sinks $iterm
         }
     }
@@ -113,10 +121,13 @@ foreach cluster $cluster_cells net $leaf_nets {
         lappend parts [list [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}] $part]
     }
     set parts [lmap entry [lsort -real -index 0 $parts] {lindex $entry 1}]
+    lappend cluster_drivers $cluster
     foreach part [lrange $parts 1 end] {
         $input setDoNotTouch 0
-        lappend leaf_cells [add_clock_driver [[$cluster getMaster] getName] [$cluster getName]_$cluster_copies $input $part]
+        set copy [add_clock_driver [[$cluster getMaster] getName] [$cluster getName]_$cluster_copies $input $part]
         $input setDoNotTouch 1
+        lappend leaf_cells $copy
+        lappend cluster_drivers $copy
         incr cluster_copies
     }
     set master [$cluster getMaster]
@@ -124,6 +135,25 @@ foreach cluster $cluster_cells net $leaf_nets {
     $cluster setPlacementStatus PLACED
     $cluster setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
     lappend leaf_cells $cluster
+}
+
+# SRAM buffers take no part in the shares, which they would pull toward the
+# macro rows and so stretch the H-tree end nets. Each hangs on the nearest
+# cluster buffer of any cluster, all of which see the same arrival, because
+# its own cluster buffer can stand 50 um away.
+foreach iterm $sram_inputs {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest {}
+    foreach driver $cluster_drivers {
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq {} || $distance < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
 }
 puts "leaf level: $leaf_count leaf buffers, $free_count buffers for free registers, $cluster_copies more cluster buffers"
 
@@ -135,6 +165,7 @@ foreach cluster $cluster_cells {
     dict set end_nets [$net getName] $net
 }
 set end_copies 0
+set end_copy_nets {}
 dict for {name net} $end_nets {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -146,24 +177,40 @@ dict for {name net} $end_nets {
     set input [[$driver findITerm A] getNet]
     lassign [$driver getLocation] driver_x driver_y
     set parts {}
-    if {[llength $loads] <= $htree_end_loads} {
-        continue
-    }
     foreach part [group_pins $loads $htree_end_loads 1e6] {
         lassign [centre_of $part] x y
         lappend parts [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $part]
     }
     set parts [lmap entry [lsort -real -index 0 $parts] {lindex $entry 1}]
+
+    # The end buffer moves from its H-tree point to the centre of its own
+    # share, because the cluster buffers of one region can spread over 50 um
+    # and left up to 55 ps at the far inputs.
+    set master [$driver getMaster]
+    lassign [centre_of [lindex $parts 0]] x y
+    $driver setPlacementStatus PLACED
+    $driver setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    if {[llength $parts] == 1} {
+        continue
+    }
+
     $input setDoNotTouch 0
     $net setDoNotTouch 0
     foreach part [lrange $parts 1 end] {
-        add_clock_driver $htree_buffer [$driver getName]_$end_copies $input $part
+        set copy [add_clock_driver [lindex $htree_buffers end] [$driver getName]_$end_copies $input $part]
+        lappend end_copy_nets [[[$copy findITerm Y] getNet] getName]
         incr end_copies
     }
     $input setDoNotTouch 1
     $net setDoNotTouch 1
 }
 puts "H-tree ends: $end_copies more end buffers"
+
+# End copies belong to the H-tree, with its layers and wire
+if {[llength $end_copy_nets] > 0} {
+    set_dont_touch $end_copy_nets
+    run_hook trunk_layers $end_copy_nets $trunk_layers
+}
 detailed_placement
 
 # Sizes of the leaf level and the gates: first for the slew limit, then

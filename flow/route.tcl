@@ -16,16 +16,25 @@ file delete $slack_report
 
 set block [ord::get_db_block]
 
-# Trunk nets were fixed by the clock tree stage and keep their layers
+# Trunk and H-tree nets were fixed by the clock tree stage and keep to the
+# trunk layers. Every other clock net, the leaf nets below the cluster
+# buffers and the gates' nets, stays within the clock layers.
 set trunk_nets {}
 foreach net [$block getNets] {
-    if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
-        lappend trunk_nets [$net getName]
+    if {![$net isDoNotTouch] || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[regexp {^clock_(trunk|tree)_} [[$iterm getInst] getName]]} {
+            lappend trunk_nets [$net getName]
+            break
+        }
     }
 }
-if {[llength $trunk_nets] > 0} {
-    run_hook trunk_layers $trunk_nets $trunk_layers
+if {[llength $trunk_nets] == 0} {
+    error "the clock tree stage left no trunk nets"
 }
+run_hook trunk_layers $trunk_nets $trunk_layers
 
 # Repair on placement estimates
 estimate_parasitics -placement

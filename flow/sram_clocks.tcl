@@ -1,7 +1,6 @@
 # Each SRAM gets a clock buffer at the mouth of its channel, on the net of
-# its cluster, so that it joins the leaf level beside the clock gates and the
-# SRAM is clocked with the gated registers. The SRAM views give each clock
-# pin 25 fF, hence a large buffer.
+# its cluster, where it joins the leaf level as one of the cluster's loads.
+# The SRAM views give each clock pin 25 fF, hence a large buffer.
 
 set sram_clocks {}
 foreach {iterm cluster_net} $sram_pins {

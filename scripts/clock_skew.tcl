@@ -206,6 +206,12 @@ puts $report "latest sinks"
 foreach row [lrange $late_sorted end-4 end] {
     puts $report [format "  %8.1f ps  %-12s gated %d  %s" [lindex $row 1] [lindex $row 4] [lindex $row 5] [lindex $row 0]]
 }
+puts $report "highest clock-pin slew"
+foreach row [lrange $slew_sorted end-9 end] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $row 0]]] -filter "direction == output"]
+    puts $report [format "  %8.1f ps  %-12s gated %d  %s  from %s" [lindex $row 3] [lindex $row 4] [lindex $row 5] \
+        [lindex $row 0] [get_full_name $driver]]
+}
 
 # Verdict
 set failed 0

@@ -2,23 +2,30 @@
 
 # Trunk from the root mux to the core centre, then an H-tree of
 # htree_levels splits to the cluster buffers: the first split runs east and
-# west, the second north and south, the rest east and west again. A large
-# buffer beside the root mux drives the trunk, because the mux is weak.
+# west, the second north and south, the rest east and west again. A buffer
+# beside the root mux drives the trunk, because the mux is weak.
 # Every level is buffered. With the last fork unbuffered, one level-2 buffer
 # drove four clusters and all their extra cluster buffers across a quarter of
 # the core, and those inputs saw up to 155 ps of slew.
+# Trunk buffers and the middle H-tree levels drive 8 to 17 fF, where BUFx12f
+# is about 5 ps faster than BUFx24 for the same 2.3 fF input. The H-tree root
+# drives both long branches, and each end drives up to htree_end_loads
+# cluster buffers across its region (BUFx12f there left 69 ps at the
+# cluster inputs), so these keep larger cells. htree_buffers gives the cell
+# of each level from the root, and its last entry serves the end copies too.
 # Clock inverters as repeaters gained 8 ps at the clusters and broke the
-# slew limit with their 12 fF inputs, so the trunk stays on buffers. Two
-# trunk segments of 94 um left 44 and 53 ps at the next buffer, so the 188 um
-# from the root to the centre take three.
-set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_repeater BUFx24_ASAP7_75t_SL
-set trunk_spacing_um 80.0
+# slew limit with their 12 fF inputs, so the trunk stays on buffers.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_repeater BUFx12f_ASAP7_75t_SL
 set htree_levels 4
 set htree_buffered_levels {0 1 2 3}
-set htree_buffer BUFx24_ASAP7_75t_SL
+set htree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cluster_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
+
+# Three trunk segments of 63 um over the 188 um from the root to the
+# centre. Two segments of 94 um left 46 and 54 ps at the next buffers.
+set trunk_spacing_um 80.0
 
 # Leaf level below the cluster buffers, sized by load count. A cluster
 # buffer drives at most cluster_leaves leaf buffers, and an H-tree end at
@@ -33,15 +40,18 @@ set leaf_buffer_sizes {4 BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 12 BUFx12f_ASAP
 set cluster_leaves 10
 set htree_end_loads 6
 set leaf_wire_layer M5
-set clock_slew_limit_ps 45
+# Sizing aims under the 45 ps clock slew limit, because routed leaf and gate
+# nets read up to 3 ps slower than the clock tree stage's estimate
+set clock_sizing_slew_ps 40
 set sram_clock_buffer BUFx24_ASAP7_75t_SL
 
 # Registers without a gate get a buffer in its place, of about its delay
 set free_buffer_sizes {8 BUFx3_ASAP7_75t_SL 16 BUFx4_ASAP7_75t_SL 24 BUFx6f_ASAP7_75t_SL}
 
 # Clock gates drive their registers directly: at most gate_group_size
-# registers within gate_group_span_um each, sized by register count
-set gate_group_size 20
+# registers within gate_group_span_um each, sized by register count. With
+# groups of 20, the registers of one gate saw 46.6 ps once routed.
+set gate_group_size 16
 set gate_group_span_um 20.0
 set clock_gate_sizes {8 ICGx2 16 ICGx3 24 ICGx4 48 ICGx5}
 

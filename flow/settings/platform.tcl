@@ -12,6 +12,9 @@ set macro_lefs [list \
 set site_name asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Signals and clocks up to M7, M8 and M9 carry the grid alone
+# Signals up to M7, M8 and M9 carry the grid alone. Clock nets below the
+# trunk take M4 and M5, the wire that the clock tree stage sizes them on; on
+# M2 to M5 some routed gate outputs and SRAM buffer inputs came out at 46 ps
+# against 45. The trunk goes to M6 and M7 by the clock tree stage.
 set signal_layers {M2 M7}
-set clock_layers {M2 M7}
+set clock_layers {M4 M5}
