@@ -37,9 +37,14 @@ if {[llength $trunk_nets] == 0} {
 run_hook trunk_layers $trunk_nets $trunk_layers
 
 # Repair on placement estimates
+# Setup repair takes out no buffers. This session cannot see the shift
+# session's buffers, on the scan-enable tree that case analysis holds and on
+# the scan paths that it leaves untimed, and removal stripped some of them:
+# 4,975 scan-enable pins then saw up to 318 ps, and scan_in[2] lost its
+# input buffer and hold padding.
 estimate_parasitics -placement
 report_corners placed
-repair_timing -setup -setup_margin $route_setup_margin_ps
+repair_timing -setup -setup_margin $route_setup_margin_ps -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
@@ -51,7 +56,7 @@ estimate_parasitics -global_routing
 report_corners global
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin_ps
+repair_timing -setup -setup_margin $route_setup_margin_ps -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/reports/route_congestion.rpt
