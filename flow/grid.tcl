@@ -79,7 +79,11 @@ foreach x $m9_positions {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+
+# A full via stack from M5 to the 1.6 um M8 straps leaves M6 pads 1.57 um
+# tall, over the deck's 0.64 um width cap for M6 (M6.W.2), so the stacks
+# from M5 to M8 keep to m5_m8_max_rows rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAM pins on M4 take M5 straps, which meet the M8 straps over the SRAM
@@ -89,6 +93,6 @@ define_pdn_grid -name sram -macro -voltage_domains CORE \
 add_pdn_stripe -grid sram -layer M5 -width $m5_width_um -spacing $m5_spacing_um \
     -pitch $m5_sram_pitch_um -offset [expr {$m5_sram_pitch_um / 2.0}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 
 pdngen

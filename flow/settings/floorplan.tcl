@@ -42,6 +42,7 @@ set m9_width_um 1.6
 set m9_pitch_limit_um 50.0
 set wide_spacing_um 1.0
 set m5_m8_cut_pitch {0.08 0.08}
+set m5_m8_max_rows 6
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Scan flops
