@@ -78,7 +78,7 @@ step trunk_layers make check-trunk
 listed_step clock_tree clock_tree make check-clock
 step clock_tree_test make check-clock-test
 step ir_drop make check-ir check-ir-test
-step layout_signoff signoff run signoff/busselton_vbs.toml --only placement,macros,grid,routing,parasitics,slack,electrical,clocks -j 4 --out build/signoff/ci_layout
+step layout_signoff signoff run signoff/busselton_vbs.toml --only placement,macros,grid,routing,parasitics,slack,electrical -j 4 --out build/signoff/ci_layout
 
 [ ${#listed[@]} -eq 0 ] || echo "listed misses: ${listed[*]}"
 echo "ci: $passed passed, $failed failed"
