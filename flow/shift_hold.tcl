@@ -22,7 +22,7 @@ set_dont_use $dont_use_cells
 # every scan enable for a hold check that no mode makes.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $shift_slew_margin_pct
 set_case_analysis 1 [get_ports scan_en]
 
 # The scan inputs' minimum delay is lowered in this session alone, so that

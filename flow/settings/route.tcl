@@ -17,6 +17,11 @@ set hold_buffer_percent 10
 set shift_hold_margin_ps 5
 set shift_port_hold_margin_ps 20
 
+# Slew repair of the scan-enable tree keeps this share of the 80 ps cap in
+# hand: repaired to the cap on placement estimates, five of its pins came
+# out at 86.5 ps once routed (run r05).
+set shift_slew_margin_pct 15
+
 # Global routing capacity held back on every signal layer
 set route_adjustment 0.25
 
