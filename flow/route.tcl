@@ -55,7 +55,13 @@ global_route -congestion_report_file $layout_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners global
 global_route -start_incremental
+
+# The scan-enable tree is repaired again on global-route wires, set free of
+# its case analysis for that alone: repaired on placement estimates with a
+# margin, two of its pins still came out at 81.8 ps against 80 (run r06).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin_ps -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
