@@ -108,3 +108,63 @@ Runs marked scratch were made outside the committed tree, on the RTL of the time
      - 0
      -
      - :doc:`r01_signoff`
+   * - r03
+     - b7f546b
+     - detailed route, sign-off stopped after 23 checks
+     - +10.1 (flow)
+     - 0
+     - +6.5 at FF (flow); -106 in shift at SS (sign-off)
+     - none (910 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 126,906 logic cells
+     - :doc:`r03_frozen_signoff`
+   * - c04
+     - scratch (cc0bb1a's flow files)
+     - detailed route
+     - +12.7 (flow)
+     - 0
+     - +5.3 at FF (flow)
+     - none
+     - 0
+     -
+     - :doc:`c04_clock_insertion`
+   * - r04
+     - 468f089
+     - detailed route, whole sign-off
+     - +24.5 (flow)
+     - 0
+     - +4.1 at FF (flow)
+     - none (454 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 119,440 logic cells, 75.8% utilization
+     - :doc:`r04_signoff`
+   * - r05
+     - 9482532
+     - detailed route, partial sign-off
+     - +9.1 (flow)
+     - 0
+     - +6.1 at FF (flow)
+     - none (288 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 120,913 logic cells
+     - :doc:`r04_signoff`
+   * - r06
+     - 781057c
+     - detailed route, partial sign-off
+     - +9.7 (flow)
+     - 0
+     - +6.4 at FF (flow)
+     - none (240 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 119,829 logic cells, 75.6% utilization
+     - :doc:`r04_signoff`
+   * - r07
+     - a0f97e5
+     - detailed route, partial sign-off
+     - +13.2 (flow), +20.6 (sign-off)
+     - 0
+     - +6.6 at FF (flow and sign-off)
+     - none (236 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 119,835 logic cells, 75.6% utilization
+     - :doc:`r04_signoff`
