@@ -61,6 +61,8 @@ Open:
 - SIGNOFF PASS: no whole sign-off has run on the layout of the current commit yet, and
   `runs/signoff.csv`, which the record check reads, has not been written (`busselton_vbs:record`
   in `signoff/pending`); the next whole run is to be made with `--record`;
+- `make signoff` has not been run end to end: its steps (the flow, the command and the project's
+  checks) ran one by one from clean clones;
 - equivalence of the routed netlist by the project's own checker, which gives no answer on the
   netlist with copied clock gates (`equivalence_final` in `signoff/pending`);
 - setup at SS after placement, -92.4 ps, which the later stages repair (`place_setup_slack`).
