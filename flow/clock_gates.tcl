@@ -157,9 +157,14 @@ proc clock_ladder {master_name} {
     return {}
 }
 
+# Clock output pin of a gate or buffer
+proc clock_output {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}
+}
+
 proc sink_arrival {inst} {
     set latest {}
-    foreach iterm [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm [clock_output $inst]] getNet] getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
@@ -216,7 +221,7 @@ proc size_clock_cells {cells passes} {
                 continue
             }
             lassign $step ladder index suffix
-            set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+            set output [clock_output $inst]
             set slew [clock_cell_slew $inst $output]
             set last_stage 1
             foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
@@ -252,7 +257,7 @@ proc size_clock_cells {cells passes} {
                 continue
             }
             lassign $step ladder index suffix
-            set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+            set output [clock_output $inst]
             if {[clock_cell_slew $inst $output] > $clock_sizing_slew_ps && $index < [llength $ladder] - 1} {
                 $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]_$suffix]
                 incr changed
