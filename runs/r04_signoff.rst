@@ -88,7 +88,7 @@ shift and all floorplan targets pass.
 The via stack change cleared M6.W.2 in the windows drawn. The five pins are on the scan-enable
 tree, which the shift session repairs to the 80 ps cap on placement estimates; routing added the
 rest. A whole sign-off with ``--record`` was also started on this layout, to write the figures
-that the record check reads. It had not finished when this pass ended, and its verdicts are not recorded here.
+that the record check reads. It was stopped unfinished at the end of this pass, and its verdicts were not read.
 
 r06: a slew margin on the scan-enable tree
 ------------------------------------------
