@@ -108,11 +108,12 @@ early: $(EARLY_INPUT)
 # its netlist. Every check runs, and the target fails when any of them fails.
 OWN_CHECKS   := scan-shift reset-x check-clock check-trunk check-cells check-final check-ir
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: all
 	rc=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) || rc=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || rc=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; rc=1; }; \

@@ -75,6 +75,7 @@ Run records are in `runs/`.
 
     make            # libraries, synthesis, layout through routing and the GDS, under build/
     make signoff    # all of the above, the whole sign-off, then the project's own checks
+    make signoff SIGNOFF_ARGS=--record   # the same, writing the run's figures to runs/signoff.csv
     make handoff    # GDS, LEF abstract, netlist, parasitics and a timing model a corner
     make ci         # the test command: function checks, the flow, the project's checks
 
