@@ -20,8 +20,9 @@ PNR_HOOKS    := tools/layout_hooks.tcl
 # $(call synthesize,LIB_LIST,SDC,OUT_DIR,RTL_FILES)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
 
-# $(call prove_equal,NETLIST,STAGES_DIR,WORK_DIR,LIB_LIST,RTL_FILES)
-prove_equal = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) $(5)
+# EARLIER_NETLISTS, which may be empty, are proved first and in order
+# $(call prove_equal,NETLIST,STAGES_DIR,WORK_DIR,LIB_LIST,RTL_FILES,EARLIER_NETLISTS)
+prove_equal = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_SCRIPT) --via "$(strip $(6))" $(1) $(2) $(3) $(4) $(5)
 
 # The layout scripts take OpenROAD's commands, so the router runs them as they stand.
 # $(call layout,SCRIPT)
