@@ -86,6 +86,9 @@ $(foreach stage,$(filter-out $(FLOW_STAGES),$(LAYOUT_STAGES)),$(eval $(call miss
 all: libs synth $(FLOW_STAGES)
 
 # Equivalence of the last netlist that the flow wrote, or of NETLIST
+# A layout netlist is proved through the flow netlists before it: the placed
+# one against the RTL, then each against the one before. The clock tree stage
+# copies clock gates, and the copies pair only between two netlists.
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST)
 	netlist="$(NETLIST)"; \
@@ -94,8 +97,26 @@ equiv: $(SYNTH_NETLIST)
 	    if [ -f "$$candidate" ]; then netlist=$$candidate; fi; \
 	  done; \
 	fi; \
-	echo "equivalence: $$netlist"; \
-	$(call prove_equal,$$netlist,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(LIBS)/SS.list,$(RTL))
+	earlier=""; via=""; \
+	for candidate in $(FLOW_NETLISTS); do \
+	  if [ "$$candidate" = "$$netlist" ]; then via=$$earlier; break; fi; \
+	  earlier="$$earlier $$candidate"; \
+	done; \
+	echo "equivalence: $$netlist, through:$${via:- nothing}"; \
+	$(call prove_equal,$$netlist,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(LIBS)/SS.list,$(RTL),$$via)
+
+# Two inputs of one gate swapped in a copy of the last flow netlist: the proof
+# must end in a difference (exit 1), not in a pass or in no answer.
+EQUIV_TEST_DIR := $(BUILD)/equiv_test
+
+.PHONY: equiv-test
+equiv-test: $(SYNTH_NETLIST)
+	@test -n "$(FLOW_NETLISTS)" || { echo "equiv-test: the flow writes no netlist" >&2; exit 1; }
+	rm -rf $(EQUIV_TEST_DIR) && mkdir -p $(EQUIV_TEST_DIR)
+	python3 scripts/spoil_netlist.py $(lastword $(FLOW_NETLISTS)) -o $(EQUIV_TEST_DIR)/spoiled.v
+	rc=0; $(call prove_equal,$(EQUIV_TEST_DIR)/spoiled.v,$(SYNTH_DIR)/stages,$(EQUIV_TEST_DIR)/work,$(LIBS)/SS.list,$(RTL),$(filter-out $(lastword $(FLOW_NETLISTS)),$(FLOW_NETLISTS))) || rc=$$?; \
+	if [ $$rc -eq 1 ]; then echo "equiv-test: the spoiled netlist differs, as it must"; \
+	else echo "equiv-test: exit $$rc on the spoiled netlist, where 1 is wanted" >&2; exit 1; fi
 
 # Sign-off
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -128,4 +149,4 @@ ci:
 
 .PHONY: clean
 clean:
-	rm -rf $(LIBS) $(SYNTH_DIR) $(STAMPS) $(EQUIV_DIR)
+	rm -rf $(LIBS) $(SYNTH_DIR) $(STAMPS) $(EQUIV_DIR) $(EQUIV_TEST_DIR)

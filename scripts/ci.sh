@@ -66,7 +66,8 @@ for stage in place cts shift_hold route; do
 done
 step floorplan_check make check-floorplan check-floorplan-test
 step equivalence make equiv NETLIST=build/layout/place.v
-listed_step equivalence_final equivalence_final make equiv NETLIST=build/layout/final.v EQUIV_DIR=build/equiv_final
+step equivalence_final make equiv NETLIST=build/layout/final.v EQUIV_DIR=build/equiv_final
+step equivalence_test make equiv-test
 step early_signoff signoff run signoff/busselton_vbs.toml --early build/layout/place.def --out build/signoff/ci_early
 
 # the project's own checks of the routed layout and its netlist
