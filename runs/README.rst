@@ -4,6 +4,8 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r08), and is
+written by the sign-off command, not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,24 @@ Runs marked scratch were made outside the committed tree, on the RTL of the time
      - 0
      - 119,835 logic cells, 75.6% utilization
      - :doc:`r04_signoff`
+   * - r08
+     - 7a4d377
+     - make signoff from a clean checkout, whole sign-off
+     - +13.2 (flow), +20.6 (sign-off)
+     - 0
+     - +6.6 at FF (flow and sign-off)
+     - none
+     - 0
+     - 119,810 placed cells, 75.6% utilization
+     - :doc:`r08_signoff`
+   * - p03
+     - scratch (7a4d377's flow with a second placement repair)
+     - detailed route
+     - +13.0 after placement, +9.7 (flow)
+     - 0
+     - +6.4 at FF (flow)
+     - none
+     - 0
+     - clock-pin slew 47.8 ps, not taken
+     - :doc:`r08_signoff`
+
