@@ -93,3 +93,25 @@ started by mistake while it ran, so that run shows nothing. There was no time le
 sign-off of a changed flow, so none of these changes was taken and the flow stays at r08's. The measurements show that the
 clock-pin slew margin is thin for two reasons: registers move by up to 10 um in the legalizing
 after the tree, and routed gate nets read about 5 ps slower than the tree stage's estimate.
+
+r09: the whole run repeated with the recorded figures
+-----------------------------------------------------
+
+A clean clone of commit 487d3b5 took r08's build folder, in which only the GDS merge ran again
+(the layout is byte-identical), and ran ``make signoff`` while a CI run shared the machine::
+
+    ERROR sdc, exceptions, constrained, clocks   0 of 1 items passed, 5416 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every
+            time-out); see build/signoff/busselton_vbs/timing/shift/SS/audit.log
+    FAIL  record       13 of 14 items passed
+            fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions,
+            max_delays_ns, timed_endpoints
+    SIGNOFF FAIL busselton_vbs (not signed off): 24 passed; failed: clocks, sdc, constrained,
+          exceptions, record
+
+Every other check passed, and the 12 figures that were measured lie within the record's bounds.
+The constraint audit of the shift mode, which took about 85 minutes in r08, hit its 60-minute
+time-out under the extra load, and the four checks that rest on it and the four figures they give
+failed with it. The run says nothing about the design on those checks. The sign-off configuration
+now sets ``patience = 5``; no whole run has been made with it. The own checks after the command
+all passed again.

@@ -1,5 +1,8 @@
 include = "signoff/busselton_vbs.limits.toml"
 design = "design.json"
+# the constraint audit of one mode took about 85 minutes at this size, and timed out at
+# 60 under a CI run on the same machine (run r09)
+patience = 5
 
 [files]
 synth = "build/synth/busselton_vbs.v"

@@ -25,8 +25,10 @@ passed, among them every setup and hold item, electrical, drc, lvs, clocks, sdc,
 gatesim, coverage, mutants, power and ir, and every own check passed. The verdict was SIGNOFF
 FAIL on one item alone: record, because its pending row had nothing left failing under it once
 the run wrote `runs/signoff.csv`. Commit 487d3b5 commits that file and removes the row. A second
-whole run on the same layout, from the commit with the file, is r09 (see `runs/r08_signoff.rst`
-for its state). Excerpts of the reports are in `runs/r08_signoff.rst`.
+whole run on the same layout, from the commit with the file (r09), ended in SIGNOFF FAIL
+because the constraint audit of the shift mode timed out at 60 minutes under a CI run on the
+same machine, which failed sdc, exceptions, constrained, clocks and record with it; every other
+check passed. The configuration now allows a longer audit (`patience = 5`), untried in a whole run. Excerpts of the reports are in `runs/r08_signoff.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -59,7 +61,8 @@ signoff` from a clean checkout.
 Open:
 
 - SIGNOFF PASS: no whole run has yet ended in it. r08 failed only on the pending row that its
-  own `--record` made obsolete; r09 repeats the whole run with the recorded figures;
+  own `--record` made obsolete; r09 timed out in the constraint audit (above), so the next whole
+  run, alone on the machine, is still to be made;
 - setup at SS after placement, -92.4 ps, on the path from rst_n through the reset bypass to
   out_valid, which the clock tree stage repairs (`place_setup_slack` in `signoff/pending`).
 
