@@ -191,3 +191,13 @@ written by the sign-off command, not by hand.
      - clock-pin slew 47.8 ps, not taken
      - :doc:`r08_signoff`
 
+   * - r09
+     - 487d3b5 (r08's layout)
+     - whole sign-off, repeated with the recorded figures
+     - +20.6 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - none
+     - 0
+     - constraint audit timed out at 60 min (sdc, exceptions, constrained, clocks, record)
+     - :doc:`r08_signoff`
