@@ -71,7 +71,7 @@ synth: $(SYNTH_NETLIST)
 # the placed DEF. A stage it does not provide fails when asked for.
 FLOW_STAGES    :=
 FLOW_NETLISTS  :=
-LAYOUT_STAGES  := floorplan place cts route final
+LAYOUT_STAGES  := floorplan place cts route eco final
 -include flow/flow.mk
 -include flow/checks.mk
 

@@ -4,10 +4,10 @@
 CHECK_DIR := $(BUILD)/checks
 check_env = LIB_LIST=$(LIBS)/SS.list SDC_FILES="$(SDC_FUNC)" LAYOUT_DIR=$(CHECK_DIR)
 
-# Clock tree on the latest stage that has one: the routed layout with its
-# extracted parasitics once it exists, else the clock tree stage
-CLOCK_STAGE := $(if $(wildcard $(LAYOUT_DIR)/route.odb),route,cts)
-CLOCK_SPEF  := $(if $(filter route,$(CLOCK_STAGE)),$(LAYOUT_DIR)/route.spef)
+# Clock tree on the latest stage that has one: the routed layout after the ECO
+# stage, with its extracted parasitics, once it exists, else the clock tree stage
+CLOCK_STAGE := $(if $(wildcard $(LAYOUT_DIR)/eco.odb),eco,cts)
+CLOCK_SPEF  := $(if $(filter eco,$(CLOCK_STAGE)),$(LAYOUT_DIR)/eco.spef)
 
 .PHONY: check-clock check-clock-test
 check-clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) | $(LIB_LISTS)

@@ -12,7 +12,7 @@ foreach name {HANDOFF_DIR} {
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -99,7 +99,7 @@ check-floorplan-test: $(LAYOUT_DIR)/place.def
 # Share of the clock trunk on M6 and M7, from a routed DEF (ROUTED_DEF), and
 # the script's own test on a trunk routed low
 .PHONY: check-trunk check-trunk-test
-ROUTED_DEF ?= $(LAYOUT_DIR)/route.def
+ROUTED_DEF ?= $(LAYOUT_DIR)/eco.def
 check-trunk: $(ROUTED_DEF)
 	python3 scripts/trunk_layers.py $<
 
@@ -135,11 +135,29 @@ route: $(LAYOUT_DIR)/route.odb
 FLOW_STAGES   += route
 FLOW_NETLISTS += $(LAYOUT_DIR)/route.v
 
+# ECO: setup, hold and slew misses on the extracted wires repaired on the
+# routed block, with only the changed nets routed again. It passes the block
+# through unchanged when nothing misses.
+ECO_INPUTS := flow/eco.tcl flow/settings/eco.tcl flow/corners.tcl flow/settings/route.tcl $(STAMPS)/route.stamp
+
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
+
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.spef &: \
+        $(STAMPS)/eco.stamp $(LAYOUT_DIR)/route.odb
+	$(call run_stage,eco)
+	grep -h "^eco\|^router violations" $(LAYOUT_DIR)/eco.log
+
+.PHONY: eco
+eco: $(LAYOUT_DIR)/eco.odb
+
+FLOW_STAGES   += eco
+FLOW_NETLISTS += $(LAYOUT_DIR)/eco.v
+
 # Final: checked database, DEF, netlist and parasitics, then the GDS merged
 # from the DEF and the kit's cell layouts. The SRAM models have no layout and
 # stay black boxes.
 HANDOFF_DIR := $(BUILD)/handoff
-FINAL_INPUTS := flow/final.tcl flow/settings/final.tcl scripts/def_to_gds.py $(STAMPS)/route.stamp
+FINAL_INPUTS := flow/final.tcl flow/settings/final.tcl scripts/def_to_gds.py $(STAMPS)/eco.stamp
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -148,7 +166,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: \
-        $(STAMPS)/final.stamp $(LAYOUT_DIR)/route.odb
+        $(STAMPS)/final.stamp $(LAYOUT_DIR)/eco.odb
 	mkdir -p $(HANDOFF_DIR)
 	$(let layout_env,$(layout_env) HANDOFF_DIR=$(HANDOFF_DIR),$(call run_stage,final))
 

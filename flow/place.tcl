@@ -25,6 +25,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_design
+
+# The slew repair after the timing repair buffers long nets again, the reset
+# net from rst_n among them, and left the path from rst_n to out_valid 92 ps
+# short (runs r05 to r08). Timing is repaired once more on the repaired nets.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps
 detailed_placement
 check_placement -verbose
 

@@ -41,8 +41,8 @@ set cluster_leaves 10
 set htree_end_loads 6
 set leaf_wire_layer M5
 # Sizing aims under the 45 ps clock slew limit, because routed leaf and gate
-# nets read up to 3 ps slower than the clock tree stage's estimate
-set clock_sizing_slew_ps 40
+# nets read up to 5 ps slower than the clock tree stage's estimate
+set clock_sizing_slew_ps 37
 set sram_clock_buffer BUFx24_ASAP7_75t_SL
 
 # Registers without a gate get a buffer in its place, of about its delay

@@ -1,0 +1,126 @@
+# ECO stage: the last setup, hold and slew misses repaired on the routed block
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/corners.tcl
+source $flow_dir/settings/eco.tcl
+set slack_report $layout_dir/reports/eco_slack.rpt
+file delete $slack_report
+
+read_db $layout_dir/route.odb
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+foreach corner $timing_corners {
+    read_spef -corner $corner $layout_dir/route.spef
+}
+report_corners routed
+
+# Misses on the extracted wires
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}
+}
+set setup_miss [expr {[worst_slack -max -corner $setup_corner] < $eco_setup_margin_ps}]
+set hold_miss [expr {[worst_slack -min -corner $hold_corner] < $eco_hold_margin_ps}]
+set electrical [electrical_misses]
+puts "eco misses: setup $setup_miss, hold $hold_miss, electrical $electrical"
+
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+if {$setup_miss || $hold_miss || $electrical > 0} {
+    set before [cell_state]
+    remove_fillers
+    global_route -start_incremental
+
+    if {$electrical > 0} {
+        repair_design -slew_margin $eco_slew_margin_pct
+    }
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+    }
+    if {$hold_miss} {
+        repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
+    }
+    detailed_placement
+    check_placement -verbose
+
+    # Nets of every new, resized or moved cell lose their wires, so that the
+    # router takes them afresh and the rest keep theirs
+    set after [cell_state]
+    set changed {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend changed $name
+        }
+    }
+    set touched [dict create]
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets to route again"
+
+    global_route -end_incremental -congestion_report_file $layout_dir/reports/eco_congestion.rpt
+    file delete $layout_dir/reports/eco_drc.rpt
+    detailed_route -output_drc $layout_dir/reports/eco_drc.rpt -droute_end_iter $eco_drc_iterations
+    set drc_count 0
+    set drc_file [open $layout_dir/reports/eco_drc.rpt]
+    foreach line [split [read $drc_file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr drc_count
+        }
+    }
+    close $drc_file
+    puts "router violations: $drc_count"
+    if {$drc_count > 0} {
+        error "the router left $drc_count violations after the ECO"
+    }
+
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $layout_dir/eco.spef
+    foreach corner $timing_corners {
+        read_spef -corner $corner $layout_dir/eco.spef
+    }
+} else {
+    puts "eco: nothing to repair"
+    file copy -force $layout_dir/route.spef $layout_dir/eco.spef
+}
+report_corners eco
+puts "eco electrical misses: [electrical_misses]"
+
+write_db $layout_dir/eco.odb
+write_def $layout_dir/eco.def
+write_verilog $layout_dir/eco.v
+report_checks -corner $setup_corner -path_delay max -group_path_count 10 \
+    > $layout_dir/reports/eco_setup.rpt
+report_checks -corner $hold_corner -path_delay min -group_path_count 10 \
+    > $layout_dir/reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $layout_dir/reports/eco_electrical.rpt
