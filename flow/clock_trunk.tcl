@@ -20,6 +20,12 @@ while {$root_mux eq {}} {
         set root_mux $inst
     }
 }
+
+# The root mux in SLVT, since its RVT cell took 42 ps of every register's
+# insertion at SS
+set root_master [[$root_mux getMaster] getName]
+regsub {_ASAP7_75t_[RL]$} $root_master _ASAP7_75t_SL root_master
+$root_mux swapMaster [$db findMaster $root_master]
 set root_net {}
 foreach iterm [$root_mux getITerms] {
     if {[$iterm isOutputSignal]} {
