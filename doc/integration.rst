@@ -1,48 +1,238 @@
 Integration notes
 =================
 
-Busselton-VBS is hardened once and placed four times in the GPU, once beside each shader cluster,
-between that cluster's HSR unit (west) and shader dispatch (east). This page lists what the GPU
-must provide and what it gets.
+Busselton-VBS is hardened once, as a flat block of 255.96 x 127.98 um, and the GPU places it four
+times, once beside each shader cluster. Each copy sits between its cluster's HSR unit, which
+drives the input stream on the west edge, and shader dispatch, which takes the warps on the east
+edge. The port behaviour itself is in :doc:`interface`, and every figure that depends on the corner is collected under "Figures by
+corner" at the end, so that a later run changes them in one place.
 
-Hand-off views
---------------
+Views
+-----
 
-=================  ===========================================  =================================
-view               file (built by ``make handoff``)             note
-=================  ===========================================  =================================
-GDS                ``build/handoff/busselton_vbs.gds``          merged with the kit's cells
-LEF abstract       ``build/handoff/busselton_vbs.lef``          pins on M4 to M7, supply on M9
-timing models      ``build/handoff/busselton_vbs_{SS,TT,FF}.lib``  one corner a run, derated
-netlist            ``build/handoff/busselton_vbs.v``            final, with scan
-parasitics         ``build/handoff/busselton_vbs_{SS,FF}.spef``
-constraints        ``constraints/func.sdc``, ``shift.sdc``
-pin order          ``flow/pin_order.tcl``
-library set        ``scripts/derive_libs.py``                   derives SS, TT and FF from the kit
-=================  ===========================================  =================================
+``make handoff`` writes the views into ``build/handoff/``. It runs the flow up to the GDS first
+when ``build/`` does not hold it yet.
 
-Rules for the GPU
+====================================  ==========================================================
+file in ``build/handoff/``            contents
+====================================  ==========================================================
+``busselton_vbs.gds``                 the layout, merged with the kit's standard cells
+``busselton_vbs.lef``                 abstract: size, signal pins, supply pins on M9 and
+                                      obstructions
+``busselton_vbs.v``                   final netlist, with the scan chains stitched
+``busselton_vbs.spef``                parasitics of the routed block. The kit has one extraction
+                                      rule set, so this one file serves every corner
+``busselton_vbs_func.sdc``            constraints of the functional mode
+``busselton_vbs_shift.sdc``           constraints of the scan shift mode
+``busselton_vbs_SS.lib``              timing model at SS, the automotive-grade view. Its arcs
+                                      carry the 5% OCV and 8% aging derates, its pins the 80 ps
+                                      data and 45 ps clock transition caps, and it states the
+                                      latency of ``gpu_clk``
+``busselton_vbs_TT.lib``              timing model at TT
+``busselton_vbs_FF.lib``              timing model at FF
+====================================  ==========================================================
+
+Each timing model is written in a session of its own, with only that corner's libraries loaded,
+so that no model takes a clock-to-output time from another corner. Two more files are named by
+their path in the repository rather than copied: ``scripts/derive_libs.py``, which derives the
+SS, TT and FF library set from the kit with the transition caps, and ``flow/pin_order.cfg``,
+which fixes the pin order.
+
+The two SDC files are the block's own constraints. They take the port reference from the
+sign-off's SDC procedure for the mean clock arrival, which needs the block's clock tree and the sign-off
+installation, so a top-level flow times the block through its models instead.
+
+Clocking
+--------
+
+The block runs on ``gpu_clk`` at 1.4 GHz (714 ps). The pin is at the southwest corner on M7.
+Port delays count from the mean clock arrival at our registers, not from the ``gpu_clk`` pin,
+because measured from the pin an output would have 714 - 20 - 360 - 380 = -46 ps. The GPU's clock
+tree must therefore clock the HSR unit's output registers and dispatch's input registers at that
+arrival, which is the ``gpu_clk`` latency in the clock table below and is stated in the SS model.
+Our own port registers sit close to the mean, within the offset given in the same table.
+
+A neighbour whose registers are clocked d ps off our latency shifts its whole interface by d. The
+block's own slack absorbs the shift up to the figures of the clock table, with the neighbour
+using all of its budget (290 ps outside for ``in_*``, 360 ps for ``out_*``, and a minimum delay of
+0 ps). Any mismatch beyond them comes straight off the neighbour's budget. For example, if the
+table allows the HSR unit 40 ps late and it is clocked 60 ps late, it has 290 - 20 = 270 ps left
+for its clock-to-output and wire. A late HSR unit costs setup on ``in_*`` and hold on ``in_ready``, and an early one costs hold
+on ``in_*``. A late dispatch costs setup on ``out_ready`` and hold on ``out_*``, and an early one
+costs hold on ``out_ready``.
+
+Port timing
+-----------
+
+Every port of the functional stream has a register right behind or in front of it. The input
+flops take ``in_*`` with at most one gate in front (``in_valid`` is ANDed with the registered
+ready), and ``out_*`` leave the output register with no logic after it. ``out_ready`` reaches
+only the clock-gate enables of that register and its valid and skid flags. ``in_ready`` and
+``out_valid`` pass one AND gate with the reset. The port table below gives the slack of each
+interface at each corner, with the budgets of the constraints.
+
+``rst_n`` is asynchronous. The constraints bound it to one period with no hold check, so its
+paths through the synchronizer's clear to ``out_valid`` and ``in_ready`` have 714 - 360 = 354 ps
+and 714 - 290 = 424 ps. The Busselton-VBS specification gives the reason in its section "Reset
+sequence".
+
+Pins
+----
+
+Pins follow the data: the input stream on the west edge, the warps on the east edge, and clock,
+reset, test and scan on the south edge. The north edge has none. Within a group the pins are
+spread evenly over the span below, each on the nearest routing track, and the layers alternate
+pin by pin. Port lists run south to north on the west and east edges and west to east on the
+south edge.
+
+=====  ==================  =======  ==========================================================
+edge   span (um)           layers   ports in order
+=====  ==================  =======  ==========================================================
+south  1.0                 M7       ``gpu_clk``
+south  3.1 to 10.2         M5, M7   ``scan_clk``, ``test_mode``, ``rst_n``, ``scan_en``
+south  11.5 to 27.6        M5, M7   ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
+                                    ``scan_out[7]``
+south  206.0 to 253.4      M5, M7   ``scan_in[8]``, ``scan_out[8]`` and so on to
+                                    ``scan_out[15]``
+west   2.6 to 125.4        M4, M6   ``in_data[0:255]``, ``in_valid``, ``in_ready``, ``in_cfg``,
+                                    ``in_last``, ``in_data[256:511]``, 0.24 um apart
+east   2.6 to 125.4        M4, M6   ``out_data[0:383]``, ``out_valid``, ``out_ready``,
+                                    ``out_last``, ``out_draw[0:9]``, ``out_state[0:15]``,
+                                    ``out_data[384:767]``, 0.15 um apart
+=====  ==================  =======  ==========================================================
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. Each has 15 pins, vertical
+M9 straps 1.6 um wide over the full core height (125.84 um), in pairs with VSS 2.6 um west of VDD.
+One pair stands over every macro column and more fill the gaps, so no two pairs are more than
+50 um apart. Inside, an M8 mesh, M5 straps, straps over the SRAMs' M4 power pins and the M1 and
+M2 rails carry the supply down. Signals use M2 to M7 only, so M8 and M9 belong to the grid.
+
+The static IR-drop limit of 2.5% applies to the block from its M9 pins inwards, with an ideal
+supply on every one of the 15 shapes of each net, so the GPU's grid must feed all of them. The
+block's own drop is in the port table (run r08). The GPU's drop down to our pins comes on top of
+it, so the GPU's own share plus the block's figure must stay within the GPU's total limit. If that
+total is also 2.5%, the GPU's grid has only the difference left, which the port table gives. The
+block's figure rests on an assumed 1.5 mW in each of the 25 SRAMs,
+because the kit's memory views give no usable power.
+
+Reset
+-----
+
+``rst_n`` is active low. It may fall at any time, and must stay low for at least 4 rising edges
+of a running ``gpu_clk``. The block synchronizes the release itself, so the GPU can raise
+``rst_n`` at any time too. ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` does and stay
+low through the reset. ``out_data``, ``out_draw``, ``out_state`` and ``out_last`` are not reset and
+mean nothing while ``out_valid`` is low. After the release the block clears its draw-state table,
+and ``in_ready`` rises at the 261st rising edge (at most 300). :doc:`interface` gives what happens
+to a beat or a warp on offer when ``rst_n`` falls. In short, everything inside is lost, and a beat
+that had not moved can be offered again after the reset.
+
+In test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` acts on the logic
+reset directly, timed against ``scan_clk``. ``rst_n`` must be held high during scan shift.
+
+Scan
+----
+
+Every flop but the two of the reset synchronizer is a scan flop, 22,089 in all, on 16 chains from
+``scan_in[i]`` to ``scan_out[i]``. Shift runs with ``test_mode`` and ``scan_en`` high on
+``scan_clk`` at up to 100 MHz. The tester drives ``scan_in`` and samples ``scan_out`` half a
+period from the edge, as the shift constraints assume. ``scan_en`` also forces every clock gate
+open, so the gated registers shift too.
+
+The chains were stitched by location after placement. Each takes a vertical strip of the block,
+chain 0 at the west, and snakes up and down through it so that it starts and ends near the south
+edge. The exact order of each chain is in the netlist, where every flop's SI pin is driven from the
+QN pin of the one before it.
+
+ASAP7's scan flops have only a QN output, so the scan data is inverted at every flop. Counting the
+flops of a chain from 1 at ``scan_in``, flop k holds the bit driven at ``scan_in`` when k is odd and
+its inverse when k is even. A chain of odd length therefore gives its pattern back inverted at
+``scan_out``. Synthesis keeps every register in its RTL polarity, so the bit a flop holds is the
+value of its register in the RTL.
+
+======================================  ======  ==========================
+chains                                  flops   at ``scan_out``
+======================================  ======  ==========================
+0, 2, 4, 6, 9, 11, 13                   1,380   the pattern as shifted in
+1, 3, 5, 7, 8, 10, 12, 14, 15           1,381   the pattern inverted
+======================================  ======  ==========================
+
+Quads and draws
+---------------
+
+The HSR unit must send quads whose covered pixels all belong to one draw. The block does not
+check this and flags nothing. A quad that breaks the rule goes out whole under the draw of its
+lowest covered pixel, with that draw's state and the triangle IDs of all four pixels as received.
+The draw IDs of its other pixels are dropped.
+
+At most 1,023 draws may be live, counted from ``draw_base``. A quad of draw ``draw_base - 1`` is
+outside the window and is dropped without a sign.
+
+Memories
+--------
+
+The block holds 25 SRAM macros of the kit: 24 ``fakeregfile_64x64`` (16 for the quad records, 8
+for the sort descriptors) and one ``fakeram_256x64`` for the draw-state table. The kit gives them
+typical views only, interpolated to other corners, and no layout. We derate their arcs more than
+the cells (late 1.18, early 0.90), and every figure that rests on them is an estimate: the
+internal timing of the block, its power and its IR drop. The port timing does not pass through a
+macro. In the GDS the 25 macro instances are empty cells, and the sign-off's layout checks took
+them as their LEF pins.
+
+Figures by corner
 -----------------
 
-Clocking. Our port delays count from the mean clock arrival at our port registers. The GPU's clock
-tree must deliver the clocks of the HSR unit's output registers and of dispatch's input registers
-in step with that arrival, which the timing model states as the latency of ``gpu_clk``. A
-mismatch between the two trees comes straight off the port budgets (290 ps at the input, 360 ps at
-the output).
+The tables hold every figure of this page that depends on the corner, all from run r08 at
+commit 7a4d377. Slacks are in ps, with the derates and the constraints of the functional mode.
 
-Quads. The HSR unit must send quads whose covered pixels all belong to one draw. A quad that
-breaks this goes out under the draw of its lowest covered pixel (see :doc:`interface`).
+Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
+give how far a neighbour's registers may be clocked from that latency before the neighbour's
+budget shrinks, and the check that sets each limit.
 
-Draws. At most 1,023 draws may be live, counted from ``draw_base``. A quad of draw
-``draw_base - 1`` is dropped.
+=============================================  =====  =====  =====  ================================
+figure (ps)                                    SS     TT     FF     set by
+=============================================  =====  =====  =====  ================================
+``gpu_clk`` latency                            318.6  246.6  208.4
+largest offset of a port register from it      20.0   17.3   16.4   sign-off limit 35.7
+HSR unit clocked late, at most                 42.8   144.6  108.9  ``in_*`` setup at SS,
+                                                                    ``in_ready`` hold at TT and FF
+HSR unit clocked early, at most                64.2   35.2   17.2   ``in_*`` hold
+dispatch clocked late, at most                 25.9   54.2   36.6   ``out_ready`` setup at SS,
+                                                                    ``out_*`` hold at TT and FF
+dispatch clocked early, at most                49.1   30.3   23.2   ``out_ready`` hold
+=============================================  =====  =====  =====  ================================
 
-Reset. ``rst_n`` must stay low for at least 4 cycles of a running ``gpu_clk``. ``in_ready`` rises
-at most 300 cycles after release, once the draw-state table has been cleared.
+Port table. Each row gives the worst slack of its group of paths.
 
-Scan. 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``test_mode`` and ``scan_en`` high
-on ``scan_clk`` (at most 100 MHz). The scan flops of ASAP7 have an inverting output, so the chains
-invert at each flop. The chain order and lengths come with the netlist.
+=============================================  ========  ========  ========  =====================
+paths                                          SS        TT        FF        budget outside
+=============================================  ========  ========  ========  =====================
+``in_*`` to the input flops, setup             42.8      165.6     223.1     290 ps
+``in_*`` to the input flops, hold              64.2      35.2      17.2      0 ps
+``in_ready`` from its flop, setup              108.7     195.9     245.7     290 ps
+``in_ready`` from its flop, hold               204.9     144.6     108.9     0 ps
+``out_ready`` to the output register, setup    25.9      114.6     157.2     360 ps
+``out_ready`` to the output register, hold     49.1      30.3      23.2      0 ps
+``out_*`` from the output register, setup      112.8     174.2     207.2     360 ps
+``out_*`` from the output register, hold       83.0      54.2      36.6      0 ps
+``rst_n`` to ``out_valid``, within 354 ps      50.7      131.3     176.7
+``rst_n`` to ``in_ready``, within 424 ps       67.7      166.2     222.5
+``rst_n`` recovery at the synchronizer         544.1     592.2     618.0
+scan shift, every path, setup                  4,601.8   4,713.4   4,777.0   5 ns
+scan shift, every path, hold                   19.2      11.2      6.6       0 ns
+power on the workload (mW, estimate)           258.5                         225.8 mW in the SRAMs
+static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
+                                               1.12%                         script at the clock
+                                                                             tree stage 1.75% /
+                                                                             1.74%
+left of 2.5% for the GPU's grid, VDD / VSS     1.28% /
+                                               1.38%
+=============================================  ========  ========  ========  =====================
 
-Power. The block's supply pins are on M9. The static IR-drop limit of 2.5% applies to the block
-from its M9 pins inwards. The GPU's grid down to those pins adds its own drop, so the GPU must keep
-its share within its own budget, with the two adding to no more than its total limit.
+Sign-off
+--------
+
+Last whole sign-off: run r08, commit 7a4d377: SIGNOFF FAIL on the record item only.

@@ -40,10 +40,39 @@ out_last      out    1      last warp of the tile
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``scan_out`` carries
 no function then, and its value is not specified.
 
+Handshakes
+----------
+
 Both streams use a valid/ready handshake. A beat or a warp moves at a rising edge of ``gpu_clk``
-at which valid and ready are both high. A valid source holds its data and valid until the
-transfer. ``in_ready`` and ``out_valid`` are driven from registers, gated only by the reset, so
-neither depends on valid or ready from outside in the same cycle.
+at which valid and ready are both high. ``in_ready`` and ``out_valid`` come from registers and
+are gated only by the reset, so neither depends on ``in_valid`` or ``out_ready`` in the same
+cycle. The other outputs of the warp stream come straight from the output register.
+
+==========================================  ===========================================================
+at a rising edge                            outcome
+==========================================  ===========================================================
+``in_valid`` and ``in_ready`` high          the beat moves. ``in_cfg``, ``in_last`` and ``in_data`` are
+                                            sampled at this edge only
+``in_valid`` high, ``in_ready`` low         nothing moves. The source must keep the beat on offer,
+                                            unchanged, until it moves
+``in_valid`` low                            nothing moves, and ``in_cfg``, ``in_last`` and ``in_data``
+                                            are ignored, whatever ``in_ready`` is
+``out_valid`` and ``out_ready`` high        the warp moves. The next warp can be offered from the very
+                                            next cycle, so warps can leave one a cycle
+``out_valid`` high, ``out_ready`` low       nothing moves. ``out_valid`` stays high and ``out_data``,
+                                            ``out_draw``, ``out_state`` and ``out_last`` keep every bit
+                                            until the edge at which ``out_ready`` is high
+``out_valid`` low                           nothing moves and ``out_ready`` is ignored.
+                                            ``out_data``, ``out_draw``, ``out_state`` and ``out_last``
+                                            are not specified and can change in any cycle
+==========================================  ===========================================================
+
+``in_ready`` can rise or fall in any cycle, with or without a beat on offer. In particular it can
+fall without a transfer, when the input buffer fills. The block does not check that the source
+keeps its beat: a beat withdrawn before it moved is simply not taken. ``out_valid`` never falls
+without a transfer, except in reset. Dispatch can raise and drop ``out_ready`` in any cycle, for
+any number of cycles, and can hold it high with no warp on offer. A warp on offer while
+``out_ready`` is low waits without limit.
 
 Input beats
 -----------
@@ -51,14 +80,14 @@ Input beats
 A beat with ``in_cfg`` low carries four quads. Quad j (0 to 3) is ``in_data[128*j+127:128*j]``,
 and its 128-bit record has these fields.
 
-=========  ========  ======================================================
-bits       field     meaning
-=========  ========  ======================================================
-30p+19:30p triangle  triangle ID of pixel p (p = 0 to 3), 20 bits
-30p+29:30p+20 draw   draw ID of pixel p, 10 bits
-123:120    coverage  bit p set when pixel p is covered
-127:124    reserved  ignored, and not sent on
-=========  ========  ======================================================
+=============  ========  ======================================================
+bits           field     meaning
+=============  ========  ======================================================
+30p+19:30p     triangle  triangle ID of pixel p (p = 0 to 3), 20 bits
+30p+29:30p+20  draw      draw ID of pixel p, 10 bits
+123:120        coverage  bit p set when pixel p is covered
+127:124        reserved  ignored, and not sent on
+=============  ========  ======================================================
 
 Pixels of a quad are numbered in raster order (0 top left, 1 top right, 2 bottom left,
 3 bottom right). Beat k of a tile (k = 0 to 63) carries the four quads of 4x4-pixel block k in
@@ -91,8 +120,9 @@ at its 64th beat, whichever comes first.
 Tiles of the wrong length are handled as follows.
 
 * A tile that ends at ``in_last`` before its 64th beat is padded with empty quads up to 256
-  quads. The block pads four quads per cycle and holds ``in_ready`` low meanwhile, except that
-  a beat taken in the cycle after ``in_last`` waits in the input buffer until padding is done.
+  quads. The block pads four quads per cycle and takes no new beat meanwhile. ``in_ready`` can
+  stay high for up to two cycles after the ``in_last`` beat has moved, and the beats taken then
+  wait in the input buffer until the padding is done.
 * A 64th beat without ``in_last`` ends the tile all the same. The next quad beat starts a new
   tile, so a 65-beat burst becomes a full tile followed by a tile of one beat (padded), provided
   that the 65th beat has ``in_last``.
@@ -204,16 +234,57 @@ Reset
 -----
 
 ``rst_n`` is asserted low asynchronously and released synchronously inside the block. It must
-stay low for at least 4 cycles of ``gpu_clk`` with the clock running. A reset clears every tile
-and warp in flight, the configuration queue and ``draw_base``, and then clears the whole
-draw-state table to 0. While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low from the
-moment it is asserted, without waiting for a clock edge. After ``rst_n`` rises, ``in_ready``
-stays low for at most 300 cycles while the draw-state table is cleared, and then rises. The first
-beat offered in the first cycle with ``in_ready`` high is accepted. ``out_valid`` stays low until
-a warp is ready.
+stay low for at least 4 rising edges of a running ``gpu_clk``. A reset clears every tile and warp
+in flight, the configuration queue and ``draw_base``, and then clears the whole draw-state table
+to 0, one word a cycle, before the first beat is taken. The outputs behave as follows.
 
-A beat that the source was offering when reset came is not accepted. A warp that was offered but
-not taken is lost.
+=====================  ======================================  ======================================
+port                   while ``rst_n`` is low                  after ``rst_n`` rises
+=====================  ======================================  ======================================
+``in_ready``           low as soon as ``rst_n`` falls, with    low while the table is cleared, then
+                       no clock edge needed                    high from the 261st rising edge after
+                                                               the release (at most 300)
+``out_valid``          low as soon as ``rst_n`` falls, with    low until the first warp of a tile
+                       no clock edge needed                    taken after the reset
+``out_data``,          not specified                           not specified while ``out_valid`` is
+``out_draw``,                                                  low. They are not reset and can be
+``out_state``,                                                 unknown in a four-state simulation
+``out_last``
+``scan_out``           not specified                           not specified
+=====================  ======================================  ======================================
+
+``in_valid``, ``in_cfg``, ``in_last``, ``in_data`` and ``out_ready`` are ignored in reset, since
+neither handshake can complete. The release counts from the first rising edge after ``rst_n``
+rises. The synchronizer lets go at the second edge, the logic reset ends at the third, and the
+table clear takes the next 256 cycles. For example, in the testbench ``rst_n`` rises between
+edges 8 and 9 of the run and ``in_ready`` is first high after edge 269.
+
+The ports fall with ``rst_n`` because ``rst_n`` clears the reset synchronizer directly and its
+output gates ``in_ready`` and ``out_valid``. In a zero-delay simulation they fall in the same time
+step as ``rst_n``. In the chip they fall within one ``gpu_clk`` period less the neighbour's port
+budget, so the neighbour sees them low at its second edge after ``rst_n`` falls and at every edge
+after that. At the first edge it may see either value, because ``rst_n`` can fall at any time.
+
+======================================================  ==============================================
+beat or warp when ``rst_n`` falls                       outcome
+======================================================  ==============================================
+beats that moved before ``rst_n`` fell                  lost with the tile in progress and every tile
+                                                        inside. Packets are undone, since the table
+                                                        and ``draw_base`` are cleared
+beat on offer, not yet moved                            not taken. The source can keep offering it
+                                                        through the reset, and it moves at the first
+                                                        edge with ``in_ready`` high, as the first beat
+                                                        of a new tile or as a packet
+beat that the HSR unit saw move at the first edge       lost, like the tile in progress
+after the fall (chip only)
+warps that moved before ``rst_n`` fell                  delivered and valid
+warp on offer, not yet taken                            lost. ``out_valid`` falls without a transfer
+warp that dispatch saw move at the first edge after     not to be relied on. Dispatch must treat it as
+the fall (chip only)                                    lost or drop it with its own reset
+======================================================  ==============================================
+
+After reset, the first quad beat taken starts a new tile, whatever its position was in the
+source's own count, and ``draw_base`` is 0.
 
 Back-pressure
 -------------
@@ -233,21 +304,71 @@ about 768 cycles. Bank conflicts change only the timing, never the warp stream.
 Where requests meet
 -------------------
 
-===============================================  ============================================
-case                                             outcome
-===============================================  ============================================
-two sort lanes write one descriptor bank          the later lane is written in the next cycle,
-in one cycle                                      and the sorter stalls. The result is unchanged
-two gather lanes read one record bank             serialized in the same way, result unchanged
-draw-state word write against a compactor read   a write ahead of a tile is applied before any
-                                                  read for that tile. A write behind a tile waits
-                                                  until that tile has left the compactor
-configuration against tiles in flight            applied in stream order, as if every earlier
-                                                  tile had left the block first
-two configuration packets                        applied in stream order. A later write to the
-                                                  same word wins
-quad with several draws                          the draw of its lowest covered pixel
-quads of one draw and block, coarse draw          merged into one coarse slot where fully
-                                                  covered, fine slots otherwise
-draw equal to draw_base - 1                       dropped, as it is outside the window
-===============================================  ============================================
+At the ports every outcome follows from the order of the input stream and the warp stream alone.
+
+====================================================  ==================================================
+case                                                  outcome
+====================================================  ==================================================
+draw-state packet and a tile that reads the same      a tile sees the entry as written by every packet
+entry                                                 ahead of it in the stream and by none after it,
+                                                      however far the earlier tiles still are from
+                                                      leaving
+two draw-state packets to one word                    applied in stream order, so the later one wins.
+                                                      A tile between them sees the first
+``draw_base`` packet against tiles in flight          ranks change from the next tile on. Tiles already
+                                                      inside keep their order
+packet inside a tile                                  ends the tile first, then applies as between tiles
+reset against a beat or a warp                        see Reset
+``out_ready`` against the output register             see Handshakes
+quad with several draws                               the draw of its lowest covered pixel
+quads of one block, coarse draw                       merged into one coarse slot where fully covered,
+                                                      fine slots otherwise
+draw equal to ``draw_base - 1``                       dropped, as it is outside the window
+====================================================  ==================================================
+
+Inside the block several units share memories and the single draw-state port. The outcomes below
+change only when things happen, never the warp stream, and the RTL asserts the rules marked as
+such. A testbench at the ports needs them only to understand stalls.
+
+==========================  ===================================  ===============================================
+resource                    requests that meet                   outcome and order
+==========================  ===================================  ===============================================
+draw-state table (one       a packet's word write and a          never in one cycle. A write becomes due once
+single-port macro)          compactor read, same word or not     every tile started before its packet has made
+                                                                 its last table read, and while it is due the
+                                                                 compactor's reads are held, so the write goes
+                                                                 first. Due writes go out one a cycle in stream
+                                                                 order. The next tile may read in the cycle
+                                                                 after the last write and gets the new word.
+                                                                 The last read of the tile before comes at least
+                                                                 two cycles ahead of the write and gets the old
+                                                                 word (asserted)
+draw-state table            clear after reset and reads          every read is held during the 256-cycle clear,
+                                                                 and no tile is in the block then
+fence queue (four words)    a fifth queued word                  the packet waits in the writer, no tile starts
+                                                                 behind it, and ``in_ready`` falls once the
+                                                                 input buffer is full
+descriptor banks, write     two sort lanes of one group whose    the lowest lane is written first, one lane a
+port                        destinations share a bank            bank a cycle, and the sorter stalls for the rest
+descriptor banks, read      pass 2 of the sorter (half A) and    never in one cycle. Pass 2 of tile N+1 starts
+port                        the gather (half B)                  only after the gather of tile N has issued its
+                                                                 last descriptor read (asserted)
+descriptor banks, read and  a read and a write of one bank       allowed, since the ports are separate. They are
+write in one cycle                                               always in different halves, so never one word
+                                                                 (asserted)
+record banks, write         the four quads of a beat             always four different banks, so a write never
+                                                                 waits
+record banks, read          two gather lanes of one group        the lowest lane first, the others in later
+                            whose quads share a bank             waves. If the output holds, the waves in flight
+                                                                 are dropped and read again
+record banks, read and      writer and gather in one bank        allowed, separate ports. The two always use
+write in one cycle                                               different slots, so never one word (asserted)
+record slots (two)          a third tile                         it starts only when the gather has read the
+                                                                 last record of the oldest tile. Until then the
+                                                                 input buffer fills and ``in_ready`` falls
+tile end against a running  a tile finished while the sorter is  it waits, and tiles are sorted in the order they
+sort                        busy                                 arrived. Pass 1 of a tile can overlap the
+                                                                 gather of the tile before. Its keys are never
+                                                                 overwritten before pass 1 has read them
+                                                                 (asserted)
+==========================  ===================================  ===============================================

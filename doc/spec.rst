@@ -152,6 +152,19 @@ in reset. A plain flop registers the inverted synchronizer output as the logic r
 unit samples synchronously. Every clock gate's enable is forced on while the logic reset is
 asserted, so gated registers see the reset edges too.
 
+The assertion reaches the ports without a clock edge. ``rst_n`` clears the synchronizer flops
+asynchronously, and their output passes the test-mode bypass mux and the AND gate at the port,
+while the release comes out of the second flop at an edge. The func constraints therefore bound
+``rst_n`` as an asynchronous input to one ``gpu_clk`` period (714 ps, clock latency ignored, no
+hold check), which leaves 714 - 360 = 354 ps to ``out_valid`` with its output delay. One period
+is the bound because ``rst_n`` can fall at any time. Dispatch may sample ``out_valid`` either way
+at the first edge after the fall, which can come arbitrarily soon, but its second edge comes at
+least one period after the fall. That is also the edge at which the logic reset, loaded at the
+first edge, clears the fence's own ``out_valid`` register. Within the bound, dispatch sees
+``out_valid`` low from its second edge on. Without it, dispatch could take at that edge a warp
+that the output register loaded at the first edge, while the block was already going into reset.
+The same path to ``in_ready`` has 714 - 290 = 424 ps toward the HSR unit.
+
 The minimum reset length is 4 cycles of ``gpu_clk``. The first edge after ``rst_n`` falls loads the
 logic reset, the clock-gate latches open during the low phase that follows, and the second edge
 resets every gated register. The other two cycles are margin for the asynchronous assertion, which
@@ -185,7 +198,7 @@ threshold voltage           LVT and RVT freely, SLVT at most 28% of cells
 ==========================  ========================================================================
 
 Port delays count from the mean clock arrival at the registers, not from the ``gpu_clk`` pin. The
-constraints take that arrival from the clock tree at each corner (the sign-off helper
+constraints take that arrival from the clock tree at each corner (the sign-off's SDC procedure
 ``at_mean_arrival``). The neighbouring units must therefore be clocked in step with our port
 registers, which :doc:`integration` states as a rule for the GPU's clock tree, together with the
 arrival that our tree gives. Measured from the clock pin instead, an output would have only
