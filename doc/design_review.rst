@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working
-concrete cases through it. A second reading later added S1 to S3. Each row gives the failing
+concrete cases through it. A second reading later added S1 to S3, and the closing runs added C1 to
+C3. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
@@ -134,3 +135,29 @@ are named by their plusargs (see :doc:`verification`).
        arrival is published with the timing model.
      - The sign-off timing and clocks checks, which read port budgets from the mean arrival and
        hold port registers near it.
+   * - C1
+     - Placement ended at -92.4 ps at SS on ``rst_n`` through seven buffers, the synchronizer's
+       clear, the reset bypass and an AND gate to ``out_valid`` (446 ps against 354), because the
+       placement stage's last slew repair buffered the reset net after its timing repair.
+     - minor
+     - Timing is repaired once more after that slew repair. The specification states why the
+       assertion from ``rst_n`` to ``out_valid`` is bounded to one period less the output delay.
+     - Runs f01 and f02 (+13.0 ps after placement), the CI slack gate of the placement stage, and
+       the sign-off's recovery and setup items on ``rst_n``.
+   * - C2
+     - The clock tree met its slew limit by under a picosecond and insertion by 5 ps. Registers
+       moved up to 10 um in legalizing after the tree, routed gate nets read about 5 ps slower
+       than the tree stage's estimate, and the root mux was an RVT cell.
+     - serious
+     - Registers and clock cells are fixed in place once the tree is sized, sizing aims at
+       37 ps, and the root mux is SLVT.
+     - Runs f01, c05 and f02 (355.4 ps insertion, 50.5 ps skew, 40.1 and 41.0 ps slew), and
+       ``make check-clock`` on every routed layout.
+   * - C3
+     - The sign-off's constraint audit takes about 55 minutes a mode and timed out at 60 minutes
+       with CI sharing the machine (r09).
+     - minor
+     - None in the constraints. The audit searches from each of the 535 input bits twice at about
+       1.5 s each, in both modes alike, so its length follows the frozen port count and graph.
+       The configuration allows it about 100 minutes, and whole runs are made alone.
+     - Run a01 (search times by port) in ``runs/r10_closure.rst``, and the closing whole run.

@@ -1,0 +1,108 @@
+r10: closing the block
+======================
+
+These runs took the frozen block from r08 to its closing sign-off. Each one changed one thing at
+a known cause, and all were judged on the routed layout with the project's clock script at SS
+with the derates. Slacks are in ps.
+
+Placement ended with a miss (f01)
+---------------------------------
+
+r08's placement ended at -92.4 ps at SS on the path from ``rst_n`` through seven buffers, the
+synchronizer's clear, the reset bypass and one AND gate to ``out_valid`` (446 ps against 354).
+The placement script repaired timing and then ran a last slew repair, which buffered the long reset
+net again after the timing repair had shortened it. Commit a7ce0a0 repairs timing once more after
+that slew repair. Placement now ends at +13.0 ps, with a register path as the worst one.
+
+The extra repair had moved registers in the scratch run p03, and the tree, built for their old
+places, then broke the clock slew limit (47.8 ps). The same commit therefore fixes the registers,
+the clock gates and the leaf buffers in place once the tree is sized, and sizes clock cells for 37
+ps instead of 40, because routed gate nets read about 5 ps slower than the tree stage's estimate.
+
+Clock tree margins (f01, c05, f02)
+----------------------------------
+
+The first run with both changes (f01) kept the slew margin but not the insertion margin. Its
+latest registers sat on two heavily loaded clusters, and their clock path showed where the time
+went::
+
+    gpu_clk (in)                                        1.9    1.9
+    u_clocks.u_clock_mux.u_select/Y (AO22x2_ASAP7_75t_R) 42.4   44.3
+    clock_trunk_0/Y .. clock_trunk_2/Y                  75.3  119.6
+    clock_tree_0_0/Y .. clock_tree_3_3/Y               135.3  254.9
+    clock_cluster_6/Y (BUFx24_ASAP7_75t_SL)             36.2  291.1
+    clock_leaf_160/Y (BUFx8_ASAP7_75t_SL)               46.0  337.1
+    ..u_skid_first.chunk[15].u_gate.u_icg_copy2/GCLK    36.3  373.4
+    ..u_skid_first.chunk[15].stored[510]$_DFF_P_/CLK     1.8  375.2
+
+Aiming the clock sizing at an earlier arrival (scratch run c05, 30% of the sinks in place of the
+median) moved nothing at the top of the spread, because those branches already had the largest
+cells. The root mux is a hand-placed AO22x2 in RVT, the only clock cell that was not SLVT, and it
+took 42 ps of every register's insertion. Commit 5f7bff6 swaps it to SLVT (f02), which moves every
+sink alike, so skew and port timing stay where they were.
+
+=====  ===========  ===========  ==========  ==========  ===============  ===============
+run    commit       place setup  cts setup   route (SS)  route hold (FF)  tree
+=====  ===========  ===========  ==========  ==========  ===============  ===============
+r08    7a4d377      -92.4        +12.8       +13.2       +6.6             374.8, 51.6,
+                                                                          44.1, 44.3
+f01    a7ce0a0      +13.0        +21.0       +15.8       +5.3             375.2, 51.4,
+                                                                          41.3, 41.0
+c05    scratch      +13.0        n/a         n/a         n/a              375.6, 50.3,
+                                                                          40.1, 41.2
+f02    5f7bff6      +13.0        +18.8       +11.3       +6.3             355.4, 50.5,
+                                                                          40.1, 41.0
+=====  ===========  ===========  ==========  ==========  ===============  ===============
+
+The tree column gives insertion, skew, clock-pin slew and tree-cell input slew, against limits of
+380, 60, 45 and 45 ps. After f02 the tree has 24.6 ps of insertion, 9.5 ps of skew, 4.9 ps of
+clock-pin slew and 4.0 ps of tree-cell slew in hand, which meets the aim of 10 ps of insertion and
+3 ps of slew. The trunk keeps 99.4% of its 1,438.6 um on M6 and M7. The SLVT share rose from
+10.2% to 12.1% of the logic cells (limit 28%), and the routed netlist has 119,777 cells.
+
+The ECO stage (e01)
+-------------------
+
+The ECO stage reads the routed block with its extracted parasitics, repairs setup at SS, hold at
+FF and slew, capacitance or fanout wherever a corner misses, and routes only the nets of new,
+resized or moved cells again. With nothing to repair it passes the block through, as it did in
+f01 and f02.
+
+To see the repair path work, scratch run e01 gave the stage margins of 25 ps for setup and 8 ps for
+hold on f01's routed block (5.3 ps of hold at FF). It resized 149 cells and inserted 1,670 hold
+buffers for 28 endpoints, took 3,617 nets off their wires, and routed them again with no router
+violation in 41 seconds at four threads. Hold at FF went from +5.3 to +8.5 ps and setup at SS
+from +15.8 to +15.9 ps, since setup had no path left that repair could speed up. The final stage
+then read the block with no wiring fault, and the sign-off's routing and placement checks passed
+on it. So many buffers for 28 endpoints show that hold repair at FF gains little a buffer; a real
+ECO should aim at the endpoints in question.
+
+Length of the constraint audit (a01)
+------------------------------------
+
+In r08 the audits of both modes ran for about 55 minutes each, side by side (func 08:13 to 09:09,
+shift 08:13 to 09:10), and in r09 the shift audit hit its time-out of 60 minutes with a CI run
+sharing the machine. The audit searches the timing graph from each port bit on its own, once
+before the path exceptions and once after, and times every endpoint of the block. Scratch run a01
+loaded r08's routed block with its SS parasitics into a timing session and timed the same searches
+one port at a time:
+
+============  =============  ==============  =========
+port          direction      func (ms)       shift (ms)
+============  =============  ==============  =========
+rst_n         input          1,575           1,263
+scan_en       input          1,631           1,301
+in_data[0]    input          1,597           1,269
+out_ready     input          1,613           1,314
+scan_in[0]    input          1,597           1,477
+out_valid     output         11              2
+============  =============  ==============  =========
+
+Every input costs about 1.5 s, ``rst_n`` no more than a data bit, and the block has 535 input
+bits besides its two clocks, searched twice. That alone is about 25 minutes a mode, and the searches over all 97,743
+endpoints make up most of the rest. The func audit takes as long as the shift audit, so no
+constraint of one mode causes it, and ``rst_n``, the input that the exceptions of both modes
+bound, costs no more than a data bit. The time follows
+the number of port bits and the size of the graph, both fixed by the frozen design. We therefore
+keep ``patience = 5``, which gives the audit about 100 minutes, and run the whole sign-off alone
+on the machine.
