@@ -155,8 +155,8 @@ FLOW_NETLISTS += $(LAYOUT_DIR)/eco.v
 
 # Final: checked database, DEF, netlist and parasitics, then the GDS merged
 # from the DEF and the kit's cell layouts. The SRAM models have no layout and
-# stay black boxes.
-HANDOFF_DIR := $(BUILD)/handoff
+# stay black boxes. The stage's own abstract and SDC stay beside the layout,
+# and flow/handoff.mk writes the hand-off folder.
 FINAL_INPUTS := flow/final.tcl flow/settings/final.tcl scripts/def_to_gds.py $(STAMPS)/eco.stamp
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -167,8 +167,7 @@ $(eval $(call stamp,final,$(FINAL_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: \
         $(STAMPS)/final.stamp $(LAYOUT_DIR)/eco.odb
-	mkdir -p $(HANDOFF_DIR)
-	$(let layout_env,$(layout_env) HANDOFF_DIR=$(HANDOFF_DIR),$(call run_stage,final))
+	$(let layout_env,$(layout_env) HANDOFF_DIR=$(LAYOUT_DIR),$(call run_stage,final))
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/def_to_gds.py
 	python3 scripts/def_to_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -181,29 +180,7 @@ final: $(LAYOUT_DIR)/final.gds
 FLOW_STAGES   += final
 FLOW_NETLISTS += $(LAYOUT_DIR)/final.v
 
-# Hand-off views: GDS, abstract, netlist, parasitics, constraints, and a
-# timing model for each corner, each written in a session of its own. The
-# models are timed from the constraints without their driving cell, which
-# would otherwise be counted into every arc.
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-
-$(HANDOFF_DIR)/model.sdc: $(SDC_FUNC)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v "set_driving_cell" $< > $@
-
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/model.sdc \
-        scripts/timing_model.tcl | $(LIB_LISTS)
-	$(layout_env) LIB_LIST=$(LIBS)/$*.list MODEL_CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc MODEL_LIB=$@ \
-	  $(call layout,scripts/timing_model.tcl) > $(HANDOFF_DIR)/model_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
-
-.PHONY: handoff
-handoff: $(LAYOUT_DIR)/final.gds $(HANDOFF_MODELS)
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	ls -l $(HANDOFF_DIR)
+include flow/handoff.mk
 
 # Picture of the routed block for the README
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
