@@ -85,6 +85,11 @@ $(foreach stage,$(filter-out $(FLOW_STAGES),$(LAYOUT_STAGES)),$(eval $(call miss
 .PHONY: all
 all: libs synth $(FLOW_STAGES)
 
+# Every stage up to the final database, without the GDS merge, so that the
+# checks of the layout can start while the GDS is written
+.PHONY: layout
+layout: libs synth $(patsubst final,$(LAYOUT_DIR)/final.odb,$(FLOW_STAGES))
+
 # Equivalence of the last netlist that the flow wrote, or of NETLIST
 # A layout netlist is proved through the flow netlists before it: the placed
 # one against the RTL, then each against the one before. The clock tree stage

@@ -79,3 +79,23 @@ check-cells-test:
 	@grep -q "SLVT holds 50.0%" $(CHECK_DIR)/cells_bad.log \
 	  || { echo "cell_report.py failed the bad netlist, but not on SLVT" >&2; exit 1; }
 	@echo "cell_report.py rejects the netlist with half its cells SLVT"
+
+# Slack gate of the stage logs, on cases that it must fail or pass. A listed
+# miss passes as open, and a listed stage whose slack is met fails.
+gate_case = rc=0; python3 scripts/slack_gate.py $(1) > $(CHECK_DIR)/slack_gate.log 2>&1 || rc=$$?; \
+	if [ $$rc -eq $(2) ] && grep -q "$(3)" $(CHECK_DIR)/slack_gate.log; then \
+	  echo "slack_gate.py $(1): exit $$rc, as it must"; \
+	else \
+	  echo "slack_gate.py $(1): exit $$rc, where $(2) with '$(3)' is wanted" >&2; \
+	  cat $(CHECK_DIR)/slack_gate.log >&2; exit 1; \
+	fi
+
+.PHONY: slack-gate-test
+slack-gate-test:
+	@mkdir -p $(CHECK_DIR)
+	@$(call gate_case,tests/cases/slack_gate_bad.log --stage place --pending /dev/null,1,NOT LISTED as place_setup_slack)
+	@$(call gate_case,tests/cases/slack_gate_bad.log --stage place --pending tests/cases/slack_gate.pending,0,listed in signoff/pending as place_setup_slack)
+	@$(call gate_case,tests/cases/slack_gate_met.log --stage place --pending tests/cases/slack_gate.pending,1,remove the row)
+	@$(call gate_case,tests/cases/slack_gate_shift_hold_bad.log --stage shift_hold --pending /dev/null,1,NOT LISTED as shift_hold_slack)
+	@$(call gate_case,tests/cases/slack_gate_met.log --stage shift_hold --pending /dev/null,1,gives no hold slack)
+	@$(call gate_case,tests/cases/slack_gate_bad.log --pending /dev/null,1,is no stage log)

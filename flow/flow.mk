@@ -118,6 +118,26 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
 .PHONY: picture
 picture: $(LAYOUT_DIR)/place.png
 
+# Small picture of the placed block for the README: macros, channels, logic and
+# pin edges, without wires. The viewer draws no standard cell narrower than
+# about a pixel, so the block is drawn 1600 px wide and scaled down, with a
+# short palette to keep the PNG between 100 and 200 KB.
+PICTURE_SCALE ?= magick
+SMALL_PICTURE_KB := 100 200
+
+$(LAYOUT_DIR)/place_small.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$(LAYOUT_DIR)/place_wide.png LAYOUT_WIDTH_PX=1600 LAYOUT_ROUTING=0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	$(PICTURE_SCALE) $(LAYOUT_DIR)/place_wide.png -filter Box -resize 1000x -colors 32 -strip $@
+	@size=$$(( $$(stat -c %s $@) / 1024 )); set -- $(SMALL_PICTURE_KB); \
+	if [ $$size -lt $$1 ] || [ $$size -gt $$2 ]; then \
+	  echo "$@: $$size KB, outside $$1 to $$2 KB" >&2; rm -f $@; exit 1; \
+	fi; echo "$@: $$size KB"
+
+.PHONY: picture-small
+picture-small: $(LAYOUT_DIR)/place_small.png
+
 # Route: repair at SS and FF, global and detailed routing, fill
 ROUTE_INPUTS := flow/corners.tcl flow/shift_hold.tcl flow/route.tcl flow/settings/route.tcl $(SDC_SHIFT) $(STAMPS)/cts.stamp
 
@@ -187,3 +207,18 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH_PX=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
+
+# Instances that each stage adds, by cause, from the stage databases
+INSTANCE_STAGES := floorplan place cts shift_hold route eco final
+INSTANCE_DIR    := $(LAYOUT_DIR)/instances
+
+.PHONY: instance-growth
+instance-growth: $(LAYOUT_DIR)/final.odb scripts/instance_list.tcl scripts/instance_growth.py
+	mkdir -p $(INSTANCE_DIR)
+	for stage in $(INSTANCE_STAGES); do \
+	  INSTANCE_DB=$(LAYOUT_DIR)/$$stage.odb INSTANCE_LIST=$(INSTANCE_DIR)/$$stage.txt \
+	    $(call layout,scripts/instance_list.tcl) > $(INSTANCE_DIR)/$$stage.log 2>&1 \
+	    || { tail -n 20 $(INSTANCE_DIR)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/instance_growth.py --lists $(INSTANCE_DIR) --logs $(LAYOUT_DIR) \
+	  --synth $(SYNTH_DIR)/cells.txt -o $(LAYOUT_DIR)/reports/instance_growth.txt

@@ -23,6 +23,15 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
+
+# LAYOUT_ROUTING=0 leaves out wires and blockages. Blockages are drawn as stray
+# grey squares at low resolution, so they go too.
+if {[info exists ::env(LAYOUT_ROUTING)] && !$::env(LAYOUT_ROUTING)} {
+    foreach control {Shape\ Types/Routing/* Blockages/*} {
+        lappend options -display_option [list $control false]
+    }
+}
+
 # Microns a pixel, 0.1 unless a width in pixels is asked for
 set resolution 0.1
 if {[info exists ::env(LAYOUT_WIDTH_PX)]} {
