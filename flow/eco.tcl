@@ -23,14 +23,16 @@ foreach corner $timing_corners {
 report_corners routed
 
 # Misses on the extracted wires
+# scan_en is held by case analysis in both modes, which hides its tree from the
+# slew count and the repair. It is set free for those alone, because run r10
+# found four clock-gate SE pins at 84.6 ps that this stage had not seen.
 proc electrical_misses {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-        + [sta::max_fanout_violation_count]}
+    unset_case_analysis [get_ports scan_en]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    return $count
 }
-set setup_miss [expr {[worst_slack -max -corner $setup_corner] < $eco_setup_margin_ps}]
-set hold_miss [expr {[worst_slack -min -corner $hold_corner] < $eco_hold_margin_ps}]
-set electrical [electrical_misses]
-puts "eco misses: setup $setup_miss, hold $hold_miss, electrical $electrical"
 
 proc cell_state {} {
     set state [dict create]
@@ -40,20 +42,30 @@ proc cell_state {} {
     return $state
 }
 
-if {$setup_miss || $hold_miss || $electrical > 0} {
+# Rounds of repair and routing, until nothing misses. Nets that a round adds are
+# repaired on estimates and can read slower once routed, hence a second round.
+set spef $layout_dir/route.spef
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup_miss [expr {[worst_slack -max -corner $setup_corner] < $eco_setup_margin_ps}]
+    set hold_miss [expr {[worst_slack -min -corner $hold_corner] < $eco_hold_margin_ps}]
+    set electrical [electrical_misses]
+    puts "eco round $round misses: setup $setup_miss, hold $hold_miss, electrical $electrical"
+    if {!$setup_miss && !$hold_miss && $electrical == 0} {
+        break
+    }
+
     set before [cell_state]
     remove_fillers
     global_route -start_incremental
 
+    # Slew repair buffers without regard to slack, so timing is repaired after it
     if {$electrical > 0} {
+        unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin $eco_slew_margin_pct
+        set_case_analysis 0 [get_ports scan_en]
     }
-    if {$setup_miss} {
-        repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
-    }
-    if {$hold_miss} {
-        repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
-    }
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
     detailed_placement
     check_placement -verbose
 
@@ -81,7 +93,7 @@ if {$setup_miss || $hold_miss || $electrical > 0} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets to route again"
+    puts "eco round $round: [llength $changed] cells new or changed, [dict size $touched] nets to route again"
 
     global_route -end_incremental -congestion_report_file $layout_dir/reports/eco_congestion.rpt
     file delete $layout_dir/reports/eco_drc.rpt
@@ -104,14 +116,17 @@ if {$setup_miss || $hold_miss || $electrical > 0} {
     check_placement -verbose
 
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $layout_dir/eco.spef
+    set spef $layout_dir/eco_$round.spef
+    write_spef $spef
     foreach corner $timing_corners {
-        read_spef -corner $corner $layout_dir/eco.spef
+        read_spef -corner $corner $spef
     }
-} else {
-    puts "eco: nothing to repair"
-    file copy -force $layout_dir/route.spef $layout_dir/eco.spef
+    report_corners eco_$round
 }
+if {$round > $eco_rounds} {
+    puts "eco: misses left after $eco_rounds rounds"
+}
+file copy -force $spef $layout_dir/eco.spef
 report_corners eco
 puts "eco electrical misses: [electrical_misses]"
 
