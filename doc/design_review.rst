@@ -2,9 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working
-concrete cases through it. A second reading later added S1 to S3, and the closing runs added C1 to
-C3. Each row gives the failing
-case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
+concrete cases through it. A second reading later added S1 to S3, and the closing runs added C1
+to C4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
 .. list-table::
@@ -160,4 +159,13 @@ are named by their plusargs (see :doc:`verification`).
      - None in the constraints. The audit searches from each of the 535 input bits twice at about
        1.5 s each, in both modes alike, so its length follows the frozen port count and graph.
        The configuration allows it about 100 minutes, and whole runs are made alone.
-     - Run a01 (search times by port) in ``runs/r10_closure.rst``, and the closing whole run.
+     - Run a01 (search times by port) in ``runs/r10_closure.rst``, and the whole runs r10 and
+       r11, in which both audits finished inside the run.
+   * - C4
+     - Four clock-gate SE pins at the end of the scan-enable tree read 84.6 ps against 80 after
+       extraction (r10). Case analysis holds ``scan_en`` in both modes, so the timing sessions of
+       the flow see no slew on that tree unless it is set free.
+     - serious
+     - The ECO stage sets ``scan_en`` free for its electrical count and slew repair, and repairs
+       timing after any slew repair.
+     - Run r10 (the miss), the sign-off's electrical check on the repaired layout, and r11.

@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r08), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r10), and is
 written by the sign-off command, not by hand.
 
 .. list-table::
@@ -201,3 +201,63 @@ written by the sign-off command, not by hand.
      - 0
      - constraint audit timed out at 60 min (sdc, exceptions, constrained, clocks, record)
      - :doc:`r08_signoff`
+   * - f01
+     - a7ce0a0
+     - detailed route
+     - +13.0 after placement, +15.8 (flow)
+     - 0
+     - +5.3 at FF (flow)
+     - none
+     - 0
+     - clock tree 375.2, 51.4, 41.3, 41.0 ps
+     - :doc:`r10_closure`
+   * - c05
+     - scratch (a7ce0a0 with clock sizing toward 30% of the sinks)
+     - detailed route
+     - +13.0 after placement
+     - 0
+     -
+     - none
+     - 0
+     - clock tree 375.6 ps insertion, not taken
+     - :doc:`r10_closure`
+   * - f02
+     - 5f7bff6
+     - detailed route
+     - +13.0 after placement, +11.3 (flow)
+     - 0
+     - +6.3 at FF (flow)
+     - none
+     - 0
+     - clock tree 355.4, 50.5, 40.1, 41.0 ps; 119,777 cells
+     - :doc:`r10_closure`
+   * - e01
+     - scratch (a7ce0a0, ECO margins 25 and 8 ps)
+     - ECO on f01's routed block
+     - +15.9 (flow)
+     - 0
+     - +8.5 at FF (flow)
+     - none
+     - 0
+     - 1,670 hold buffers, 3,617 nets routed again
+     - :doc:`r10_closure`
+   * - a01
+     - scratch (r08's layout)
+     - timing session only
+     -
+     -
+     -
+     -
+     -
+     - about 1.5 s a search from an input bit
+     - :doc:`r10_closure`
+   * - r10
+     - 0c1aced
+     - whole sign-off from a clean checkout, with ``--record``
+     - +22.6 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - none
+     - 0
+     - electrical failed on four scan-enable pins at 84.6 ps; 27 checks and every own check passed
+     - :doc:`r10_closure`

@@ -106,3 +106,43 @@ bound, costs no more than a data bit. The time follows
 the number of port bits and the size of the graph, both fixed by the frozen design. We therefore
 keep ``patience = 5``, which gives the audit about 100 minutes, and run the whole sign-off alone
 on the machine.
+
+r10: the recording whole run
+----------------------------
+
+A clean clone of commit 0c1aced, with an empty build folder and nothing else running on the
+machine, ran ``make signoff SIGNOFF_ARGS=--record`` in 94 minutes: libraries, synthesis, every
+layout stage to the GDS (about seven minutes), the whole sign-off in both modes at SS, TT and FF,
+and then the project's own checks. The layout was byte for byte that of f02. Both constraint
+audits finished inside the run (exceptions, clocks, constrained and sdc at 5,051 to 5,054 s).
+
+::
+
+    PASS  lock, placement, size, grid, structure, design, lvs, equiv, power, crossings, ir,
+          macros, coverage, bench, parasitics, slack (42 of 42), corners, rtl, routing, gatesim,
+          drc (3 of 3), mutants, exceptions, clocks, constrained, sdc, goals (4 of 4)
+    FAIL  electrical   11 of 13 items passed, 1985 s
+            fail slew/func/SS: 4 pins over; worst u_sorter.u_key_buffer.slot[0].row[20].u_row.
+                 chunk[0].u_gate.u_icg/SE 0.08464 ns (at most 0.08), ..u_icg_copy2/SE 0.08445 ns
+            fail slew/shift/SS: the same four pins
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL busselton_vbs (not signed off): 27 passed; failed: electrical
+
+Every own check passed (scan shift, four-state reset, clock 355.4 / 50.5 / 40.1 / 41.0 ps, trunk
+99.4%, cells, outline and chains, IR drop 1.75% / 1.73%). Setup at SS read +22.6 ps and hold at
+FF +6.2 ps in both modes; the goals read 91 tile cycles, 108 first-warp cycles and a die of
+32,757.8 um2.
+
+The four pins are clock-gate scan enables at the end of the scan-enable tree. Case analysis holds
+``scan_en`` in both modes, so the route stage repairs that tree on global-route wires in a
+window of its own, and the ECO stage, which counted misses with ``scan_en`` held, saw none.
+Commit 1c7487d sets ``scan_en`` free for the ECO stage's count and slew repair, repairs setup and
+hold after any slew repair, and lets the stage run a second round when the first leaves a miss.
+A first try with 10% of the cap in hand also buffered data nets between 72 and 80 ps, and one of
+them read -109 ps once routed, so the repair aims at the cap itself. On the block it took one
+round: one net buffered, one cell resized, six hold buffers, 27 nets routed again, no router
+violation, and the slacks unchanged (+11.3 ps at SS, +6.3 ps hold at FF). The sign-off's
+electrical check, run by itself (``--only electrical``) on that layout, passed 13 of 13 items.
+
+The run's ``runs/signoff.csv`` is committed in a04f990. The figures that move with the ECO
+change (cell area by seven cells, wire length by 27 nets) stay far inside the record's 2%.
