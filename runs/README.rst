@@ -261,3 +261,13 @@ written by the sign-off command, not by hand.
      - 0
      - electrical failed on four scan-enable pins at 84.6 ps; 27 checks and every own check passed
      - :doc:`r10_closure`
+   * - r11
+     - a04f990
+     - whole sign-off from a clean checkout, with ``--release``
+     - +22.6 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks, every own check passed; 119,759 placed cells
+     - :doc:`r10_closure`

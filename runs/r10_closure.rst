@@ -146,3 +146,62 @@ electrical check, run by itself (``--only electrical``) on that layout, passed 1
 
 The run's ``runs/signoff.csv`` is committed in a04f990. The figures that move with the ECO
 change (cell area by seven cells, wire length by 27 nets) stay far inside the record's 2%.
+
+r11: the release run
+--------------------
+
+A clean clone of commit a04f990 (the ECO fix and r10's recorded figures), with an empty build
+folder and nothing else running on the machine, ran ``make signoff SIGNOFF_ARGS=--release`` in 89
+minutes. A release run compares every recorded figure with ``runs/signoff.csv`` and allows nothing
+open, so this one run is both the closing ``make signoff`` and the release bar. The layout was
+byte for byte that of the working tree's build after 1c7487d: the ECO stage buffered one net and
+added six hold buffers in one round, and the second round found nothing.
+
+::
+
+    PASS  lock, placement, size, grid, design, structure, crossings, equiv, lvs, bench, macros,
+          electrical (13 of 13), parasitics, slack (42 of 42), rtl, corners, power, coverage,
+          routing, ir, gatesim, drc (3 of 3), exceptions, constrained, clocks, sdc, mutants,
+          goals (4 of 4), record (18 of 18)
+    N/A   frozen, rebuilt, antenna, levels, faults
+    SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    electrical slew/func/SS: 0 pins over; worst load_slew71800/A 0.0753 ns (at most 0.08)
+    goals die_area_um2/max 32758 (at most 32760)
+    record setup_slack_ns 0.022553, recorded as 0.022553 (within 0.0143)
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   SS      +22.6       +19.9
+func   TT      +116.9      +10.6
+func   FF      +158.3      +6.2
+shift  SS      +4,610.1    +19.9
+shift  TT      +4,726.2    +10.6
+shift  FF      +4,783.4    +6.2
+=====  ======  ==========  =========
+
+Coverage read 99.5% of lines and 99.4% of branches, mutants 93.3% (80.0% of the control draw, whose
+survivors are reasoned in the verification notes). The sign-off's static IR drop read 1.22% on VDD
+and 1.12% on VSS, and power on the workload 258.9 mW, 225.8 mW of it the SRAMs' assumed 1.5 mW
+each. The constraint audits ended at 4,597 to 4,600 s.
+
+Own checks, run by the target after the command, all passed:
+
+====================================  ============================================  =========
+check                                 r11                                           limit
+====================================  ============================================  =========
+scan shift                            16 chains of 1,380 to 1,381 flops, 0 wrong
+four-state reset, RTL and netlist     pass
+clock insertion at SS                 355.4 ps                                      380 ps
+clock skew at SS                      50.5 ps                                       60 ps
+clock-pin slew, tree-cell inputs      40.1 ps, 41.0 ps                              45 ps
+trunk wire on M6 and M7               99.4% of 1,438.6 um                           95%
+outline, utilization, pins, chains    pass, 75.6% placed                            80%
+static IR drop, VDD / VSS             1.75% / 1.73% (clock tree stage)              2.5%
+====================================  ============================================  =========
+
+The flow's own slacks of the same layout: +13.0 ps after placement, +18.8 ps after the clock tree,
++11.3 ps at SS and +6.3 ps of hold at FF after routing and after the ECO stage, no router
+violation. ``signoff/pending`` has no row, and there is no ``tb/pending``. The placement row
+``place_setup_slack`` was cleared by f01 and confirmed by r10 and r11.
