@@ -15,24 +15,24 @@ What is seen at the ports is in :doc:`interface`. The sorting core is described 
 Data flow
 ---------
 
-========================  ==================================================================
-unit                      job
-========================  ==================================================================
-tile writer ``u_writer``  registers the input at the west edge, decodes configuration beats,
-                          forms each quad's draw and rank key, counts both radix digits into a
-                          histogram, writes four records a cycle into the record storage and
-                          sends the keys to the sorter
-radix sorter ``u_sorter`` two passes over 5-bit digits (32 buckets), eight items a cycle,
-                          writing descriptors through a scatter crossbar into the descriptor
-                          banks, with a stall on bank conflicts
-gather ``u_gather``       reads the sorted descriptors eight a cycle, fetches the 128-bit records
-                          from their banks and returns them in sorted order
-compactor ``u_compactor`` drops empty quads, merges coarse blocks, packs slots into warps of one
-                          draw, reads the draw-state table once per draw
-fence ``u_fence``         orders draw-state writes against tiles, clears the table after reset,
-                          holds the output register at the east edge
-clocks ``u_clocks``       root clock mux, reset synchronizer and test bypass
-========================  ==================================================================
+==========================  ==================================================================
+unit                        job
+==========================  ==================================================================
+tile writer ``u_writer``    registers the input at the west edge, decodes configuration beats,
+                            forms each quad's draw and rank key, counts both radix digits into a
+                            histogram, writes four records a cycle into the record storage and
+                            sends the keys to the sorter
+radix sorter ``u_sorter``   two passes over 5-bit digits (32 buckets), eight items a cycle,
+                            writing descriptors through a scatter crossbar into the descriptor
+                            banks, with a stall on bank conflicts
+gather ``u_gather``         reads the sorted descriptors eight a cycle, fetches the 128-bit records
+                            from their banks and returns them in sorted order
+compactor ``u_compactor``   drops empty quads, merges coarse blocks, packs slots into warps of one
+                            draw, reads the draw-state table once per draw
+fence ``u_fence``           orders draw-state writes against tiles, clears the table after reset,
+                            holds the output register at the east edge
+clocks ``u_clocks``         root clock mux, reset synchronizer and test bypass
+==========================  ==================================================================
 
 The key of a quad is its draw's submission rank, ``(draw - draw_base) mod 1024``, so ascending key
 order is submission order. The LSD sort is stable, so quads of one draw leave in quad order. Draws
@@ -58,17 +58,17 @@ Cycle budget
 
 A record slot is busy from its tile's first beat to its last gather read. Two slots alternate.
 
-=====================================  ======  =======================================
-step                                   cycles  note
-=====================================  ======  =======================================
+=====================================  =========  ==========================================
+step                                   cycles     note
+=====================================  =========  ==========================================
 input of 64 beats                      64
 histogram to prefix offsets            3
-pass 1, 32 reads and drain             38      drain is the scatter's read-to-write depth
-pass 2, 32 reads and drain             38      pass 2 waits for pass 1's last write
+pass 1, 32 reads and drain             38         drain is the scatter's read-to-write depth
+pass 2, 32 reads and drain             38         pass 2 waits for pass 1's last write
 gather, 32 groups                      36
 slot busy, total                       about 181
-sustained rate, two slots              about 90 cycles a tile, 8 lanes, no conflicts
-=====================================  ======  =======================================
+sustained rate, two slots              about 90   a tile, at 8 lanes without conflicts
+=====================================  =========  ==========================================
 
 With every lane of every phase in one bank, a tile takes three phases of 256 cycles. The
 first-warp latency, from the tile's last input beat to its first warp, is budgeted without

@@ -99,3 +99,19 @@ slack-gate-test:
 	@$(call gate_case,tests/cases/slack_gate_shift_hold_bad.log --stage shift_hold --pending /dev/null,1,NOT LISTED as shift_hold_slack)
 	@$(call gate_case,tests/cases/slack_gate_met.log --stage shift_hold --pending /dev/null,1,gives no hold slack)
 	@$(call gate_case,tests/cases/slack_gate_bad.log --pending /dev/null,1,is no stage log)
+
+# Documents parse without a warning, and the check rejects a malformed table
+DOCS := $(sort $(wildcard doc/*.rst runs/*.rst)) tools/README.rst
+
+.PHONY: check-docs check-docs-test
+check-docs:
+	python3 scripts/check_docs.py $(DOCS)
+
+check-docs-test:
+	mkdir -p $(CHECK_DIR)
+	@if python3 scripts/check_docs.py tests/cases/docs_bad.rst > $(CHECK_DIR)/docs_bad.log 2>&1; then \
+	  echo "check_docs.py passed a malformed table" >&2; exit 1; \
+	fi
+	@grep -q "Malformed table" $(CHECK_DIR)/docs_bad.log \
+	  || { echo "check_docs.py failed the bad document, but not on its table" >&2; exit 1; }
+	@echo "check_docs.py rejects the malformed table"

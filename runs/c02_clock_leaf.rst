@@ -17,16 +17,16 @@ same depth. Each cluster buffer drives exactly one level of leaf buffers (at mos
 Clock figures at SS with the derates, over all register and SRAM clock pins (the stage's own
 report and ``scripts/clock_skew.tcl``):
 
-=====================================  =========  =====  =====
-figure                                 c01        c02    limit
-=====================================  =========  =====  =====
+=====================================  =========  =========  =====
+figure                                 c01        c02        limit
+=====================================  =========  =========  =====
 insertion, min / max (ps)              266 / 507  298 / 458  380
-skew, late-arrival spread (ps)         181        88     60
+skew, late-arrival spread (ps)         181        88         60
 skew, late minus early (ps)            240        160
-clock pins over 45 ps slew             0          336    0
-largest clock-pin slew (ps)            42         52     45
+clock pins over 45 ps slew             0          336        0
+largest clock-pin slew (ps)            42         52         45
 setup WNS after the tree (ps)          +16.9      +16.9
-=====================================  =========  =====  =====
+=====================================  =========  =========  =====
 
 The slew misses are leaf-buffer inputs far from their cluster buffer, in clusters that are too
 large. The extra cluster buffers of the busiest cluster all load one end of the H-tree, which

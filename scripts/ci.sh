@@ -78,6 +78,7 @@ own_tests_lane() {
   step model_tests python3 -m unittest discover -s model
   step slack_gate_test make slack-gate-test
   step trunk_layers_test make check-trunk-test
+  step documents make check-docs check-docs-test
 }
 
 layout_signoff_lane() {
