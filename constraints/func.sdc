@@ -50,8 +50,14 @@ set_output_delay {*}$outside -max 360 $warp_outputs
 set_output_delay {*}$outside -min 0 $warp_outputs
 
 # Reset
-# rst_n is asynchronous and reaches only the synchronizer's clear and preset
-# pins here, so it is bounded to one period and has no hold check.
+# rst_n is asynchronous. It clears and presets the synchronizer's two flops,
+# and through their clear-to-output arc and the test bypass mux it reaches the
+# gates ahead of in_ready and out_valid and the D pin of the logic-reset flop.
+# One period bounds every one of these paths. The ports then fall before the
+# neighbour's second edge after rst_n falls (354 ps to out_valid and 424 ps to
+# in_ready after their output delays), and the logic-reset flop loads the
+# reset by that edge at the latest. rst_n can fall at any time, so either
+# value may be sampled at the first edge and no path from it has a hold check.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
