@@ -38,6 +38,10 @@ their path in the repository rather than copied: ``scripts/derive_libs.py``, whi
 SS, TT and FF library set from the kit with the transition caps, and ``flow/pin_order.cfg``,
 which fixes the pin order.
 
+``make check-models`` holds each model to the flat routed block at two operating points, the
+constraints' own (5 fF on every output, ``gpu_clk`` from the BUFx4 driver) and 20 fF on every
+output with a 30 ps transition at ``gpu_clk``. Every port group must come within 2 ps at both.
+
 The two SDC files are the block's own constraints. They take the port reference from the
 sign-off's SDC procedure for the mean clock arrival, which needs the block's clock tree and the sign-off
 installation, so a top-level flow times the block through its models instead.

@@ -1,16 +1,7 @@
 # Final stage: the routed block checked and written for streaming, with its
-# netlist, parasitics, constraints and abstract
+# netlist and parasitics
 
 source [file join [file dirname [info script]] load.tcl]
-source $flow_dir/settings/final.tcl
-
-foreach name {HANDOFF_DIR} {
-    if {![info exists ::env($name)]} {
-        error "$name is not set"
-    }
-}
-set handoff_dir $::env(HANDOFF_DIR)
-file mkdir $handoff_dir
 
 read_db $layout_dir/eco.odb
 set ::clock_tree_built 1
@@ -27,8 +18,6 @@ if {$opens > 0} {
 
 write_stage final
 write_verilog $layout_dir/final.v
-write_sdc $handoff_dir/busselton_vbs.sdc
-write_abstract_lef {*}$abstract_options $handoff_dir/busselton_vbs.lef
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/final.spef

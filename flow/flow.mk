@@ -175,9 +175,9 @@ FLOW_NETLISTS += $(LAYOUT_DIR)/eco.v
 
 # Final: checked database, DEF, netlist and parasitics, then the GDS merged
 # from the DEF and the kit's cell layouts. The SRAM models have no layout and
-# stay black boxes. The stage's own abstract and SDC stay beside the layout,
-# and flow/handoff.mk writes the hand-off folder.
-FINAL_INPUTS := flow/final.tcl flow/settings/final.tcl scripts/def_to_gds.py $(STAMPS)/eco.stamp
+# stay black boxes. The abstract, the SDC and the timing models are views of
+# the hand-off, which flow/handoff.mk writes.
+FINAL_INPUTS := flow/final.tcl scripts/def_to_gds.py $(STAMPS)/eco.stamp
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -187,7 +187,7 @@ $(eval $(call stamp,final,$(FINAL_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: \
         $(STAMPS)/final.stamp $(LAYOUT_DIR)/eco.odb
-	$(let layout_env,$(layout_env) HANDOFF_DIR=$(LAYOUT_DIR),$(call run_stage,final))
+	$(call run_stage,final)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/def_to_gds.py
 	python3 scripts/def_to_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -32,7 +32,7 @@ $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SDC_SHIFT)
 	cp $< $@
 
 # Abstract
-$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb scripts/abstract.tcl | $(LIB_LISTS)
+$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
 	$(layout_env) ABSTRACT_LEF=$@ $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/abstract.tcl)) \
 	  > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/abstract.log; exit 1; }
@@ -97,8 +97,25 @@ check-abstract-test: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 
 # Models against the flat block
 # Each model stands alone in a top with the functional port budgets, and each
-# corner is timed in a session of its own, flat and model alike.
+# corner is timed in a session of its own, flat and model alike. The first
+# operating point is the constraints' own, where finish_model.py read the flat
+# block. The second, POINT, has a load and a clock transition that no step of
+# the models' making reads.
+#
+# POINT is held to the same 2 ps as the first. Its output rows read the output
+# tables between their grid points (2.88 or 5.76 to 23.04 fF, 0 to 40 ps) with
+# one scale factor for each table, which on the release 1.0 layout put the
+# model within 0.7 ps of the flat block's arrival at every output. Its input
+# rows use the writer's own check tables, as at the first point, where they came
+# within 0.6 ps. The insertion at 30 ps adds 0.04 ps of interpolation between
+# the 20 and 40 ps entries. So no row should exceed 0.8 ps, and 2 ps leaves room
+# for a new layout without letting a wrong load or transition axis through.
 MODEL_TOLERANCE_PS := 2
+POINT_TOLERANCE_PS := 2
+POINT_LOAD_FF      := 20
+POINT_CLOCK_PS     := 30
+POINT              := load$(POINT_LOAD_FF)_clock$(POINT_CLOCK_PS)
+POINT_DIR          := $(VIEWS_DIR)/$(POINT)
 MODEL_TOP          := $(VIEWS_DIR)/model_top.v
 MODEL_TOP_SDC      := $(VIEWS_DIR)/model_top.sdc
 slack_env = LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list SLACK_REPORT=$(2)
@@ -108,41 +125,84 @@ $(MODEL_TOP) $(MODEL_TOP_SDC) &: $(LAYOUT_DIR)/final.v $(SDC_FUNC) scripts/model
 	python3 scripts/model_top.py $< --module $(TOP) --sdc $(SDC_FUNC) \
 	  --out-netlist $(MODEL_TOP) --out-sdc $(MODEL_TOP_SDC)
 
+$(POINT_DIR)/func.sdc: $(SDC_FUNC) scripts/operating_point.py
+	mkdir -p $(POINT_DIR)
+	python3 scripts/operating_point.py $< --load $(POINT_LOAD_FF) --clock-transition $(POINT_CLOCK_PS) -o $@
+
+$(POINT_DIR)/model_top.sdc: $(LAYOUT_DIR)/final.v $(POINT_DIR)/func.sdc scripts/model_top.py
+	python3 scripts/model_top.py $< --module $(TOP) --sdc $(POINT_DIR)/func.sdc --out-sdc $@
+
+# $(call flat_slack,CORNER,SDC,REPORT) and $(call model_slack,CORNER,MODEL,SDC,REPORT)
+flat_slack = $(call slack_env,$(1),$(3)) SLACK_NETLIST=$(LAYOUT_DIR)/final.v SLACK_TOP=$(TOP) SLACK_SDC=$(2) \
+  SLACK_SPEF=$(LAYOUT_DIR)/final.spef $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
+  scripts/port_slack.tcl > $(3:.txt=.log) 2>&1 || { tail -n 20 $(3:.txt=.log); exit 1; }
+model_slack = $(call slack_env,$(1),$(4)) SLACK_MODEL=$(2) SLACK_MODEL_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+  SLACK_NETLIST=$(MODEL_TOP) SLACK_TOP=model_top SLACK_SDC=$(3) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/port_slack.tcl > $(4:.txt=.log) 2>&1 \
+  || { tail -n 20 $(4:.txt=.log); exit 1; }
+
 $(VIEWS_DIR)/slack_flat_%.txt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(SDC_FUNC) scripts/port_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(VIEWS_DIR)
-	$(call slack_env,$*,$@) SLACK_NETLIST=$< SLACK_TOP=$(TOP) SLACK_SDC=$(SDC_FUNC) SLACK_SPEF=$(LAYOUT_DIR)/final.spef \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/port_slack.tcl > $(@:.txt=.log) 2>&1 \
-	  || { tail -n 20 $(@:.txt=.log); exit 1; }
+	$(call flat_slack,$*,$(SDC_FUNC),$@)
 
 $(VIEWS_DIR)/slack_model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(MODEL_TOP) $(MODEL_TOP_SDC) \
         scripts/port_slack.tcl | $(LIB_LISTS)
-	$(call slack_env,$*,$@) SLACK_MODEL=$< SLACK_MODEL_LEF=$(HANDOFF_DIR)/$(TOP).lef SLACK_NETLIST=$(MODEL_TOP) \
-	  SLACK_TOP=model_top SLACK_SDC=$(MODEL_TOP_SDC) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/port_slack.tcl > $(@:.txt=.log) 2>&1 \
-	  || { tail -n 20 $(@:.txt=.log); exit 1; }
+	$(call model_slack,$*,$<,$(MODEL_TOP_SDC),$@)
+
+$(POINT_DIR)/slack_flat_%.txt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POINT_DIR)/func.sdc \
+        scripts/port_slack.tcl | $(LIB_LISTS)
+	$(call flat_slack,$*,$(POINT_DIR)/func.sdc,$@)
+
+$(POINT_DIR)/slack_model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(MODEL_TOP) \
+        $(POINT_DIR)/model_top.sdc scripts/port_slack.tcl | $(LIB_LISTS)
+	$(call model_slack,$*,$<,$(POINT_DIR)/model_top.sdc,$@)
+
+SLACK_REPORTS := $(foreach folder,$(VIEWS_DIR) $(POINT_DIR),$(foreach side,flat model,\
+                   $(foreach corner,$(HANDOFF_CORNERS),$(folder)/slack_$(side)_$(corner).txt)))
+
+# $(call compare_points,FOLDER_OF_THE_FIRST,FOLDER_OF_THE_SECOND)
+compare_points = --point constraints $(MODEL_TOLERANCE_PS) $(1)/slack_flat_CORNER.txt $(1)/slack_model_CORNER.txt \
+  --point $(POINT) $(POINT_TOLERANCE_PS) $(2)/slack_flat_CORNER.txt $(2)/slack_model_CORNER.txt
 
 .PHONY: check-models check-models-test
-check-models: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/slack_flat_$(corner).txt $(VIEWS_DIR)/slack_model_$(corner).txt)
+check-models: $(SLACK_REPORTS)
 	mkdir -p $(HANDOFF_CHECKS)
-	python3 scripts/compare_slack.py --corners $(HANDOFF_CORNERS) --tolerance $(MODEL_TOLERANCE_PS) \
-	  --flat $(VIEWS_DIR)/slack_flat_CORNER.txt --model $(VIEWS_DIR)/slack_model_CORNER.txt -o $(HANDOFF_CHECKS)/model_slack.csv
+	python3 scripts/compare_slack.py --corners $(HANDOFF_CORNERS) $(call compare_points,$(VIEWS_DIR),$(POINT_DIR)) \
+	  -o $(HANDOFF_CHECKS)/model_slack.csv
 
-# The SS model with every in_* setup check 10 ps tighter must fail that row
+# Two spoiled SS models, each against the flat block at both points. The first
+# has every in_* setup check 10 ps tighter and must fail that row. The second
+# has twice the load slope in its output tables, pivoted on the constraints'
+# load, and must fail every output row of POINT and pass every row of the
+# constraints' point.
+SPOILED_DIR := $(VIEWS_DIR)/spoiled
+
 check-models-test: $(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).lef $(MODEL_TOP) $(MODEL_TOP_SDC) \
-        $(VIEWS_DIR)/slack_flat_SS.txt | $(LIB_LISTS)
-	mkdir -p $(VIEWS_DIR)/spoiled
-	python3 tests/cases/spoil_model.py $< $(VIEWS_DIR)/spoiled/$(TOP)_SS.lib
-	cp $(VIEWS_DIR)/slack_flat_SS.txt $(VIEWS_DIR)/spoiled/slack_flat_SS.txt
-	$(call slack_env,SS,$(VIEWS_DIR)/spoiled/slack_model_SS.txt) SLACK_MODEL=$(VIEWS_DIR)/spoiled/$(TOP)_SS.lib \
-	  SLACK_MODEL_LEF=$(HANDOFF_DIR)/$(TOP).lef SLACK_NETLIST=$(MODEL_TOP) SLACK_TOP=model_top SLACK_SDC=$(MODEL_TOP_SDC) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/port_slack.tcl \
-	  > $(VIEWS_DIR)/spoiled/slack_model_SS.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/spoiled/slack_model_SS.log; exit 1; }
-	@if python3 scripts/compare_slack.py --corners SS --tolerance $(MODEL_TOLERANCE_PS) \
-	     --flat $(VIEWS_DIR)/spoiled/slack_flat_CORNER.txt --model $(VIEWS_DIR)/spoiled/slack_model_CORNER.txt \
-	     -o $(VIEWS_DIR)/spoiled/model_slack.csv > /dev/null 2>&1; then \
-	  echo "compare_slack.py passed a spoiled model" >&2; exit 1; \
-	fi
-	@grep -q '^SS,in_\*,input,setup,.*,FAIL,' $(VIEWS_DIR)/spoiled/model_slack.csv \
-	  || { echo "compare_slack.py failed the spoiled model, but not on the in_* setup row" >&2; exit 1; }
-	@grep ',FAIL,' $(VIEWS_DIR)/spoiled/model_slack.csv
-	@echo "compare_slack.py rejects the spoiled model"
+        $(POINT_DIR)/model_top.sdc $(VIEWS_DIR)/slack_flat_SS.txt $(POINT_DIR)/slack_flat_SS.txt | $(LIB_LISTS)
+	rm -rf $(SPOILED_DIR)
+	for case in setup slope; do mkdir -p $(SPOILED_DIR)/$$case/$(POINT); done
+	python3 tests/cases/spoil_model.py $< $(SPOILED_DIR)/setup/$(TOP)_SS.lib
+	python3 tests/cases/spoil_model_slope.py $< $(SPOILED_DIR)/slope/$(TOP)_SS.lib --sdc $(SDC_FUNC)
+	for case in setup slope; do \
+	  cp $(VIEWS_DIR)/slack_flat_SS.txt $(SPOILED_DIR)/$$case/; \
+	  cp $(POINT_DIR)/slack_flat_SS.txt $(SPOILED_DIR)/$$case/$(POINT)/; \
+	  $(call model_slack,SS,$(SPOILED_DIR)/$$case/$(TOP)_SS.lib,$(MODEL_TOP_SDC),$(SPOILED_DIR)/$$case/slack_model_SS.txt); \
+	  $(call model_slack,SS,$(SPOILED_DIR)/$$case/$(TOP)_SS.lib,$(POINT_DIR)/model_top.sdc,$(SPOILED_DIR)/$$case/$(POINT)/slack_model_SS.txt); \
+	  if python3 scripts/compare_slack.py --corners SS \
+	       $(call compare_points,$(SPOILED_DIR)/$$case,$(SPOILED_DIR)/$$case/$(POINT)) \
+	       -o $(SPOILED_DIR)/$$case/model_slack.csv > /dev/null 2>&1; then \
+	    echo "compare_slack.py passed the model spoiled in its $$case" >&2; exit 1; \
+	  fi; \
+	done
+	@grep -q '^constraints,SS,in_\*,input,setup,.*,FAIL,' $(SPOILED_DIR)/setup/model_slack.csv \
+	  || { echo "compare_slack.py failed the setup spoil, but not on the in_* setup row" >&2; exit 1; }
+	@grep ',FAIL,' $(SPOILED_DIR)/setup/model_slack.csv
+	@grep -q '^constraints,SS,.*,PASS,' $(SPOILED_DIR)/slope/model_slack.csv \
+	  && ! grep '^constraints,.*,FAIL,' $(SPOILED_DIR)/slope/model_slack.csv \
+	  || { echo "compare_slack.py did not pass the slope spoil at the constraints' point" >&2; exit 1; }
+	@for row in 'in_\*,output,setup' 'in_\*,output,hold' 'out_\*,output,setup' 'out_\*,output,hold' 'rst_n,input,setup'; do \
+	  grep -q "^$(POINT),SS,$$row,.*,FAIL," $(SPOILED_DIR)/slope/model_slack.csv \
+	    || { echo "compare_slack.py missed the slope spoil on $$row at $(POINT)" >&2; exit 1; }; \
+	done
+	@grep ',FAIL,' $(SPOILED_DIR)/slope/model_slack.csv
+	@echo "compare_slack.py rejects both spoiled models"

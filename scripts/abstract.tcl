@@ -6,8 +6,7 @@ if {![info exists ::env(ABSTRACT_LEF)]} {
     error "ABSTRACT_LEF is not set"
 }
 
-read_db $layout_dir/final.odb
+source $flow_dir/settings/final.tcl
 
-# Every layer in use is blocked over the die, so the top routes nothing over
-# the block; pins stay open.
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+read_db $layout_dir/final.odb
+write_abstract_lef {*}$abstract_options $::env(ABSTRACT_LEF)

@@ -29,22 +29,17 @@ def read_report(path):
     return slacks, notes
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--flat", required=True, help="report of the flat block, with CORNER for the corner")
-    parser.add_argument("--model", required=True, help="report of the model's top, with CORNER for the corner")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps")
-    parser.add_argument("-o", "--output", required=True)
-    arguments = parser.parse_args()
-
+def compare(point, tolerance, corners, flat_pattern, model_pattern):
+    """Rows of one operating point and the number of them that failed."""
     rows, failed = [], 0
-    for corner in arguments.corners:
+    show = lambda value: "none" if value is None else value if isinstance(value, str) else f"{value:.2f}"
+    for corner in corners:
         try:
-            flat, flat_notes = read_report(arguments.flat.replace("CORNER", corner))
-            model, model_notes = read_report(arguments.model.replace("CORNER", corner))
+            flat, flat_notes = read_report(flat_pattern.replace("CORNER", corner))
+            model, model_notes = read_report(model_pattern.replace("CORNER", corner))
         except (OSError, ValueError) as error:
-            rows.append([corner, "all", "", "", "", "", "", "FAIL", f"report missing or unreadable: {error}"])
+            rows.append([point, corner, "all", "", "", "", "", "", f"{tolerance:g}", "FAIL",
+                         f"report missing or unreadable: {error}"])
             failed += 1
             continue
         for key in sorted(set(flat) | set(model)):
@@ -59,24 +54,45 @@ def main():
                 note = "no constrained path" if ok else "constrained on one side only"
             else:
                 difference = model_slack - flat_slack
-                ok = abs(difference) <= arguments.tolerance
-            show = lambda value: "none" if value is None else value if isinstance(value, str) else f"{value:.2f}"
-            rows.append([corner, group, direction, check, show(flat_slack), show(model_slack),
-                         "" if difference == "" else f"{difference:+.2f}", "PASS" if ok else "FAIL", note])
+                ok = abs(difference) <= tolerance
+            rows.append([point, corner, group, direction, check, show(flat_slack), show(model_slack),
+                         "" if difference == "" else f"{difference:+.2f}", f"{tolerance:g}",
+                         "PASS" if ok else "FAIL", note])
             failed += 0 if ok else 1
-        rows.append([corner, "clock", "", "", flat_notes.get("reference", ""), model_notes.get("neighbours", ""),
-                     "", "", "flat: reference register; model: neighbours' early and late latency"])
+        rows.append([point, corner, "clock", "", "", flat_notes.get("reference", ""),
+                     model_notes.get("neighbours", ""), "", "", "",
+                     "flat: reference register; model: neighbours' early and late latency"])
+    return rows, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--point", nargs=4, action="append", required=True,
+                        metavar=("NAME", "TOLERANCE", "FLAT", "MODEL"),
+                        help="an operating point: its tolerance in ps and the reports of the flat block and of "
+                             "the model's top, with CORNER for the corner")
+    parser.add_argument("-o", "--output", required=True)
+    arguments = parser.parse_args()
+
+    rows, misses = [], []
+    for name, tolerance, flat, model in arguments.point:
+        point_rows, failed = compare(name, float(tolerance), arguments.corners, flat, model)
+        rows += point_rows
+        if failed:
+            misses.append(f"{failed} rows of {name} outside {float(tolerance):g} ps or missing")
 
     with open(arguments.output, "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["corner", "group", "direction", "check", "flat_ps", "model_ps", "model_minus_flat_ps",
-                         "result", "note"])
+        writer.writerow(["point", "corner", "group", "direction", "check", "flat_ps", "model_ps",
+                         "model_minus_flat_ps", "tolerance_ps", "result", "note"])
         writer.writerows(rows)
     for row in rows:
         print("  ".join(str(value) for value in row if value != ""))
-    if failed:
-        sys.exit(f"compare_slack: {failed} rows outside {arguments.tolerance:g} ps or missing")
-    print(f"compare_slack: every row within {arguments.tolerance:g} ps")
+    if misses:
+        sys.exit("compare_slack: " + ", ".join(misses))
+    print("compare_slack: every row within its tolerance at "
+          + " and ".join(f"{name} ({float(tolerance):g} ps)" for name, tolerance, _, _ in arguments.point))
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ INDEX = re.compile(r'^\s*(index_[12])\s*\(\s*"([^"]*)"\s*\)')
 TABLE = re.compile(r'^(\s*)(cell_rise|cell_fall)\s*\(\s*(\w+)\s*\)\s*\{')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 MAX_TRANSITION = re.compile(r'^(\s*max_transition\s*:\s*)([-+0-9.eE]+)(\s*;.*)$')
+CAPACITANCE = re.compile(r'^\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;')
 ARRIVAL = re.compile(r'^(derated|plain|insertion) (\S+) (\(\S+ [v^]\) )?r (\S+):(\S+) f (\S+):(\S+)$')
 
 
@@ -165,7 +166,7 @@ class Model:
             fail(f"no {side} {edge} arrival at {port} from {related} in the figures")
         return derated, plain
 
-    def scale_timing(self, port, block):
+    def scale_timing(self, port, block, capacitance):
         attributes = {}
         for line in block:
             match = ATTRIBUTE.match(line)
@@ -212,7 +213,12 @@ class Model:
                 ratio = self.derates[("-early", "-cell_delay")]
             else:
                 derated, plain = measured
-                model = lookup(rows, template.get("index_1", [0.0]), template.get("index_2"), 0.0, self.load)
+                # The load axis counts the pin's own capacitance, which is the
+                # wire of the flat block's port net, on top of the SDC's load.
+                if capacitance is None:
+                    fail(f"{port} has no capacitance, so its arcs cannot be read at the SDC's load")
+                model = lookup(rows, template.get("index_1", [0.0]), template.get("index_2"), 0.0,
+                               self.load + capacitance)
                 self.worst_check = max(self.worst_check, abs(model - plain))
                 if abs(model - plain) > SANITY_PS:
                     fail(f"{port} {side} {match[2]} from {related}: the model gives {model:.2f} ps where the "
@@ -266,12 +272,12 @@ class Model:
 
     def rewrite(self):
         output, pin, depth, index = [], None, 0, 0
-        has_limit = False
+        has_limit, capacitance = False, None
         while index < len(self.lines):
             line = self.lines[index]
             match = PIN.match(line)
             if match:
-                pin, depth, has_limit = match[1], 0, False
+                pin, depth, has_limit, capacitance = match[1], 0, False, None
             if pin is not None and re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
                 end, level = index, 0
                 while True:
@@ -282,10 +288,13 @@ class Model:
                 if not has_limit:
                     output.append(f"      max_transition : {number(self.cap(pin))};")
                     has_limit = True
-                output.extend(self.scale_timing(pin, self.lines[index:end + 1]))
+                output.extend(self.scale_timing(pin, self.lines[index:end + 1], capacitance))
                 index = end + 1
                 continue
             if pin is not None:
+                own = CAPACITANCE.match(line)
+                if own and depth == 1:
+                    capacitance = float(own[1])
                 limit = MAX_TRANSITION.match(line)
                 if limit and depth == 1:
                     line = limit[1] + number(min(float(limit[2]), self.cap(pin))) + limit[3]

@@ -97,14 +97,16 @@ def main():
     parser.add_argument("--sdc", required=True, help="the block's constraints")
     parser.add_argument("--top", default="model_top")
     parser.add_argument("--instance", default="u_block")
-    parser.add_argument("--out-netlist", required=True)
+    parser.add_argument("--out-netlist", help="left out when only the constraints are wanted")
     parser.add_argument("--out-sdc", required=True)
     arguments = parser.parse_args()
 
     ports = read_ports(arguments.netlist, arguments.module)
-    write_netlist(arguments.out_netlist, arguments.module, arguments.top, arguments.instance, ports)
+    if arguments.out_netlist:
+        write_netlist(arguments.out_netlist, arguments.module, arguments.top, arguments.instance, ports)
+        print(f"{arguments.out_netlist}: {len(ports)} ports")
     write_constraints(arguments.out_sdc, arguments.sdc, arguments.module)
-    print(f"{arguments.out_netlist}: {len(ports)} ports; {arguments.out_sdc}")
+    print(f"{arguments.out_sdc}: from {arguments.sdc}")
 
 
 if __name__ == "__main__":

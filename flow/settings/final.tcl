@@ -1,4 +1,4 @@
-# Final stage and hand-off settings
+# Hand-off settings of the routed block
 
 set handoff_corners {SS TT FF}
 
