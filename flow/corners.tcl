@@ -27,3 +27,29 @@ proc report_corners {label} {
     close $report
 }
 
+
+# Hold repair with the kit's delay cells, which the platform bars everywhere
+# else. They give more delay for their area than the buffers, and their two
+# pins leave the rows as easy to route as a buffer does.
+proc repair_hold {margin_ps buffer_percent} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent
+    set_dont_use $hold_cells
+}
+
+# Detailed routing, and the count of what the router left in its report
+proc route_detailed {drc_report iterations} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations
+    set count 0
+    set drc_file [open $drc_report]
+    foreach line [split [read $drc_file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $drc_file
+    puts "router violations: $count"
+    return $count
+}

@@ -242,6 +242,8 @@ foreach inst [$block getInsts] {
 }
 puts "registers and clock cells fixed in place: $fixed_count"
 
+source $flow_dir/scan_restitch.tcl
+
 global_connect
 
 # Timing with the tree, port budgets from its mean arrival

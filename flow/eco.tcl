@@ -44,15 +44,22 @@ proc cell_state {} {
 
 # Rounds of repair and routing, until nothing misses. Nets that a round adds are
 # repaired on estimates and can read slower once routed, hence a second round.
+# The misses are counted again after the last round, and any left fail the
+# stage.
 set spef $layout_dir/route.spef
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set round 0
+while {1} {
     set setup_miss [expr {[worst_slack -max -corner $setup_corner] < $eco_setup_margin_ps}]
     set hold_miss [expr {[worst_slack -min -corner $hold_corner] < $eco_hold_margin_ps}]
     set electrical [electrical_misses]
-    puts "eco round $round misses: setup $setup_miss, hold $hold_miss, electrical $electrical"
+    puts "eco misses after round $round: setup $setup_miss, hold $hold_miss, electrical $electrical"
     if {!$setup_miss && !$hold_miss && $electrical == 0} {
         break
     }
+    if {$round == $eco_rounds} {
+        error "eco: misses left after $eco_rounds rounds: setup $setup_miss, hold $hold_miss, electrical $electrical"
+    }
+    incr round
 
     set before [cell_state]
     remove_fillers
@@ -65,7 +72,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set_case_analysis 0 [get_ports scan_en]
     }
     repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
+    repair_hold $eco_hold_margin_ps $eco_hold_buffer_percent
     detailed_placement
     check_placement -verbose
 
@@ -96,17 +103,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco round $round: [llength $changed] cells new or changed, [dict size $touched] nets to route again"
 
     global_route -end_incremental -congestion_report_file $layout_dir/reports/eco_congestion.rpt
-    file delete $layout_dir/reports/eco_drc.rpt
-    detailed_route -output_drc $layout_dir/reports/eco_drc.rpt -droute_end_iter $eco_drc_iterations
-    set drc_count 0
-    set drc_file [open $layout_dir/reports/eco_drc.rpt]
-    foreach line [split [read $drc_file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr drc_count
-        }
-    }
-    close $drc_file
-    puts "router violations: $drc_count"
+    set drc_count [route_detailed $layout_dir/reports/eco_drc.rpt $eco_drc_iterations]
     if {$drc_count > 0} {
         error "the router left $drc_count violations after the ECO"
     }
@@ -122,9 +119,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         read_spef -corner $corner $spef
     }
     report_corners eco_$round
-}
-if {$round > $eco_rounds} {
-    puts "eco: misses left after $eco_rounds rounds"
 }
 file copy -force $spef $layout_dir/eco.spef
 report_corners eco

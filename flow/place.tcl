@@ -16,6 +16,7 @@ global_placement -timing_driven -density $place_density \
     -pad_left $place_pad_left -pad_right $place_pad_right
 
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/macro_ties.tcl
 global_connect
 
 estimate_parasitics -placement

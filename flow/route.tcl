@@ -45,7 +45,7 @@ run_hook trunk_layers $trunk_nets $trunk_layers
 estimate_parasitics -placement
 report_corners placed
 repair_timing -setup -setup_margin $route_setup_margin_ps -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin_ps $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 
@@ -63,7 +63,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin_ps -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin_ps $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/reports/route_congestion.rpt
 check_placement -verbose
@@ -72,17 +72,7 @@ estimate_parasitics -global_routing
 report_corners repaired
 
 # Detailed route
-file delete $layout_dir/reports/route_drc.rpt
-detailed_route -output_drc $layout_dir/reports/route_drc.rpt -droute_end_iter $drc_iterations
-set drc_count 0
-set drc_file [open $layout_dir/reports/route_drc.rpt]
-foreach line [split [read $drc_file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr drc_count
-    }
-}
-close $drc_file
-puts "router violations: $drc_count"
+set drc_count [route_detailed $layout_dir/reports/route_drc.rpt $drc_iterations]
 
 # Fill, taps kept
 filler_placement $filler_cells

@@ -33,7 +33,7 @@ set_input_delay {*}$outside -min -$port_extra_ps [get_ports {scan_in[*]}]
 
 estimate_parasitics -placement
 report_corners shift_placed
-repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold $shift_hold_margin_ps $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,6 +13,7 @@ STAGES = ["floorplan", "place", "cts", "shift_hold", "route", "final"]
 LOG_COUNTS = {
     ("floorplan", "endcaps"): [r"Inserted (\d+) endcaps"],
     ("floorplan", "taps"): [r"Inserted (\d+) tapcells"],
+    ("place", "constant macro pins"): [r"macro ties: \d+ groups of constant macro pins, (\d+) cells added"],
     ("place", "port buffers"): [r"Inserted (\d+) \S+ input buffers", r"Inserted (\d+) \S+ output buffers"],
     ("place", "slew and load repair"): [r"Inserted (\d+) buffers in \d+ nets"],
     ("place", "setup repair"): [r"Inserted (\d+) buffers\.$"],
@@ -63,6 +64,8 @@ def classify(stage, name, master, kind, first_port):
         return "endcaps" if name.startswith("PHY_EDGE") else "taps"
     if re.match(r"^(input|output)\d+$", name):
         return "port buffers"
+    if name.startswith("macro_tie_"):
+        return "constant macro pins"
     if re.match(r"^scan_out_buffer_\d+$", name):
         return "scan-out buffers"
     if re.match(r"^hold\d+$", name):

@@ -10,3 +10,10 @@ set route_adjustment 0.25
 set scan_chains 16
 set scan_column_um 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Constant macro pins: one tie and a root buffer for each macro and value, and
+# a leaf buffer for each run of pins. A pin takes 5 fF, so a BUFx8 leaf drives
+# 16 of them within the 80 ps slew limit at SS.
+set macro_tie_root BUFx4_ASAP7_75t_R
+set macro_tie_leaf BUFx8_ASAP7_75t_R
+set macro_tie_leaf_pins 16

@@ -10,6 +10,7 @@ set hold_corner FF
 set hold_margin_ps 5
 set route_setup_margin_ps 0
 set hold_buffer_percent 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Scan shift hold, from the scan inputs and along the chains. The scan inputs
 # are timed from the mean clock arrival, which moved 9 ps at FF from placement
