@@ -12,8 +12,10 @@ set scan_column_um 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Constant macro pins: one tie and a root buffer for each macro and value, and
-# a leaf buffer for each run of pins. A pin takes 5 fF, so a BUFx8 leaf drives
-# 16 of them within the 80 ps slew limit at SS.
-set macro_tie_root BUFx4_ASAP7_75t_R
-set macro_tie_leaf BUFx8_ASAP7_75t_R
-set macro_tie_leaf_pins 16
+# a leaf buffer for each run of pins. A pin takes 5 fF. The flow's timing
+# gives a constant net no slew, but the sign-off does: a BUFx8 leaf with 16
+# pins read 155 ps at SS. A BUFx16f leaf with 8 pins (41 fF) and a BUFx8 root
+# driving the leaves keep under half the 80 ps limit.
+set macro_tie_root BUFx8_ASAP7_75t_R
+set macro_tie_leaf BUFx16f_ASAP7_75t_R
+set macro_tie_leaf_pins 8
