@@ -132,9 +132,12 @@ early: $(EARLY_INPUT)
 
 # The whole sign-off, then the project's own checks of the routed layout and
 # its netlist. Every check runs, and the target fails when any of them fails.
-OWN_CHECKS   := scan-shift reset-x check-clock check-trunk check-cells check-final check-ir
-SIGNOFF_JOBS ?= 4
-SIGNOFF_ARGS ?=
+# A check whose miss signoff/pending lists under its key (OWN_CHECK_KEYS) is
+# reported open, as in CI, and one that passes while still listed fails.
+OWN_CHECKS     := scan-shift reset-x check-clock check-trunk check-cells check-final check-ir
+OWN_CHECK_KEYS := check-clock=clock_tree check-cells=placed_cells
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_ARGS   ?=
 
 .PHONY: signoff
 signoff: all
@@ -142,7 +145,15 @@ signoff: all
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || rc=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; rc=1; }; \
+	  key=""; for pair in $(OWN_CHECK_KEYS); do [ "$${pair%%=*}" = "$$check" ] && key=$${pair#*=}; done; \
+	  listed=0; [ -n "$$key" ] && grep -q "^$$key[[:space:]]" signoff/pending && listed=1; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    [ $$listed -eq 0 ] || { echo "make signoff: $$check passes, but signoff/pending still lists $$key"; rc=1; }; \
+	  elif [ $$listed -eq 1 ]; then \
+	    echo "make signoff: $$check open, listed in signoff/pending as $$key"; \
+	  else \
+	    echo "make signoff: $$check failed"; rc=1; \
+	  fi; \
 	done; \
 	exit $$rc
 

@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working
-concrete cases through it. A second reading later added S1 to S3, and the closing runs added C1
-to C4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
+concrete cases through it. A second reading later added S1 to S3, the closing runs added C1
+to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 and C6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
 .. list-table::
@@ -169,3 +169,69 @@ are named by their plusargs (see :doc:`verification`).
      - The ECO stage sets ``scan_en`` free for its electrical count and slew repair, and repairs
        timing after any slew repair.
      - Run r10 (the miss), the sign-off's electrical check on the repaired layout, and r11.
+   * - F1
+     - The README called release 1.0 "the commit tagged v1.0", but a clone of the landed
+       repository holds no tag.
+     - minor
+     - The README's release sections name each release commit by its hash (1.0: f220581, whose
+       code is that of a04f990). A tag is only an addition.
+     - The README's Release 1.0 and Release 1.1 sections.
+   * - F2
+     - The functional constraints said that ``rst_n`` reaches only the synchronizer's clear and
+       preset pins, while it also reaches ``in_ready``, ``out_valid`` and the logic-reset flop.
+     - minor
+     - The comment gives the true reach and the reason for the one-period bound and for the hold
+       false path on each path. The bound and the false path are unchanged and match the
+       specification's reset sequence.
+     - The sign-off's exceptions and constrained checks, and ``make reset-x``, in every whole run.
+   * - F3
+     - The ECO stage printed "misses left after 2 rounds" without counting after the last round,
+       and a miss left over did not fail the stage.
+     - minor
+     - The loop counts the misses after every round, the last included, and fails the stage on
+       any miss left.
+     - Run e02 in ``runs/g02_area_recovery.rst`` (a 300 ps setup margin, the stage failed with
+       "misses left after 2 rounds: setup 1"), and the CI slack gate of the ECO stage.
+   * - F4
+     - ``check-models`` scaled the models' output tables at the operating point that it then
+       checked, so those comparisons were calibrated on themselves.
+     - serious
+     - A second point (20 fF on every output, 30 ps clock transition) that the scaling never
+       reads. It showed the tables read 0.1 to 1.7 fF short, because the load axis also counts
+       the port net's wire. The scaling now reads them at the constraints' load plus the pin's
+       capacitance.
+     - ``make check-models`` at both points within 2 ps, and ``check-models-test`` with a model
+       whose load slope alone is wrong. Run v02.
+   * - F5
+     - The specification's data-flow table was malformed, and so were its cycle-budget table and a
+       table of record c02.
+     - minor
+     - The tables are fixed, and ``make check-docs`` parses every document and fails on any
+       warning.
+     - ``make check-docs check-docs-test`` in CI.
+   * - F6
+     - ``tools/eqcheck_routed.log`` predated the ECO stage in the proof chain.
+     - minor
+     - The excerpt is renewed from the 1.1 layout, with the ECO and final netlists in the chain.
+     - ``make equiv`` in CI, five verdicts from placement to the final netlist.
+   * - F7
+     - The route and ECO stages repeated the detailed-route and violation-count block, and the
+       final stage wrote its own abstract and SDC beside the hand-off's.
+     - minor
+     - One proc in ``flow/corners.tcl`` serves both stages, and only the hand-off writes the
+       abstract and SDC.
+     - The ECO database of the 1.1 flow was byte-identical before and after the proc, and the
+       hand-off LEF was identical to the final stage's old one (run v02).
+   * - C5
+     - The shared tie trees of the constant macro pins read 155 ps of slew at SS in the sign-off,
+       with a BUFx8 leaf for 16 pins, while the flow's timing gives a constant net no slew.
+     - serious
+     - A BUFx16f leaf for each 8 pins and a BUFx8 root, sized by hand below half the limit.
+     - The sign-off's electrical check in run g11 (the miss) and in the whole 1.1 run.
+   * - C6
+     - The delay cells that the shift session puts on the scan inputs were resized back to
+       buffers by the later setup repairs, which run in functional mode where those paths are
+       untimed. scan_in[0] to [3] then missed hold by up to 27 ps in the sign-off.
+     - serious
+     - Every delay cell is kept from later repairs once hold repair has placed it.
+     - The sign-off's slack check in run g11 (the miss) and in the whole 1.1 run.

@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("-o", "--out", type=Path, required=True)
+    parser.add_argument("--max-placed", type=int, help="most standard cells that a layout's netlist may place")
     args = parser.parse_args()
 
     # fill and taps of a layout's netlist count apart from the logic
@@ -67,11 +68,15 @@ def main():
     for macro, wanted in MACROS.items():
         if by_type[macro] != wanted:
             faults.append(f"{by_type[macro]} instances of {macro}, where {wanted} were expected")
+    placed = len(cells) - sum(by_type[name] for name in MACROS)
+    if args.max_placed is not None and placed > args.max_placed:
+        faults.append(f"{placed} placed standard cells, more than the target of {args.max_placed}")
     if slvt_pct > SLVT_LIMIT_PCT:
         faults.append(f"SLVT holds {slvt_pct:.1f}% of the cells (at most {SLVT_LIMIT_PCT:g}%)")
 
     lines = [f"netlist {args.netlist}", f"cells {len(cells)}", f"physical_cells {physical}", f"kit_cells {kit_cells}", f"flops {len(flops)}",
-             f"clock_gates {len(gates)}", f"macros {sum(by_type[name] for name in MACROS)}"]
+             f"clock_gates {len(gates)}", f"macros {sum(by_type[name] for name in MACROS)}",
+             f"placed_cells {placed}"]
     lines += [f"{name.lower()}_cells {flavours[name]}" for name in ("LVT", "RVT", "SLVT")]
     lines += [f"slvt_pct {slvt_pct:.2f}", ""]
     lines += ["# cells by type", *(f"{count:8d} {cell}" for cell, count in sorted(by_type.items(), key=lambda item: (-item[1], item[0])))]

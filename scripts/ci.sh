@@ -101,7 +101,8 @@ layout_checks_lane() {
   step gds make all
   step floorplan_check make check-floorplan check-floorplan-test
   step final_layout_check make check-final
-  step cells make check-cells check-cells-test
+  listed_step cells placed_cells make check-cells
+  step cells_test make check-cells-test
   step trunk_layers make check-trunk
   listed_step clock_tree clock_tree make check-clock
   step clock_tree_test make check-clock-test

@@ -70,3 +70,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizer, and rst_n is held high while shifting"
+
+# area and power targets of release 1.1, against release 1.0's 17,719.8 um2 and 258.9 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 16500
+
+[[goal]]
+figure = "power_mw"
+max = 258.9
