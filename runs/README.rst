@@ -271,3 +271,123 @@ written by the sign-off command, not by hand.
      - 0
      - SIGNOFF PASS, 29 checks, every own check passed; 119,759 placed cells
      - :doc:`r10_closure`
+   * - g02
+     - scratch (f220581, placer seeds 1 to 3)
+     - ECO
+     - +11.3, +9.7, +15.5 (flow)
+     - 0
+     - +6.3, +6.4, +7.1 at FF (flow)
+     -
+     - 0
+     - 119,759, 119,677 and 119,244 placed cells
+     - :doc:`g02_area_recovery`
+   * - g03
+     - scratch (f220581 and one change)
+     - clock tree
+     - +0.9
+     - 0
+     - not read
+     -
+     -
+     - 115,758 cells, 17,499 um2
+     - :doc:`g02_area_recovery`
+   * - g04
+     - scratch (f220581 and one change, three variants)
+     - clock tree
+     - +9.6 to +10.7
+     - 0
+     - not read
+     -
+     -
+     - 112,126 to 112,874 cells
+     - :doc:`g02_area_recovery`
+   * - g05
+     - scratch (f220581 and one change)
+     - clock tree
+     - -189.1
+     - -23,508
+     - not read
+     -
+     -
+     - 106,184 cells
+     - :doc:`g02_area_recovery`
+   * - g06
+     - scratch (f220581 and one change)
+     - clock tree
+     - +18.0
+     - 0
+     - not read
+     -
+     -
+     - 112,734 cells
+     - :doc:`g02_area_recovery`
+   * - g07
+     - scratch (f220581 and one change)
+     - clock tree
+     - +14.5
+     - 0
+     - not read
+     -
+     -
+     - 115,779 cells
+     - :doc:`g02_area_recovery`
+   * - g08
+     - scratch (f220581 and one change)
+     - clock tree
+     - +15.8
+     - 0
+     - not read
+     -
+     -
+     - 110,613 cells
+     - :doc:`g02_area_recovery`
+   * - g09
+     - scratch (f220581 and one change)
+     - clock tree
+     - -49.8
+     - -4,028
+     - not read
+     -
+     -
+     - 108,431 cells
+     - :doc:`g02_area_recovery`
+   * - g10
+     - scratch (f220581 and one change)
+     - clock tree
+     - +14.2
+     - 0
+     - not read
+     -
+     -
+     - 113,371 cells
+     - :doc:`g02_area_recovery`
+   * - g11
+     - a6dc50a (seed 1), scratch (seeds 2, 3)
+     - ECO
+     - +11.1, +9.5, +8.8 (flow)
+     - 0
+     - +6.1, +7.3, +7.1 at FF (flow)
+     - none
+     - 0
+     - 116,274, 115,490 and 115,162 placed cells
+     - :doc:`g02_area_recovery`
+   * - e02
+     - scratch (f7e9a61, ECO setup margin 300 ps)
+     - ECO, failed as it must
+     -
+     -
+     -
+     -
+     -
+     - misses left after 2 rounds: setup 1
+     - :doc:`g02_area_recovery`
+   * - v02
+     - scratch (hand-off of the 1.0 flow)
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     - every model row within 2 ps at two points
+     - :doc:`v02_model_points`

@@ -100,13 +100,14 @@ g02    release 1.0                  draw 1     119,759  17,719.8  +11.3   +6.3
 g02    release 1.0                  draw 2     119,677  17,704.9  +9.7    +6.4
 g02    release 1.0                  draw 3     119,244  17,708.6  +15.5   +7.1
 g11    ties, chains and hold cells  draw 1     116,274  17,291.1  +11.1   +6.1
-g11    ties, chains and hold cells  draw 2     DRAW2
-g11    ties, chains and hold cells  draw 3     DRAW3
+g11    ties, chains and hold cells  draw 2     115,490  17,236.8  +9.5    +7.3
+g11    ties, chains and hold cells  draw 3     115,162  17,230.5  +8.8    +7.1
 =====  ===========================  =========  =======  ========  ======  ========
 
 Draws 2 and 3 use the placer's seeds 2 and 3, and the figures are those of the routed block after
-the ECO stage, slacks on extracted wires. The flow keeps the first draw. Before the two fixes
-above, the three draws of g11 gave 115,045, 115,892 and 115,181 cells.
+the ECO stage, slacks on extracted wires. The flow keeps the first draw. Across the three draws the
+changes take 3,900 cells and 460 um2 on average. Before the two fixes above, the three draws of
+g11 gave 115,045, 115,892 and 115,181 cells.
 
 By class, from ``make instance-growth`` on the routed blocks of g02 and g11, draw 1:
 
@@ -139,6 +140,11 @@ candidates are upstream of the layout: a netlist that synthesis maps for the wir
 high-fanout selects (306 nets with 64 to 255 loads and four with more), and a shallower clock
 tree, whose insertion of 355 ps puts about 40 ps of derate between registers of different
 clusters.
+
+The placement of g11, draw 1, ends at -15.7 ps on ``rst_n`` to ``out_valid``, the path of C1,
+through six buffers of the reset net: its second setup repair closed the path to +6.3 ps, timed
+in full ended at -18.0 ps and was taken back. The clock tree stage repairs it (+19.1 ps), and
+``signoff/pending`` lists the placement's slack gate with that cause.
 
 Not done: the clock-gate copies (1,417, 398 um2) come from the 16-register limit on a gate,
 which keeps the routed gate nets under the 45 ps clock slew limit (c04), and were left. The
