@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. A second reading later added S1 to S3, the closing runs added C1
-to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 and C6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
+to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to C7. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
 .. list-table::
@@ -235,3 +235,15 @@ are named by their plusargs (see :doc:`verification`).
      - serious
      - Every delay cell is kept from later repairs once hold repair has placed it.
      - The sign-off's slack check in run g11 (the miss) and in the whole 1.1 run.
+   * - C7
+     - The scan restitch moved the input of the first cell behind each chain's last flop to the
+       new last flop. Where that cell, a buffer of the repairs, also drove functional loads, the
+       loads moved with it: the step proof from the placed to the clock tree netlist found 37
+       SRAM read-address pins that differ. The scan-shift check passed, because the chains were
+       whole.
+     - critical
+     - Only the scan branch moves: the restitch stops at the first net that drives more than the
+       scan path. The equivalence steps hold scan_en at 0 and take scan_out off, because the
+       chains differ between the placed and clock tree netlists by design.
+     - ``make equiv`` through the five netlists of the 1.1 layout, in CI and before the whole
+       run.

@@ -62,7 +62,9 @@ proc chain_head {port} {
     error "no SI pin behind [$port getName]"
 }
 
-# Input of the first cell behind the last flop of a chain, or the port
+# Pin that takes the last flop's scan data toward the port: the input of the
+# first cell of the port's own path, or the port. A cell that also drives
+# functional loads stays where it is, and only its scan branch moves.
 proc chain_tail {port} {
     set load $port
     set net [$port getNet]
@@ -72,7 +74,13 @@ proc chain_tail {port} {
             break
         }
         set inst [$driver getInst]
-        if {[$inst findITerm SI] ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {[$inst findITerm SI] ne "NULL" || $loads > 1} {
             return $load
         }
         set load [$inst findITerm A]

@@ -78,7 +78,10 @@ registers, which shift mode times from the functional ports at 0 ps against the 
 arrival (down to -70 ps), and about 400 SRAM address and data pins, whose views carry 50 ps of hold
 (down to -25 ps). After the tree is sized, each chain is now stitched again within its strip,
 through the registers of one gate, then the nearest gate of the same leaf buffer, nearest first.
-The chains stay 16, of 1,380 and 1,381 flops. Scan inputs under the margin fell from about 670 to
+The chains stay 16, of 1,380 and 1,381 flops. The first version moved the input of the cell
+behind each chain's last flop even where that cell, a repair buffer, also drove functional
+loads, and so took 37 SRAM read-address pins off their flop; the step proof from the placed to
+the clock tree netlist found it (C7 in the design review), and only the scan branch moves now. Scan inputs under the margin fell from about 670 to
 40, and the scan wiring from 37,100 to 42,200 um. A first order by gate along the strip's columns
 took it to 54,400 um and cost about 1,800 more setup cells, and was dropped.
 
@@ -105,8 +108,9 @@ g11    ties, chains and hold cells  draw 3     115,162  17,230.5  +8.8    +7.1
 =====  ===========================  =========  =======  ========  ======  ========
 
 Draws 2 and 3 use the placer's seeds 2 and 3, and the figures are those of the routed block after
-the ECO stage, slacks on extracted wires. The flow keeps the first draw. Across the three draws the
-changes take 3,900 cells and 460 um2 on average. Before the two fixes above, the three draws of
+the ECO stage, slacks on extracted wires. The flow keeps the first draw. Draws 2 and 3 were routed
+before the fix of C7, which changes one or two cells a chain. Across the three draws the changes
+take 3,900 cells and 460 um2 on average. Before the two fixes above, the three draws of
 g11 gave 115,045, 115,892 and 115,181 cells.
 
 By class, from ``make instance-growth`` on the routed blocks of g02 and g11, draw 1:
@@ -143,7 +147,7 @@ clusters.
 
 The placement of g11, draw 1, ends at -15.7 ps on ``rst_n`` to ``out_valid``, the path of C1,
 through six buffers of the reset net: its second setup repair closed the path to +6.3 ps, timed
-in full ended at -18.0 ps and was taken back. The clock tree stage repairs it (+19.1 ps), and
+in full ended at -18.0 ps and was taken back. The clock tree stage repairs it (+18.7 ps), and
 ``signoff/pending`` lists the placement's slack gate with that cause.
 
 Not done: the clock-gate copies (1,417, 398 um2) come from the 16-register limit on a gate,
