@@ -68,12 +68,14 @@ cp -r "$(realpath "$stages")" "$work/in/stages"
 sed -e "s|@LIBS@|${quoted%, }|" -e "s|@THREADS@|$THREADS|" "$here/eqcheck.yaml.in" > "$work/job.yaml"
 prove "$work" RTL "${chain[0]}" || exit $?
 
-# Each next netlist against the one before, scan ports kept and scan_en free
+# Each next netlist against the one before, with scan_en held low and the scan
+# outputs taken off both. The clock tree stage stitches the chains again, so
+# the scan paths differ by design; scan-shift checks them on the netlist.
 for ((step = 1; step < ${#chain[@]}; step++)); do
   folder="$work/step$step"
   mkdir -p "$folder/in"
-  cp "${chain[step - 1]}" "$folder/in/golden.v"
-  cp "${chain[step]}" "$folder/in/candidate.v"
+  python3 "$root/scripts/drop_ports.py" "${chain[step - 1]}" "$folder/in/golden.v" --top busselton_vbs --port scan_out
+  python3 "$root/scripts/drop_ports.py" "${chain[step]}" "$folder/in/candidate.v" --top busselton_vbs --port scan_out
   sed -e "s|@LIBS@|${quoted%, }|" -e "s|@THREADS@|$THREADS|" "$here/eqcheck_step.yaml.in" > "$folder/job.yaml"
   prove "$folder" "${chain[step - 1]}" "${chain[step]}" || exit $?
 done
