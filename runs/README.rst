@@ -362,14 +362,14 @@ written by the sign-off command, not by hand.
      - 113,371 cells
      - :doc:`g02_area_recovery`
    * - g11
-     - a6dc50a (seed 1), scratch (seeds 2, 3)
+     - 6755e7f (seed 1), scratch (seeds 2, 3)
      - ECO
-     - +11.1, +9.5, +8.8 (flow)
+     - +15.4, +9.5, +8.8 (flow)
      - 0
-     - +6.1, +7.3, +7.1 at FF (flow)
+     - +6.9, +7.3, +7.1 at FF (flow)
      - none
      - 0
-     - 116,274, 115,490 and 115,162 placed cells
+     - 116,593, 115,490 and 115,162 placed cells
      - :doc:`g02_area_recovery`
    * - e02
      - scratch (f7e9a61, ECO setup margin 300 ps)

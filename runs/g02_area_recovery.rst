@@ -102,7 +102,7 @@ run    flow                         placement  cells    um2       WNS SS  hold F
 g02    release 1.0                  draw 1     119,759  17,719.8  +11.3   +6.3
 g02    release 1.0                  draw 2     119,677  17,704.9  +9.7    +6.4
 g02    release 1.0                  draw 3     119,244  17,708.6  +15.5   +7.1
-g11    ties, chains and hold cells  draw 1     116,274  17,291.1  +11.1   +6.1
+g11    ties, chains and hold cells  draw 1     116,593  17,315.5  +15.4   +6.9
 g11    ties, chains and hold cells  draw 2     115,490  17,236.8  +9.5    +7.3
 g11    ties, chains and hold cells  draw 3     115,162  17,230.5  +8.8    +7.1
 =====  ===========================  =========  =======  ========  ======  ========
@@ -110,7 +110,7 @@ g11    ties, chains and hold cells  draw 3     115,162  17,230.5  +8.8    +7.1
 Draws 2 and 3 use the placer's seeds 2 and 3, and the figures are those of the routed block after
 the ECO stage, slacks on extracted wires. The flow keeps the first draw. Draws 2 and 3 were routed
 before the fix of C7, which changes one or two cells a chain. Across the three draws the changes
-take 3,900 cells and 460 um2 on average. Before the two fixes above, the three draws of
+take 3,800 cells and 450 um2 on average. Before the two fixes above, the three draws of
 g11 gave 115,045, 115,892 and 115,181 cells.
 
 By class, from ``make instance-growth`` on the routed blocks of g02 and g11, draw 1:
@@ -118,26 +118,26 @@ By class, from ``make instance-growth`` on the routed blocks of g02 and g11, dra
 ==========================================  ==============  ==============
 class (cells kept in the routed block)      g02, draw 1     g11, draw 1
 ==========================================  ==============  ==============
-timing-driven global placement              18,662          19,207
-setup repair and rebuilt logic, 3 stages    20,044          22,460
-hold repair, both modes and ECO             6,178           3,452
+timing-driven global placement              18,662          19,293
+setup repair and rebuilt logic, 3 stages    20,044          22,456
+hold repair, both modes and ECO             6,178           3,453
 constant macro pins                         3,837           333
-slew and load repair                        1,584           1,451
+slew and load repair                        1,584           1,434
 clock tree and clock-gate copies            2,008           1,994
 port and scan-out buffers                   1,169           1,167
-total placed                                119,759         116,274
-cell area (um2)                             17,719.8        17,291.1
+total placed                                119,759         116,593
+cell area (um2)                             17,719.8        17,315.5
 ==========================================  ==============  ==============
 
 The layout stages take out buffers too: setup repair removed 9,592 and 6,630 at placement and
-after the tree in g02, and 6,445 and 8,064 in g11.
+after the tree in g02, and 6,445 and 8,099 in g11.
 
 
 Result
 ------
 
-Neither target is reached. The routed block has 116,274 placed cells, against 90,000, and
-17,291.1 um2, against 16,500. Both stand in ``signoff/pending`` with this record as their cause.
+Neither target is reached. The routed block has 116,593 placed cells, against 90,000, and
+17,315.5 um2, against 16,500. Both stand in ``signoff/pending`` with this record as their cause.
 What remains above the synthesized 71,178 cells is mostly buffering and sizing for setup at the
 714 ps clock, which none of the attempts above reduced without missing the clock. The next
 candidates are upstream of the layout: a netlist that synthesis maps for the wires, fewer
