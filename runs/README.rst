@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r10), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r12), and is
 written by the sign-off command, not by hand.
 
 .. list-table::
@@ -391,3 +391,13 @@ written by the sign-off command, not by hand.
      -
      - every model row within 2 ps at two points
      - :doc:`v02_model_points`
+   * - r12
+     - edac170
+     - whole sign-off from a clean checkout, with ``--record``
+     - +22.1 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF OPEN on the listed area goal, 27 checks passed; 116,593 placed cells, 17,315.5 um2
+     - :doc:`r12_signoff`

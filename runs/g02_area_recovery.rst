@@ -81,9 +81,10 @@ through the registers of one gate, then the nearest gate of the same leaf buffer
 The chains stay 16, of 1,380 and 1,381 flops. The first version moved the input of the cell
 behind each chain's last flop even where that cell, a repair buffer, also drove functional
 loads, and so took 37 SRAM read-address pins off their flop; the step proof from the placed to
-the clock tree netlist found it (C7 in the design review), and only the scan branch moves now. Scan inputs under the margin fell from about 670 to
-40, and the scan wiring from 37,100 to 42,200 um. A first order by gate along the strip's columns
-took it to 54,400 um and cost about 1,800 more setup cells, and was dropped.
+the clock tree netlist found it (C7 in the design review), and only the scan branch moves now.
+Scan inputs under the margin fell from about 670 to 72, 16 of them the scan ports' own paths,
+and the scan wiring grew from 37,100 to 42,200 um. A first order by gate along the strip's
+columns took it to 54,400 um and cost about 1,800 more setup cells, and was dropped.
 
 Hold cells. The platform bars every ``*xp*`` cell to ease congestion, which also bars the kit's
 delay cells HB1xp67 to HB4xp67. That reason concerns small multi-input cells with crowded pins.
