@@ -210,7 +210,7 @@ are named by their plusargs (see :doc:`verification`).
        warning.
      - ``make check-docs check-docs-test`` in CI.
    * - F6
-     - ``tools/eqcheck_routed.log`` predated the ECO stage in the proof chain.
+     - The equivalence log excerpt in ``tools/`` predated the ECO stage in the proof chain.
      - minor
      - The excerpt is renewed from the 1.1 layout, with the ECO and final netlists in the chain.
      - ``make equiv`` in CI, five verdicts from placement to the final netlist.

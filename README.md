@@ -44,7 +44,7 @@ typical-only.
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% |
 | mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | the same, with scan_en held low in the steps (`tools/eqcheck_routed.log`) |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | the same, with scan_en held low in the steps (log excerpt in `tools/`) |
 | hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` on the 1.1 layout) |
 
 ## Status
