@@ -130,14 +130,30 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF) --early $(EARLY_INPUT)
 
-# The whole sign-off, then the project's own checks of the routed layout and
-# its netlist. Every check runs, and the target fails when any of them fails.
-# A check whose miss signoff/pending lists under its key (OWN_CHECK_KEYS) is
-# reported open, as in CI, and one that passes while still listed fails.
+# One of the project's own checks (OWN_CHECK=target). A check whose miss
+# signoff/pending lists under its key (OWN_CHECK_KEYS) is reported open and
+# passes, and one that passes while still listed fails. CI and make signoff
+# both run the own checks through this target.
 OWN_CHECKS     := scan-shift reset-x check-clock check-trunk check-cells check-final check-ir
 OWN_CHECK_KEYS := check-clock=clock_tree check-cells=placed_cells
-SIGNOFF_JOBS   ?= 4
-SIGNOFF_ARGS   ?=
+
+.PHONY: own-check
+own-check:
+	@test -n "$(OWN_CHECK)" || { echo "own-check: give OWN_CHECK" >&2; exit 1; }
+	@key="$(patsubst $(OWN_CHECK)=%,%,$(filter $(OWN_CHECK)=%,$(OWN_CHECK_KEYS)))"; \
+	listed=0; [ -n "$$key" ] && grep -q "^$$key[[:space:]]" signoff/pending && listed=1; \
+	if $(MAKE) --no-print-directory $(OWN_CHECK); then \
+	  [ $$listed -eq 0 ] || { echo "$(OWN_CHECK) passes, but signoff/pending still lists $$key: remove the row" >&2; exit 1; }; \
+	elif [ $$listed -eq 1 ]; then \
+	  echo "$(OWN_CHECK) misses, listed in signoff/pending as $$key"; \
+	else \
+	  exit 1; \
+	fi
+
+# The whole sign-off, then the project's own checks of the routed layout and
+# its netlist. Every check runs, and the target fails when any of them fails.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: all
@@ -145,15 +161,7 @@ signoff: all
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || rc=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  key=""; for pair in $(OWN_CHECK_KEYS); do [ "$${pair%%=*}" = "$$check" ] && key=$${pair#*=}; done; \
-	  listed=0; [ -n "$$key" ] && grep -q "^$$key[[:space:]]" signoff/pending && listed=1; \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    [ $$listed -eq 0 ] || { echo "make signoff: $$check passes, but signoff/pending still lists $$key"; rc=1; }; \
-	  elif [ $$listed -eq 1 ]; then \
-	    echo "make signoff: $$check open, listed in signoff/pending as $$key"; \
-	  else \
-	    echo "make signoff: $$check failed"; rc=1; \
-	  fi; \
+	  $(MAKE) --no-print-directory own-check OWN_CHECK=$$check || { echo "make signoff: $$check failed"; rc=1; }; \
 	done; \
 	exit $$rc
 

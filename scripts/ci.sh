@@ -34,25 +34,7 @@ step() {
   fi
 }
 
-# a project check whose miss signoff/pending lists under KEY is reported, not
-# failed, and one that passes while still listed fails
-listed_step() {
-  local name=$1 key=$2
-  shift 2
-  if ! grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-    step "$name" "$@"
-    return
-  fi
-  local started=$SECONDS
-  echo "$name" >> "$logs/steps.list"
-  if "$@" > "$logs/$name.log" 2>&1; then
-    record "$name" FAIL "$started" "FAIL  $name  passes, but signoff/pending still lists it as $key: remove the row"
-  else
-    record "$name" OPEN "$started" "OPEN  $name  listed in signoff/pending as $key"
-  fi
-}
-
-# the slack gate passes a listed miss, which counts as open
+# the slack gate and the own checks pass a listed miss, which counts as open
 gate_step() {
   local name=$1
   shift
@@ -101,10 +83,10 @@ layout_checks_lane() {
   step gds make all
   step floorplan_check make check-floorplan check-floorplan-test
   step final_layout_check make check-final
-  listed_step cells placed_cells make check-cells
+  gate_step cells make own-check OWN_CHECK=check-cells
   step cells_test make check-cells-test
   step trunk_layers make check-trunk
-  listed_step clock_tree clock_tree make check-clock
+  gate_step clock_tree make own-check OWN_CHECK=check-clock
   step clock_tree_test make check-clock-test
   step ir_drop make check-ir check-ir-test
   step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test
