@@ -137,8 +137,8 @@ hold, route and ECO stages.
 
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
-PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean checkout of commit de36601 (the code of edac170 with r12's figures)
-passed 26 steps in 14 minutes with no failure, the hand-off views and their checks among them,
+PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean checkout of commit a532523 (the layout code of edac170, r12's figures, and
+the own checks' pending rule in one make target) passed 26 steps in 15 minutes with no failure, the hand-off views and their checks among them,
 and reported the two listed misses (the placement's slack gate and the placed-cell target) as open.
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
