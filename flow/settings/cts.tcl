@@ -61,7 +61,10 @@ set clock_gate_vt ASAP7_75t_SL
 # Sizing of the leaf level and the gates toward one arrival at SS, the
 # arrival that this share of the registers' drivers reaches
 set clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set clock_gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+# ICGx1 is left out: sized down to it, a gate of four registers read 45.7 ps
+# at their clock pins once routed, where the estimate here had given it less
+# than 23 (run g12)
+set clock_gate_ladder {ICGx2 ICGx3 ICGx4 ICGx5}
 set clock_target_share 0.5
 set clock_tolerance_ps 8
 set clock_sizing_passes 6

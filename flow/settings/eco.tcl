@@ -1,11 +1,14 @@
 # ECO settings
 
-# Repair on extracted wires starts where a corner misses by more than these
-set eco_setup_margin_ps 0
+# Repair on extracted wires starts where a corner has less in hand than these
+set eco_setup_margin_ps 5
 set eco_hold_margin_ps 0
-# Slew repair aims at the cap itself. With a tenth in hand it also buffered
-# data nets between 72 and 80 ps, one of which read 109 ps short once routed.
-set eco_slew_margin_pct 0
+# Slew repair reads the nets that a round changes on estimates, and those of
+# the xp cells read up to 3% slower once routed, so it keeps a tenth in hand.
+# On an earlier netlist a tenth also buffered data nets between 72 and 80 ps,
+# one of which then read 109 ps short of setup; a miss left after the last
+# round fails the stage.
+set eco_slew_margin_pct 10
 set eco_hold_buffer_percent 2
 set eco_rounds 2
 

@@ -10,7 +10,13 @@ set macro_lefs [list \
     $platform_dir/lef/fakeregfile_64x64.lef \
     $platform_dir/lef/fakeram_256x64.lef]
 set site_name asap7sc7p5t
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# The platform bars every xp cell to ease congestion. That concerns the
+# small multi-input cells with crowded pins, and at this block's 72% the router
+# left no violation with them, while they take about a fifth less area than
+# the x1 cells for the same logic (run g12). The xp inverters have the area
+# of INVx1 and less drive, and the HB delay cells serve hold repair alone
+# (flow/corners.tcl), so both stay barred.
+set dont_use_cells {*x1p*_ASAP7* INVxp*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Signals up to M7, M8 and M9 carry the grid alone. Clock nets below the
 # trunk take M4 and M5, the wire that the clock tree stage sizes them on; on

@@ -8,7 +8,10 @@ set hold_corner FF
 # The SRAM inputs carry 50 ps of hold in their views. The margin covers the
 # difference between global-route estimates and extraction at FF.
 set hold_margin_ps 5
-set route_setup_margin_ps 0
+# Setup is repaired on global-route estimates to 10 ps in hand: the xp cells'
+# netlist read 6 ps worse once extracted, where the earlier one read 3 ps
+# better (run g12)
+set route_setup_margin_ps 10
 set hold_buffer_percent 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
