@@ -84,8 +84,10 @@ set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}
 if {$in_place} {
     result utilization [expr {$utilization < 80.0}] [format "%.1f %% placed, %d cells" $utilization $placed]
 } else {
-    result utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] \
-        [format "%.1f %% at the start" $utilization]
+    # The outline was fixed at RTL freeze from that synthesis at the planned
+    # utilization. A later netlist must fit it at that utilization or less.
+    result utilization [expr {$utilization <= 100.0 * $core_utilization + 1.0}] \
+        [format "%.1f %% at the start, at most %.0f" $utilization [expr {100.0 * $core_utilization + 1.0}]]
 }
 
 # Macros: upright, flush with the north or south core edge, pins facing the

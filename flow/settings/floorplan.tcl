@@ -4,7 +4,8 @@
 # Fixed at RTL freeze from the frozen synthesis: 13,334.9 um2 of cells with
 # scan flops, 1,481 taps and 6,320.2 um2 of macros at 62% give 466 rows. With
 # core_width_um and core_height_um empty, the floorplan script sizes the core
-# from the netlist again.
+# from the netlist again. Release 1.1's synthesis, with the xp cells and
+# without its constant registers, fills the same core to 58.4% at the start.
 set core_utilization 0.62
 set core_aspect 2.0
 set core_width_um 253.8
