@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. A second reading later added S1 to S3, the closing runs added C1
-to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to C7. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
+to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to C10. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
 .. list-table::
@@ -247,3 +247,31 @@ are named by their plusargs (see :doc:`verification`).
        chains differ between the placed and clock tree netlists by design.
      - ``make equiv`` through the five netlists of the 1.1 layout, in CI and before the whole
        run.
+   * - C8
+     - The clock tree stage copies an H-tree end buffer when its region has more cluster buffers
+       than one end may drive. The copy hangs on the level-2 net, which then carries a third
+       BUFx24 over up to 130 um of trunk wire. One draw (run g12c) read 47.5 ps at the copy's input
+       once routed, against the 45 ps clock slew limit, where the stage's estimate gave 22 ps.
+       Neither the stage's sizing nor the ECO repairs a clock net, so the ECO stage stops.
+     - serious
+     - None yet. Sizing the level-2 buffer to BUFx24 left 46.3 ps, because the wire sets the slew.
+       The 1.1 layouts each have one end copy: 35.7 ps at its input once routed in g11's draw,
+       36.5 ps in g12's.
+     - The ECO stage's electrical count fails the stage (g12c); the sign-off's electrical check
+       reads every clock pin.
+   * - C9
+     - The clock tree stage sized a clock-gate copy of four registers down to ICGx1 on an estimate
+       under 23 ps. Routed, its registers' clock pins read 45.7 ps against 45 (run g12f).
+     - serious
+     - The gates' sizing ladder starts at ICGx2.
+     - The ECO stage's electrical count (the miss in g12f, none in g12); the sign-off's electrical
+       check in the whole 1.1 run.
+   * - C10
+     - With the xp cells, the ECO's slew repair buffered a net on estimates, and the new buffer's
+       input, behind an AOI221xp5, read 82.4 ps once extracted (run g12f). The route stage's setup
+       also read 6 ps worse once extracted, and ended at +2.9 ps.
+     - serious
+     - The ECO repairs slew with a tenth in hand and counts setup under 5 ps as a miss; the route
+       stage repairs setup to 10 ps on its estimates.
+     - The ECO stage in g12 (one round, no miss left, +12.7 ps); the sign-off's electrical and
+       slack checks in the whole 1.1 run.

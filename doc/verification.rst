@@ -268,9 +268,9 @@ chain of odd length gives its pattern back inverted.
 ``scan_clk`` at 10 ns from an unknown start. It drives a random bit into every ``scan_in`` at each
 falling edge and, a quarter period before the rising edge, compares each ``scan_out[i]`` with the
 bit driven length(i) shifts earlier, inverted for an inverting chain. Every chain is checked for
-at least 64 bits after it has filled, and an unknown value counts as wrong. On the placed netlist
-the 16 chains hold 22,089 flops: chains 0, 2, 4, 6, 9, 11 and 13 have 1,380 flops and keep the
-polarity, the other nine have 1,381 and invert.
+at least 64 bits after it has filled, and an unknown value counts as wrong. In the 1.1 layout the
+16 chains hold 21,960 flops: the eight even chains have 1,372 flops and keep the polarity, the
+eight odd ones have 1,373 and invert.
 
 ``make scan-shift-test`` ties the SI pin of the middle flop of chain 0 low in a copy. The chain
 tracer must reject the copy, and the simulation, given the chain lengths of the good netlist, must

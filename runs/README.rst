@@ -391,6 +391,76 @@ written by the sign-off command, not by hand.
      -
      - every model row within 2 ps at two points
      - :doc:`v02_model_points`
+   * - g12a
+     - scratch (07179c1, synthesis at high effort)
+     - clock tree
+     - +15.9
+     - 0
+     - not read
+     -
+     -
+     - 108,315 cells, 16,676.7 um2
+     - :doc:`g12_xp_cells`
+   * - g12b
+     - scratch (07179c1, xp cells free in synthesis only)
+     - clock tree
+     - +19.9
+     - 0
+     - not read
+     -
+     -
+     - 127,638 cells, 17,541.9 um2
+     - :doc:`g12_xp_cells`
+   * - g12c
+     - scratch (07179c1, xp cells free in synthesis and layout)
+     - ECO, failed on a clock slew miss (C8)
+     - +11.2 (route)
+     - 0
+     - +5.9 at FF (route)
+     - none
+     - 0
+     - 130,912 cells, 16,861.7 um2 after routing
+     - :doc:`g12_xp_cells`
+   * - g12d
+     - scratch (g12c, synthesis for area)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - the netlist of g12c
+     - :doc:`g12_xp_cells`
+   * - g12e
+     - scratch (g12c, register policy free, high effort)
+     - ECO
+     - +13.0 (flow)
+     - 0
+     - +6.6 at FF (flow)
+     - none
+     - 0
+     - 124,498 cells, 16,441.0 um2
+     - :doc:`g12_xp_cells`
+   * - g12f
+     - scratch (g12c, constant and equal registers go, high effort)
+     - ECO, failed on ten slew misses (C9, C10)
+     - +2.9 (route)
+     - 0
+     - +6.7 at FF (route)
+     - none
+     - 0
+     - 118,915 cells, 16,072.5 um2 after routing
+     - :doc:`g12_xp_cells`
+   * - g12
+     - fffe569 and 2df6c20 (scratch clone of the same content)
+     - ECO and final
+     - +12.7 (flow)
+     - 0
+     - +7.1 at FF (flow)
+     - none
+     - 0
+     - 119,649 placed cells, 16,152.0 um2
+     - :doc:`g12_xp_cells`
    * - r12
      - edac170
      - whole sign-off from a clean checkout, with ``--record``
