@@ -116,7 +116,7 @@ M2 rails carry the supply down. Signals use M2 to M7 only, so M8 and M9 belong t
 
 The static IR-drop limit of 2.5% applies to the block from its M9 pins inwards, with an ideal
 supply on every one of the 15 shapes of each net, so the GPU's grid must feed all of them. The
-block's own drop is in the port table (run r12). The GPU's drop down to our pins comes on top of
+block's own drop is in the port table (run r13). The GPU's drop down to our pins comes on top of
 it, so the GPU's own share plus the block's figure must stay within the GPU's total limit. If that
 total is also 2.5%, the GPU's grid has only the difference left, which the port table gives. The
 block's figure rests on an assumed 1.5 mW in each of the 25 SRAMs,
@@ -190,9 +190,9 @@ Figures by corner
 -----------------
 
 The tables hold every figure of this page that depends on the corner, all from the 1.1 layout
-(commit edac170). The port groups and the latency come from the flat sessions of
+(commit 210057f, run r13). The port groups and the latency come from the flat sessions of
 ``make check-models`` on that layout (OpenSTA, the functional constraints, the final SPEF), the
-rest from run r12's sign-off. Slacks are in ps, with the derates and the constraints of the
+rest from run r13's sign-off. Slacks are in ps, with the derates and the constraints of the
 functional mode.
 
 Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
@@ -202,14 +202,14 @@ budget shrinks, and the check that sets each limit.
 =============================================  =====  =====  =====  ================================
 figure (ps)                                    SS     TT     FF     set by
 =============================================  =====  =====  =====  ================================
-``gpu_clk`` latency                            302.3  236.5  201.9
-largest offset of a port register from it      17.9   15.3   14.6   sign-off limit 35.7
-HSR unit clocked late, at most                 23.4   134.7  102.4  ``in_*`` setup at SS,
+``gpu_clk`` latency                            299.4  234.6  200.4
+largest offset of a port register from it      13.9   12.4   12.0   sign-off limit 35.7
+HSR unit clocked late, at most                 29.7   112.6  80.1   ``in_*`` setup at SS,
                                                                     ``in_ready`` hold at TT and FF
-HSR unit clocked early, at most                77.9   44.3   22.1   ``in_*`` hold
-dispatch clocked late, at most                 25.2   60.4   41.7   ``out_ready`` setup at SS,
+HSR unit clocked early, at most                71.2   40.8   23.8   ``in_*`` hold
+dispatch clocked late, at most                 38.6   60.6   38.0   ``out_ready`` setup at SS,
                                                                     ``out_*`` hold at TT and FF
-dispatch clocked early, at most                46.7   30.5   20.1   ``out_ready`` hold
+dispatch clocked early, at most                59.2   40.4   29.1   ``out_ready`` hold
 =============================================  =====  =====  =====  ================================
 
 Port table. Each row gives the worst slack of its group of paths.
@@ -217,23 +217,23 @@ Port table. Each row gives the worst slack of its group of paths.
 =============================================  ========  ========  ========  =====================
 paths                                          SS        TT        FF        budget outside
 =============================================  ========  ========  ========  =====================
-``in_*`` to the input flops, setup             23.4      153.7     222.6     290 ps
-``in_*`` to the input flops, hold              77.9      44.3      22.1      0 ps
-``in_ready`` from its flop, setup              81.8      172.5     223.6     290 ps
-``in_ready`` from its flop, hold               192.1     134.7     102.4     0 ps
-``out_ready`` to the output register, setup    25.2      105.3     150.7     360 ps
-``out_ready`` to the output register, hold     46.7      30.5      20.1      0 ps
-``out_*`` from the output register, setup      74.2      145.3     184.5     360 ps
-``out_*`` from the output register, hold       92.6      60.4      41.7      0 ps
-``rst_n`` to ``out_valid`` and ``in_ready``    74.2      145.3     184.5
-``rst_n`` recovery at the synchronizer         607.1     632.9     647.5
-scan shift, every path, setup                  4,592.1   4,725.6   4,791.2   5 ns
-scan shift, every path, hold                   20.0      11.2      6.3       0 ns
-power on the workload (mW, estimate)           258.3                         225.8 mW in the SRAMs
+``in_*`` to the input flops, setup             29.7      158.7     219.7     290 ps
+``in_*`` to the input flops, hold              71.2      40.8      23.8      0 ps
+``in_ready`` from its flop, setup              144.3     211.9     253.4     290 ps
+``in_ready`` from its flop, hold               161.7     112.6     80.1      0 ps
+``out_ready`` to the output register, setup    38.6      120.2     157.8     360 ps
+``out_ready`` to the output register, hold     59.2      40.4      29.1      0 ps
+``out_*`` from the output register, setup      95.1      152.0     186.0     360 ps
+``out_*`` from the output register, hold       93.8      60.6      38.0      0 ps
+``rst_n`` to ``out_valid`` and ``in_ready``    108.1     168.3     201.5
+``rst_n`` recovery at the synchronizer         650.3     668.7     677.8
+scan shift, every path, setup                  4,571.5   4,706.2   4,781.6   5 ns
+scan shift, every path, hold                   18.2      11.5      6.6       0 ns
+power on the workload (mW, estimate)           256.9                         225.7 mW in the SRAMs
 static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
                                                1.12%                         script at the clock
-                                                                             tree stage 1.80% /
-                                                                             2.04%
+                                                                             tree stage 0.91% /
+                                                                             1.00%
 left of 2.5% for the GPU's grid, VDD / VSS     1.28% /
                                                1.38%
 =============================================  ========  ========  ========  =====================
@@ -243,6 +243,7 @@ Sign-off
 
 Release 1.0 is signed off: run r11, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 of commit a04f990, ended in SIGNOFF PASS, and its views are those of that commit (see the README).
-The 1.1 layout above is not signed off. Run r12 ended in SIGNOFF OPEN, with every check passed but
-the area goal of release 1.1, which ``signoff/pending`` lists. Its views pass ``check-abstract``
-and ``check-models`` at both operating points.
+The 1.1 layout above is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
+Its views pass ``check-abstract`` and ``check-models`` at both operating points (CI on the same
+commit).

@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r12), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r13), and is
 written by the sign-off command, not by hand.
 
 .. list-table::
@@ -471,3 +471,13 @@ written by the sign-off command, not by hand.
      - 0
      - SIGNOFF OPEN on the listed area goal, 27 checks passed; 116,593 placed cells, 17,315.5 um2
      - :doc:`r12_signoff`
+   * - r13
+     - 210057f
+     - whole sign-off from a clean checkout, with ``--record``
+     - +22.1 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 28 checks passed; 119,649 placed cells, 16,152.0 um2, 256.9 mW
+     - :doc:`r13_signoff`

@@ -121,9 +121,8 @@ The platform bars the xp cells "to ease congestion": they are small cells with t
 together. At this block's utilization (72% of the core after the clock tree, macros included) the
 route stages of g12c, g12e and g12 left no router violation. Their global routing left 116 to 342
 gcell edges over the adjusted capacity, all with free tracks, against 249 in release 1.1's route
-stage (g12: 223), and the route stage took 43 to 62 s against 58 s. The sign-off's routing, DRC
-and LVS checks of the whole run on this layout decide it; the record of that run says what they
-found.
+stage (g12: 223), and the route stage took 43 to 62 s against 58 s. On the g12 layout the
+sign-off's routing, DRC and LVS checks passed in the whole run r13 (:doc:`r13_signoff`).
 
 Checks that the new netlist moved
 ---------------------------------
@@ -152,4 +151,5 @@ now takes more, smaller cells. It stays listed in ``signoff/pending``.
   buffer fails the ECO stage, which stops the flow.
 - The three layout settings were made for this netlist after reading g12f's misses, on one draw;
   other placer seeds were not run.
-- The xp cells' effect on power is read in the whole sign-off, not here.
+- Power fell with the xp cells: r13 read 256.9 mW on the workload against r12's 258.3, with
+  the logic (the SRAMs aside) at 31.2 mW against 32.5.

@@ -2,16 +2,16 @@ name,figure,value
 busselton_vbs,bench_conflict_tile_cycles,206
 busselton_vbs,bench_first_warp_cycles,108
 busselton_vbs,bench_tile_cycles,91
-busselton_vbs,cell_area_um2,17315.5
+busselton_vbs,cell_area_um2,16152
 busselton_vbs,core_area_um2,31933.1
 busselton_vbs,die_area_um2,32757.8
 busselton_vbs,excepted_endpoints,54
 busselton_vbs,exceptions,10
-busselton_vbs,hold_slack_ns,0.006315
+busselton_vbs,hold_slack_ns,0.006555
 busselton_vbs,max_delays_ns,10.714
 busselton_vbs,period_ns,0.714
-busselton_vbs,power_mw,258.331
-busselton_vbs,setup_slack_ns,0.022139
-busselton_vbs,synth_cells,71178
-busselton_vbs,timed_endpoints,97709
-busselton_vbs,wire_length_um,835798
+busselton_vbs,power_mw,256.891
+busselton_vbs,setup_slack_ns,0.02211
+busselton_vbs,synth_cells,73550
+busselton_vbs,timed_endpoints,96869
+busselton_vbs,wire_length_um,791341
