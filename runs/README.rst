@@ -481,3 +481,13 @@ written by the sign-off command, not by hand.
      - 0
      - SIGNOFF PASS, 28 checks passed; 119,649 placed cells, 16,152.0 um2, 256.9 mW
      - :doc:`r13_signoff`
+   * - r14
+     - 210057f (the build of r13)
+     - release run with ``--release``
+     - +22.1 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks passed, nothing open; record within 2% of ``signoff.csv``
+     - :doc:`r13_signoff`

@@ -56,3 +56,18 @@ insertion, 49.8 ps of skew, 40.9 and 41.3 ps of slew, ``check-trunk`` 99.3% of 1
 ``check-final`` ten checks passed, ``check-ir`` 0.91% and 1.00% at the clock tree stage, and
 ``check-cells`` open at 119,649 placed cells, as listed. ``make signoff`` ended with exit 0.
 ``runs/signoff.csv`` was committed from this run.
+
+r14: the release run
+--------------------
+
+Run r14 was ``signoff run signoff/busselton_vbs.toml --release -j 4`` on the build of r13, in the
+same checkout, after r13 had written ``runs/signoff.csv`` there; that file is the one committed.
+It took 38 minutes and ended in SIGNOFF PASS with nothing open::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's 18 figures with ``runs/signoff.csv`` and found each within 2%.
+The own check ``check-cells`` is not part of the command and stays open at 119,649 placed cells, as
+``signoff/pending`` lists under its own key.

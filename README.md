@@ -8,73 +8,78 @@ four times in the GPU.
 
 ![placed block](doc/images/busselton_vbs_placed.png)
 
-The placed block without wires (`make picture-small`, the 1.1 layout of run r12): SRAM macros in
+The placed block without wires (`make picture-small`, the 1.1 layout of run r13): SRAM macros in
 green in two rows of record storage with the descriptor storage and the draw-state table at the
 east end, the channels between them in black, the logic in grey, the input stream's pins on the
 west edge, the warp output on the east edge and clock, reset, test and scan pins on the south
 edge. The tie trees of the constant macro pins (304 cells) are too small to show at this scale.
-The routed layout of release 1.0 is in `doc/images/busselton_vbs_routed.png` (run r08).
+The routed 1.1 layout is in `doc/images/busselton_vbs_routed_1_1.png` (run r13's layout,
+`scripts/layout_picture.tcl` on its final DEF), and that of release 1.0 in
+`doc/images/busselton_vbs_routed.png` (run r08).
 
 ## Targets
 
 Release 1.0 was measured by run r11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of a04f990, and release 1.1 by run r12, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of edac170, except where a row names another run. Slacks are at SS with the derates unless a
-corner is named. Figures that rest on an SRAM path are estimates, because the macro views are
-typical-only.
+of a04f990, and release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of 210057f, except where a row names another run. Flow slacks are from the stage logs of the same
+build. Slacks are at SS with the derates unless a corner is named. Figures that rest on an SRAM
+path are estimates, because the macro views are typical-only.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r12, edac170) |
+| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) |
 |---|---|---|---|
 | tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 |
 | first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 |
-| setup slack, func, SS | 0 ps; 1.1: at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | -15.7 placed (listed open), +18.7 clock tree, +15.4 routed; +22.1 sign-off |
-| hold slack, func and shift, FF | 0 ps; 1.1: at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +6.9 routed; +6.3 sign-off |
-| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,592.1 sign-off |
-| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 39.6 ps |
+| setup slack, func, SS | 0 ps; 1.1: at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off |
+| hold slack, func and shift, FF | 0 ps; 1.1: at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off |
+| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off |
+| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps |
 | design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) |
-| clock insertion at SS | at most 380 ps | 355.4 ps | 358.0 ps (own script) |
-| clock skew at SS | at most 60 ps | 50.5 ps | 49.9 ps (own script) |
-| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.7 ps clock pins, 43.2 ps tree cells (own script) |
-| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.4% of 1,454.3 um |
-| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 1.80% and 2.04% own script at the clock tree stage |
+| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) |
+| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) |
+| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) |
+| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um |
+| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage |
 | die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 |
-| placed standard cells | 1.1 target: at most 90,000 (plan 80,000) | 119,759 | 116,593, missed, listed open (`runs/g02_area_recovery.rst`) |
-| cell area (`cell_area_um2`) | 1.1 goal: at most 16,500 um2 | 17,719.8 | 17,315.5, missed, listed open |
-| power on the workload (`power_mw`) | 1.1 goal: not above 258.9 mW | 258.9 (logic 33.1) | 258.3 (logic 32.5; SRAMs 225.8) |
+| placed standard cells | 1.1 target: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) |
+| cell area (`cell_area_um2`) | 1.1 goal: at most 16,500 um2 | 17,719.8 | 16,152.0 |
+| power on the workload (`power_mw`) | 1.1 goal: not above 258.9 mW | 258.9 (logic 33.1) | 256.9 (logic 31.2; SRAMs 225.7) |
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% |
 | mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | the same, with scan_en held low in the steps (log excerpt in `tools/`) |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` on the 1.1 layout) |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` in CI on 210057f) |
 
 ## Status
 
-Release 1.1 is not signed off. Run r12, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of edac170, alone on the machine, ended in SIGNOFF OPEN: 27 checks passed, frozen,
-rebuilt, antenna, levels and faults had nothing to judge, record wrote `runs/signoff.csv`, and the
-goals check failed only on `cell_area_um2` (17,315.5 um2 against the 1.1 goal of 16,500), which
-`signoff/pending` lists. The project's own checks all passed after it, but `check-cells`, which is
-open at 116,593 placed cells against the 1.1 target of 90,000. The release run with `--release`
-was not made, because it allows nothing open. Run records are in `runs/`, the table in
-`runs/README.rst`, and the area work in `runs/g02_area_recovery.rst`.
+Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
+rebuilt, levels, faults and record not applicable), and `runs/signoff.csv` was committed from it.
+The project's own checks all passed after it, but `check-cells`, which is open at 119,649 placed
+cells against the 1.1 target of 90,000, as listed. Run r14, `signoff run
+signoff/busselton_vbs.toml --release` on that build, ended in SIGNOFF PASS with 29 checks passed
+and nothing open. Run records are in `runs/`, the table in `runs/README.rst`, the area work in
+`runs/g02_area_recovery.rst` and `runs/g12_xp_cells.rst`, and both sign-off runs in
+`runs/r13_signoff.rst`. The figures of this README come from r13 and r14 unless a row names
+another run.
 
 Closed: the specification, interface and integration notes, the reference model and bench, the
 frozen RTL (b7f546b), synthesis, floorplan, placement with 16 scan chains stitched again after the
 clock tree, the clock tree, routing, the ECO stage, the GDS, the hand-off views and their checks
 at two operating points, setup and hold in both modes at every corner, drc, lvs, IR drop, power,
-the equivalence of the routed netlist, and every sign-off check but the area goal.
+the equivalence of the routed netlist, every sign-off check, and the 1.1 goals for cell area and
+power.
 
-Open, each in `signoff/pending` with its cause:
+Open, in `signoff/pending` with its cause:
 
-- `cell_area_um2`: 17,315.5 um2 against 16,500 (sign-off goal of 1.1).
-- `placed_cells`: 116,593 placed cells against 90,000 (own check).
-- `place_setup_slack`: the placement stage ends at -15.7 ps on `rst_n` to `out_valid`; the clock
-  tree stage repairs it.
+- `placed_cells`: 119,649 placed cells against the 1.1 target of 90,000 (own check). The xp cells
+  that took the area under its goal map the same logic in more, smaller cells.
 
-Known weaknesses are listed in `doc/design_review.rst` and in the run records: hold at FF stands
-at +6.3 ps in sign-off, on a scan link, the control draw of the mutant check stands at 80% with
-its survivors reasoned in `doc/verification.rst`, and the layout adds about 45,000 cells to the
-synthesized 71,178, most of them buffers for setup at the 714 ps clock.
+Known weaknesses are listed in `doc/design_review.rst` and in the run records: an H-tree end copy
+far from its level-2 buffer can break the 45 ps clock slew limit once routed, which no stage
+repairs (C8; the 1.1 layout's copy reads 36.5 ps); the three layout settings made for the new
+netlist were tried on one placement draw; hold at FF stands at +6.6 ps in sign-off, on a scan
+link; and the control draw of the mutant check stands at 80% with its survivors reasoned in
+`doc/verification.rst`.
 
 ## Release 1.0
 
@@ -90,27 +95,37 @@ record is the r11 section of `runs/r10_closure.rst`.
 
 ## Release 1.1
 
-The 1.1 candidate is the commit that carries this section; its RTL, constraints, flow and checks
-are those of edac170, on which run r12 was made, and the commits after edac170 change only
-documents, run records, `runs/signoff.csv` and the tools' log excerpts. It is not released:
-its sign-off is OPEN on the area goal, and the release bar allows nothing open. Against release
-1.0 it changes:
+Release 1.1 is the commit that carries this section. Its RTL, constraints, flow and checks are
+those of 210057f, on which runs r13 and r14 were made; the commits after 210057f change only
+documents, run records, pictures and `runs/signoff.csv`. To rebuild it, check out the release
+commit and run `make signoff SIGNOFF_ARGS=--release`, which compares its figures with that
+commit's `runs/signoff.csv`.
 
+Against release 1.0 it changes:
+
+- Synthesis maps with the kit's small xp logic gates, which both synthesis and the layout had
+  barred after the platform, lets the 129 registers that hold a constant or equal another go, and
+  runs at high effort. The layout keeps the xp inverters and the HB delay cells barred outside
+  hold repair (run g12).
 - Constant SRAM pins hang on one tie and a small buffer tree for each macro and value (304 cells
   for 3,837), sized for the sign-off's slew on constant nets.
 - The scan chains are stitched again after the clock tree, by clock gate and leaf buffer, which
   took the scan inputs under the hold margin from about 670 to about 70.
 - Both hold repairs and the ECO's use the kit's delay cells; the cells on the scan inputs' paths
-  are kept from the functional-mode repairs. Hold cells fell from 6,178 to 3,453.
-- The ECO stage counts its misses after the last round and fails on any left; route and ECO share
-  one detailed-route proc.
+  are kept from the functional-mode repairs.
+- The clock gates are sized from ICGx2 up; the route stage repairs setup to 10 ps on its
+  estimates, and the ECO stage repairs slew with a tenth in hand, counts setup under 5 ps as a
+  miss, counts its misses after the last round and fails on any left.
+- The equivalence chain starts from the synthesized netlist; the floorplan check holds the
+  starting utilization to at most the planned 62% and a point.
 - The hand-off models are checked at a second operating point, and their output tables are read
   at the pin's own load; only the hand-off writes the abstract and SDC.
 - The functional constraints state the true reach of `rst_n`; the documents pass a parser check.
 
-Together these took the routed block from 119,759 to 116,593 placed cells, from 17,719.8 to
-17,315.5 um2 and from 258.9 to 258.3 mW, with setup at +22.1 ps and hold at +6.3 ps in sign-off.
-Release 1.0 is rebuilt from f220581 as its section says.
+Together these took the routed block from 17,719.8 to 16,152.0 um2 and from 258.9 to 256.9 mW
+(logic 33.1 to 31.2 mW), with setup at +22.1 ps and hold at +6.6 ps in sign-off; the placed cells
+went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recovery.rst` and
+`runs/g12_xp_cells.rst`). Release 1.0 is rebuilt from f220581 as its section says.
 
 ## Building
 
@@ -128,7 +143,7 @@ insertion and clock slew at SS with the derates), `check-trunk` (trunk wire on M
 `check-final` (outline, utilization, macros, keep-outs, pins, layers and scan chains of the
 routed layout) and `check-ir` (static IR drop). A check whose miss `signoff/pending` lists under
 its own key is reported open, in `make signoff` as in CI. `make equiv` proves the last flow
-netlist equal to the RTL through the flow netlists before it, and `make equiv-test` shows that it
+netlist equal to the RTL through the synthesized netlist and the flow netlists before it, and `make equiv-test` shows that it
 fails on a netlist with two gate inputs swapped. `make check-abstract` and `make check-models`
 hold the hand-off abstract to the routed layout and each timing model to the flat routed block,
 at the constraints' operating point and at 20 fF and a 30 ps clock transition. `make check-docs`
@@ -137,9 +152,9 @@ hold, route and ECO stages.
 
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
-PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean checkout of commit a532523 (the layout code of edac170, r12's figures, and
-the own checks' pending rule in one make target) passed 26 steps in 15 minutes with no failure, the hand-off views and their checks among them,
-and reported the two listed misses (the placement's slack gate and the placed-cell target) as open.
+PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean checkout of commit 210057f (the layout and checks of r13) passed 27 steps in
+13 minutes with no failure, the hand-off views and their checks among them, and reported the
+listed placed-cell target as open.
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
