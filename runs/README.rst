@@ -432,7 +432,7 @@ written by the sign-off command, not by hand.
      - the netlist of g12c
      - :doc:`g12_xp_cells`
    * - g12e
-     - scratch (g12c, register policy free, high effort)
+     - scratch (g12c, registers free, high effort)
      - ECO
      - +13.0 (flow)
      - 0

@@ -20,7 +20,7 @@ and larger non-inverting forms (5,299 AO32x1, 3,687 OA332x1, 3,019 OA222x2), at 
 gates in release 1.1's netlist. The same bar held in the layout, so that the repairs could not size
 a cell down below x1 either.
 
-Synthesis also kept every register (``set_keep_registers``), including those that hold a constant
+Synthesis also kept every register, including those that hold a constant
 from reset on or equal another. The RTL has 129 such bits, most of them in ``u_compactor``'s
 placement stages (``stage2_place_*``, ``u_stage3``, ``u_warp``, ``u_final``), and their
 fan-out logic stayed with them.
@@ -48,7 +48,7 @@ g12   g12f with the three layout settings below    16,846.0            not read 
    an end copy to BUFx24. It is not in the flow.
 
 g12a. High effort alone gave the same synthesized area and 2,300 fewer cells at the clock tree,
-170 um2 less. Under ``set_keep_registers`` the effort barely moves the netlist.
+170 um2 less. With every register kept, the effort barely moves the netlist.
 
 g12b. With the xp cells free in synthesis but barred in the layout, the layout's repairs rebuilt
 the xp gates they touched out of allowed cells (14,170 cells of rebuilt logic against 2,335), and
@@ -61,13 +61,13 @@ copy of the H-tree (an end with nine cluster buffers split in two), which puts a
 level-2 net of 130 um. Sizing that level to BUFx24 took it only to 46.3 ps, because the wire sets
 it. Release 1.1's layout has an end copy too (``clock_tree_3_0_0``, 35.7 ps once routed), so this
 miss comes from where the copy falls, and a draw can meet it again; see the weakness below.
-``-goal area`` (g12d) built the same netlist, because the synthesis keeps its balanced build where
+Synthesis for area (g12d) built the same netlist, because the synthesis keeps its balanced build where
 that is as small.
 
 g12e and g12f. Letting the constant and equal registers go takes another 290 to 347 um2 from the
-synthesized netlist, and high effort then rates 1.4 to 3.3% better than medium, where under
-``set_keep_registers`` it rated 0.5% worse and medium was kept. g12e sets the register policy
-free; g12f keeps the policy that pairs registers by name with the RTL's, with their polarity, and
+synthesized netlist, and high effort then rates 1.4 to 3.3% better than medium, where with
+every register kept it rated 0.5% worse and medium was kept. g12e lets synthesis also join
+registers more freely; g12f keeps pairing registers by name with the RTL's, with their polarity, and
 only lets go those that hold
 a constant or equal another: 21,962 registers against 22,091, and 16,846.0 um2. g12f is the one
 taken further, because the RTL checks pair registers by name. Routed, g12f has
