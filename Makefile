@@ -95,18 +95,20 @@ layout: libs synth $(patsubst final,$(LAYOUT_DIR)/final.odb,$(FLOW_STAGES))
 # one against the RTL, with the synthesis's hints, then each against the one
 # before. The clock tree stage copies clock gates, and the copies pair only
 # between two netlists. The placed netlist of release 1.1 against the RTL ran
-# past 10 minutes, where the layout had rebuilt 9,957 cells of logic; through
+# past 10 minutes, where placement had rebuilt 7,526 cells of logic; through
 # the synthesized netlist the two proofs took 85 s.
+EQUIV_CHAIN := $(SYNTH_NETLIST) $(FLOW_NETLISTS)
+
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST)
 	netlist="$(NETLIST)"; \
 	if [ -z "$$netlist" ]; then \
-	  for candidate in $(SYNTH_NETLIST) $(FLOW_NETLISTS); do \
+	  for candidate in $(EQUIV_CHAIN); do \
 	    if [ -f "$$candidate" ]; then netlist=$$candidate; fi; \
 	  done; \
 	fi; \
 	earlier=""; via=""; \
-	for candidate in $(SYNTH_NETLIST) $(FLOW_NETLISTS); do \
+	for candidate in $(EQUIV_CHAIN); do \
 	  if [ "$$candidate" = "$$netlist" ]; then via=$$earlier; break; fi; \
 	  earlier="$$earlier $$candidate"; \
 	done; \
@@ -122,7 +124,7 @@ equiv-test: $(SYNTH_NETLIST)
 	@test -n "$(FLOW_NETLISTS)" || { echo "equiv-test: the flow writes no netlist" >&2; exit 1; }
 	rm -rf $(EQUIV_TEST_DIR) && mkdir -p $(EQUIV_TEST_DIR)
 	python3 scripts/spoil_netlist.py $(lastword $(FLOW_NETLISTS)) -o $(EQUIV_TEST_DIR)/spoiled.v
-	rc=0; $(call prove_equal,$(EQUIV_TEST_DIR)/spoiled.v,$(SYNTH_DIR)/stages,$(EQUIV_TEST_DIR)/work,$(LIBS)/SS.list,$(RTL),$(SYNTH_NETLIST) $(filter-out $(lastword $(FLOW_NETLISTS)),$(FLOW_NETLISTS))) || rc=$$?; \
+	rc=0; $(call prove_equal,$(EQUIV_TEST_DIR)/spoiled.v,$(SYNTH_DIR)/stages,$(EQUIV_TEST_DIR)/work,$(LIBS)/SS.list,$(RTL),$(filter-out $(lastword $(FLOW_NETLISTS)),$(EQUIV_CHAIN))) || rc=$$?; \
 	if [ $$rc -eq 1 ]; then echo "equiv-test: the spoiled netlist differs, as it must"; \
 	else echo "equiv-test: exit $$rc on the spoiled netlist, where 1 is wanted" >&2; exit 1; fi
 

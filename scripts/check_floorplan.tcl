@@ -86,8 +86,9 @@ if {$in_place} {
 } else {
     # The outline was fixed at RTL freeze from that synthesis at the planned
     # utilization. A later netlist must fit it at that utilization or less.
-    result utilization [expr {$utilization <= 100.0 * $core_utilization + 1.0}] \
-        [format "%.1f %% at the start, at most %.0f" $utilization [expr {100.0 * $core_utilization + 1.0}]]
+    set start_limit [expr {100.0 * $core_utilization + 1.0}]
+    result utilization [expr {$utilization <= $start_limit}] \
+        [format "%.1f %% at the start, at most %.0f" $utilization $start_limit]
 }
 
 # Macros: upright, flush with the north or south core edge, pins facing the
