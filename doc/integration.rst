@@ -22,8 +22,10 @@ file in ``build/handoff/``            contents
 ``busselton_vbs.v``                   final netlist, with the scan chains stitched
 ``busselton_vbs.spef``                parasitics of the routed block. The kit has one extraction
                                       rule set, so this one file serves every corner
-``busselton_vbs_func.sdc``            constraints of the functional mode
-``busselton_vbs_shift.sdc``           constraints of the scan shift mode
+``busselton_vbs_func_SS.sdc``         constraints of the functional mode at SS, with
+                                      ``_TT`` and ``_FF`` copies for the other corners
+``busselton_vbs_shift_SS.sdc``        constraints of the scan shift mode at SS, with ``_TT``
+                                      and ``_FF`` copies
 ``busselton_vbs_SS.lib``              timing model at SS, the automotive-grade view. Its arcs
                                       carry the 5% OCV and 8% aging derates, its pins the 80 ps
                                       data and 45 ps clock transition caps, and it states the
@@ -42,9 +44,29 @@ which fixes the pin order.
 constraints' own (5 fF on every output, ``gpu_clk`` from the BUFx4 driver) and 20 fF on every
 output with a 30 ps transition at ``gpu_clk``. Every port group must come within 2 ps at both.
 
-The two SDC files are the block's own constraints. They take the port reference from the
-sign-off's SDC procedure for the mean clock arrival, which needs the block's clock tree and the sign-off
-installation, so a top-level flow times the block through its models instead.
+The SDC files are our constraints in plain SDC, one for each mode and corner. The SDCs in
+``constraints/`` count the port budgets from the mean clock arrival at our registers through a
+procedure of the sign-off, which a chip's flow does not have. ``scripts/handoff_sdc.tcl`` writes
+the hand-off copies from them and the routed block. Each copy counts the budgets from two virtual
+clocks, ``gpu_clk_inputs`` and ``gpu_clk_outputs`` (``scan_clk_*`` in shift mode), whose source
+latency is the early and late clock arrival at the register nearest that mean at its corner, and
+it propagates the block's own clock. The register and its arrival are named in a comment of the
+copy. The latency at FF is about 100 ps below that at SS, so a copy holds only at the corner in
+its name, and only for the routed block's own netlist and parasitics.
+
+``make check-handoff-sdc`` reads each copy in an OpenSTA session of its own, on the final netlist
+and SPEF, and our SDC in another. Every port must have the same setup and hold slack under both,
+within 0.001 ps, and the session must print nothing while it reads the copy.
+``check-handoff-sdc-test`` spoils the SS functional copy twice, once with the inputs' late
+latency 10 ps higher and a load on a missing port, and once with the sign-off's procedure called
+again, and the check must reject both.
+
+In shift mode OpenSTA passes only the falling edge of ``scan_clk`` through a clock gate once
+``scan_en`` is held high, because the gate's Liberty arcs for that state are fall arcs alone. On
+the 1.1 layout the 19,840 registers behind clock gates then see no rising edge, so the mean of the
+shift copies counts the 2,122 others, and ``check_setup`` finds 33,251 unconstrained endpoints in
+that mode. Whether the sign-off's shift figures below are limited in the same way has not been
+checked.
 
 Clocking
 --------

@@ -5,7 +5,9 @@ HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 VIEWS_DIR       := $(BUILD)/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) $(HANDOFF_MODELS)
+SDC_MODES       := func shift
+HANDOFF_SDCS    := $(foreach mode,$(SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 VIEWS_THREADS   ?= 2
 
 # Copies of the final stage
@@ -23,13 +25,24 @@ $(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.spef
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(SDC_FUNC)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SDC_SHIFT)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Constraints
+# Our SDCs count the port budgets from the sign-off's procedure for the mean
+# clock arrival, which a chip's flow does not have. The hand-off copies count
+# them from the neighbours' virtual clocks instead, with that arrival on the
+# routed block as their source latency. The arrival differs by some 100 ps
+# between SS and FF, so each corner has its own copy.
+# $(call handoff_sdc_rule,CORNER)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(TOP)_%_$(1).sdc: constraints/%.sdc $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+        scripts/handoff_sdc.tcl | $(LIB_LISTS)
+	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
+	LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list HANDOFF_FROM=$$< HANDOFF_SDC=$$@ \
+	  HANDOFF_NETLIST=$(LAYOUT_DIR)/final.v HANDOFF_SPEF=$(LAYOUT_DIR)/final.spef \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/handoff_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_$$*_$(1).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$$*_$(1).log; exit 1; }
+	grep "^reference" $(VIEWS_DIR)/sdc_$$*_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
 # Abstract
 $(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
@@ -94,6 +107,75 @@ check-abstract-test: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 	    || { echo "check_abstract.py missed the spoiled $$item" >&2; exit 1; }; \
 	done
 	@echo "check_abstract.py rejects the spoiled abstract"
+
+# Hand-off SDCs against ours
+# Each SDC is read in a session of its own, on the routed netlist and SPEF at
+# its corner, ours with the sign-off's procedure. Every port must have the
+# same setup and hold slack under both, and the hand-off session must say
+# nothing while it reads its SDC.
+SDC_CHECK_DIR := $(VIEWS_DIR)/sdc
+SDC_POINTS    := $(foreach mode,$(SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+# $(call sdc_slack,CORNER,SDC,REPORT,MORE_ENV)
+sdc_slack = LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list SLACK_SDC=$(2) SLACK_REPORT=$(3) $(4) \
+  SLACK_NETLIST=$(LAYOUT_DIR)/final.v SLACK_SPEF=$(LAYOUT_DIR)/final.spef \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/sdc_slack.tcl > $(3:.txt=.log) 2>&1
+
+# $(call sdc_slack_rules,CORNER)
+define sdc_slack_rules
+$(SDC_CHECK_DIR)/project_%_$(1).txt: constraints/%.sdc $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+        scripts/sdc_slack.tcl | $(LIB_LISTS)
+	mkdir -p $(SDC_CHECK_DIR)
+	$$(call sdc_slack,$(1),$$<,$$@,SLACK_TREE_BUILT=1) || { tail -n 20 $$(@:.txt=.log); exit 1; }
+
+$(SDC_CHECK_DIR)/handoff_%_$(1).txt: $(HANDOFF_DIR)/$(TOP)_%_$(1).sdc $(LAYOUT_DIR)/final.v \
+        $(LAYOUT_DIR)/final.spef scripts/sdc_slack.tcl | $(LIB_LISTS)
+	mkdir -p $(SDC_CHECK_DIR)
+	$$(call sdc_slack,$(1),$$<,$$@) || { tail -n 20 $$(@:.txt=.log); exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call sdc_slack_rules,$(corner))))
+
+# $(call sdc_points,FOLDER_OF_THE_HAND-OFF_REPORTS,POINTS)
+sdc_points = $(foreach point,$(2),--point $(point) $(SDC_CHECK_DIR)/project_$(point).txt \
+  $(1)/handoff_$(point).txt $(1)/handoff_$(point).log)
+
+.PHONY: check-handoff-sdc check-handoff-sdc-test
+check-handoff-sdc: $(foreach point,$(SDC_POINTS),$(SDC_CHECK_DIR)/project_$(point).txt $(SDC_CHECK_DIR)/handoff_$(point).txt)
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/compare_sdc_slack.py $(call sdc_points,$(SDC_CHECK_DIR),$(SDC_POINTS)) \
+	  -o $(HANDOFF_CHECKS)/sdc_slack.csv
+
+# Two spoiled functional SDCs at SS. The first has a late latency 10 ps higher
+# on the inputs' clock and a load on a missing port, so the check must fail on
+# the in_* setup rows and on the timer's warning. The second calls
+# at_mean_arrival without its file, and its session must stop there.
+SDC_SPOILED_DIR := $(SDC_CHECK_DIR)/spoiled
+
+check-handoff-sdc-test: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(SDC_CHECK_DIR)/project_func_SS.txt | $(LIB_LISTS)
+	rm -rf $(SDC_SPOILED_DIR) && mkdir -p $(SDC_SPOILED_DIR)/call
+	python3 tests/cases/spoil_handoff_sdc.py $< --latency $(SDC_SPOILED_DIR)/latency.sdc \
+	  --call $(SDC_SPOILED_DIR)/call.sdc
+	$(call sdc_slack,SS,$(SDC_SPOILED_DIR)/latency.sdc,$(SDC_SPOILED_DIR)/handoff_func_SS.txt) \
+	  || { tail -n 20 $(SDC_SPOILED_DIR)/handoff_func_SS.log; exit 1; }
+	@if python3 scripts/compare_sdc_slack.py $(call sdc_points,$(SDC_SPOILED_DIR),func_SS) \
+	     -o $(SDC_SPOILED_DIR)/latency.csv > $(SDC_SPOILED_DIR)/latency_compare.log 2>&1; then \
+	  echo "compare_sdc_slack.py passed the SDC with the raised latency" >&2; exit 1; \
+	fi
+	@grep -q '^func_SS,in_data\[0\],input,setup,.*,-10.0000,FAIL,' $(SDC_SPOILED_DIR)/latency.csv \
+	  || { echo "compare_sdc_slack.py missed the raised latency on in_data[0] setup" >&2; exit 1; }
+	@grep -q '^func_SS,sdc,,read,.*FAIL,.*no_such_port' $(SDC_SPOILED_DIR)/latency.csv \
+	  || { echo "compare_sdc_slack.py missed the timer's warning" >&2; exit 1; }
+	@grep -c ',FAIL,' $(SDC_SPOILED_DIR)/latency.csv | sed 's/$$/ rows failed with the raised latency/'
+	@if $(call sdc_slack,SS,$(SDC_SPOILED_DIR)/call.sdc,$(SDC_SPOILED_DIR)/call/handoff_func_SS.txt); then \
+	  echo "sdc_slack.tcl read an SDC that calls at_mean_arrival without its file" >&2; exit 1; \
+	fi
+	@grep -q 'invalid command name "at_mean_arrival"' $(SDC_SPOILED_DIR)/call/handoff_func_SS.log \
+	  || { echo "the session on the SDC with the call stopped, but not on at_mean_arrival" >&2; exit 1; }
+	@if python3 scripts/compare_sdc_slack.py $(call sdc_points,$(SDC_SPOILED_DIR)/call,func_SS) \
+	     -o $(SDC_SPOILED_DIR)/call.csv > /dev/null 2>&1; then \
+	  echo "compare_sdc_slack.py passed the SDC that the timer could not read" >&2; exit 1; \
+	fi
+	@echo "the SDC check rejects both spoiled SDCs"
 
 # Models against the flat block
 # Each model stands alone in a top with the functional port budgets, and each

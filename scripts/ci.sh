@@ -89,7 +89,8 @@ layout_checks_lane() {
   gate_step clock_tree make own-check OWN_CHECK=check-clock
   step clock_tree_test make check-clock-test
   step ir_drop make check-ir check-ir-test
-  step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test
+  step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test \
+    check-handoff-sdc check-handoff-sdc-test
 }
 
 # Libraries, which the sign-off configuration names

@@ -146,7 +146,9 @@ its own key is reported open, in `make signoff` as in CI. `make equiv` proves th
 netlist equal to the RTL through the synthesized netlist and the flow netlists before it, and `make equiv-test` shows that it
 fails on a netlist with two gate inputs swapped. `make check-abstract` and `make check-models`
 hold the hand-off abstract to the routed layout and each timing model to the flat routed block,
-at the constraints' operating point and at 20 fF and a 30 ps clock transition. `make check-docs`
+at the constraints' operating point and at 20 fF and a 30 ps clock transition, and
+`make check-handoff-sdc` requires the same slack at every port under the plain hand-off SDCs as
+under ours, in both modes at every corner. `make check-docs`
 parses every document. The slack gate of CI reads the logs of the placement, clock tree, shift
 hold, route and ECO stages.
 
