@@ -20,6 +20,11 @@ PNR_HOOKS    := tools/layout_hooks.tcl
 # $(call synthesize,LIB_LIST,SDC,OUT_DIR,RTL_FILES)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
 
+# Lines of the synthesis log on cells, registers, area and the estimated
+# clock miss; a log without them fails the step
+# $(call synthesis_summary,LOG)
+synthesis_summary = grep -h "FLOW-040" $(1)
+
 # EARLIER_NETLISTS, which may be empty, are proved first and in order
 # $(call prove_equal,NETLIST,STAGES_DIR,WORK_DIR,LIB_LIST,RTL_FILES,EARLIER_NETLISTS)
 prove_equal = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_SCRIPT) --via "$(strip $(6))" $(1) $(2) $(3) $(4) $(5)
