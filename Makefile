@@ -59,7 +59,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.stamp | $(LIB_LISTS)
 	$(call synthesize,$(LIBS)/SS.list,$(SDC_FUNC),$(SYNTH_DIR),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synthesis_seconds $$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/runtime.txt
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	$(call synthesis_summary,$(SYNTH_DIR)/synth.log)
 	python3 scripts/cell_report.py $@ -o $(SYNTH_DIR)/cells.txt || { mv $@ $@.rejected; exit 1; }
 
 .PHONY: synth
