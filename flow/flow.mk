@@ -38,7 +38,8 @@ $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(STAMPS)/floorplan.s
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
 # Place: global placement, scan stitch, port buffers, repair, legal placement
-PLACE_INPUTS := flow/place.tcl flow/settings/place.tcl flow/scan_stitch.tcl flow/macro_ties.tcl $(STAMPS)/floorplan.stamp
+PLACE_INPUTS := flow/place.tcl flow/settings/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/macro_ties.tcl \
+                $(STAMPS)/floorplan.stamp
 
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
 
@@ -51,7 +52,7 @@ place: $(LAYOUT_DIR)/place.odb
 
 # Clock tree: trunk and H-tree of our own, clock gates sized, leaf trees
 CTS_INPUTS := flow/cts.tcl flow/settings/cts.tcl flow/clock_trunk.tcl flow/clock_gates.tcl \
-              flow/sram_clocks.tcl flow/scan_restitch.tcl $(STAMPS)/place.stamp
+              flow/sram_clocks.tcl flow/scan_restitch.tcl flow/scan_procs.tcl $(STAMPS)/place.stamp
 
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
 
@@ -139,7 +140,8 @@ $(LAYOUT_DIR)/place_small.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tc
 picture-small: $(LAYOUT_DIR)/place_small.png
 
 # Route: repair at SS and FF, global and detailed routing, fill
-ROUTE_INPUTS := flow/corners.tcl flow/shift_hold.tcl flow/route.tcl flow/settings/route.tcl $(SDC_SHIFT) $(STAMPS)/cts.stamp
+ROUTE_INPUTS := flow/corners.tcl flow/shift_hold.tcl flow/scan_procs.tcl flow/route.tcl flow/settings/route.tcl \
+                $(SDC_SHIFT) $(STAMPS)/cts.stamp
 
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(PNR_VERSION) $(LAYOUT_HOOKS)))
 

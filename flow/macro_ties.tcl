@@ -28,7 +28,6 @@ foreach inst [$block getInsts] {
 
 set root_master [$db findMaster $macro_tie_root]
 set leaf_master [$db findMaster $macro_tie_leaf]
-set ties_removed 0
 set cells_added 0
 set group_index 0
 
@@ -63,15 +62,8 @@ dict for {key iterms} $tie_groups {
     set name macro_tie_$group_index
     incr group_index
 
-    # Old ties go first, with the nets that held nothing else
     foreach iterm $iterms {
-        set net [$iterm getNet]
         $iterm disconnect
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy [[$net getFirstOutput] getInst]
-            odb::dbNet_destroy $net
-            incr ties_removed
-        }
     }
 
     # Tie and root buffer at the pins' centre, one leaf buffer for each run
@@ -97,4 +89,4 @@ dict for {key iterms} $tie_groups {
     $constant setDoNotTouch 1
     $root_net setDoNotTouch 1
 }
-puts "macro ties: [dict size $tie_groups] groups of constant macro pins, $cells_added cells added, $ties_removed ties removed"
+puts "macro ties: [dict size $tie_groups] groups of constant macro pins, $cells_added cells added"

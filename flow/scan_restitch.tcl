@@ -5,6 +5,8 @@
 # keeps its strip and length, and now runs through the registers of one gate,
 # then the nearest gate of the same leaf buffer, then the next leaf buffer.
 
+source $flow_dir/scan_procs.tcl
+
 proc clock_driver_input {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -19,14 +21,6 @@ proc clock_driver_input {net} {
     return $net
 }
 
-proc inst_x {inst} {
-    return [lindex [$inst getLocation] 0]
-}
-
-proc inst_y {inst} {
-    return [lindex [$inst getLocation] 1]
-}
-
 # Where a net starts: its driver, or its port
 proc net_location {net} {
     set driver [$net getFirstOutput]
@@ -35,31 +29,6 @@ proc net_location {net} {
     }
     set box [[lindex [$net getBTerms] 0] getBBox]
     return [list [$box xMin] [$box yMin]]
-}
-
-# Net that fed the first SI pin of a chain, behind the port's buffers
-proc chain_head {port} {
-    set net [$port getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $net
-            }
-            set output [[$iterm getInst] findITerm Y]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                set next [$output getNet]
-            }
-        }
-        if {$next eq {}} {
-            break
-        }
-        set net $next
-    }
-    error "no SI pin behind [$port getName]"
 }
 
 # Pin that takes the last flop's scan data toward the port: the input of the

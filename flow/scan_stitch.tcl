@@ -1,12 +1,6 @@
 # Scan chains stitched by location after global placement
 
-proc inst_x {inst} {
-    return [lindex [$inst getLocation] 0]
-}
-
-proc inst_y {inst} {
-    return [lindex [$inst getLocation] 1]
-}
+source $flow_dir/scan_procs.tcl
 
 proc net_of {iterm name} {
     set net [$iterm getNet]

@@ -38,24 +38,16 @@ repair_hold $shift_hold_margin_ps $hold_buffer_percent
 # The scan inputs' paths are untimed in functional mode, where the later setup
 # repairs resized their delay cells back to buffers and took 49 ps of hold from
 # scan_in[3]. The cells from each scan_in port to its first flop are kept.
+source $flow_dir/scan_procs.tcl
 set block [ord::get_db_block]
 set kept 0
 foreach port [$block getBTerms] {
     if {![string match "scan_in*" [$port getName]]} {
         continue
     }
-    set net [$port getNet]
-    while {$net ne "NULL"} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-                set inst [$iterm getInst]
-                $inst setDoNotTouch 1
-                incr kept
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        set net $next
+    foreach inst [lindex [scan_in_path $port] 1] {
+        $inst setDoNotTouch 1
+        incr kept
     }
 }
 puts "scan inputs: $kept cells kept from later repairs"
