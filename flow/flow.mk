@@ -84,7 +84,9 @@ check-final: $(LAYOUT_DIR)/final.def
 	  || { grep -E "FAIL|Error" $<.check; exit 1; }
 	grep -E "^(PASS|FAIL)|check_floorplan" $<.check
 
-check-floorplan-test: $(LAYOUT_DIR)/place.def
+# A copy of the floorplan with 5,000 more flops must fail on its start
+# utilization of about 64.1%.
+check-floorplan-test: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
 	BAD_FROM=$< BAD_TO=$(LAYOUT_DIR)/spoiled.def $(OPENROAD) -no_init -no_splash -exit \
 	  tests/cases/floorplan_bad.tcl > $(LAYOUT_DIR)/spoiled.log 2>&1
 	@if CHECK_DEF=$(LAYOUT_DIR)/spoiled.def $(OPENROAD) -no_init -no_splash -exit \
@@ -96,6 +98,15 @@ check-floorplan-test: $(LAYOUT_DIR)/place.def
 	    || { echo "check_floorplan missed the spoiled $$item" >&2; exit 1; }; \
 	done
 	@echo "check_floorplan rejects the spoiled layout"
+	FULL_FROM=$(LAYOUT_DIR)/floorplan.def FULL_TO=$(LAYOUT_DIR)/spoiled_full.def $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/floorplan_full.tcl > $(LAYOUT_DIR)/spoiled_full.log 2>&1
+	@if CHECK_DEF=$(LAYOUT_DIR)/spoiled_full.def $(OPENROAD) -no_init -no_splash -exit \
+	     scripts/check_floorplan.tcl > $(LAYOUT_DIR)/spoiled_full.check 2>&1; then \
+	  echo "check_floorplan passed a floorplan filled past its start utilization" >&2; exit 1; \
+	fi
+	@grep "^FAIL  utilization " $(LAYOUT_DIR)/spoiled_full.check \
+	  || { echo "check_floorplan failed the filled floorplan, but not on utilization" >&2; exit 1; }
+	@echo "check_floorplan rejects the floorplan filled past its start utilization"
 
 # Share of the clock trunk on M6 and M7, from a routed DEF (ROUTED_DEF), and
 # the script's own test on a trunk routed low
