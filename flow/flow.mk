@@ -134,14 +134,13 @@ picture: $(LAYOUT_DIR)/place.png
 # pin edges, without wires. The viewer draws no standard cell narrower than
 # about a pixel, so the block is drawn 1600 px wide and scaled down, with a
 # short palette to keep the PNG between 100 and 200 KB.
-PICTURE_SCALE ?= magick
 SMALL_PICTURE_KB := 100 200
 
-$(LAYOUT_DIR)/place_small.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
+$(LAYOUT_DIR)/place_small.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl scripts/scale_picture.py
 	LAYOUT_DEF=$< LAYOUT_PNG=$(LAYOUT_DIR)/place_wide.png LAYOUT_WIDTH_PX=1600 LAYOUT_ROUTING=0 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
-	$(PICTURE_SCALE) $(LAYOUT_DIR)/place_wide.png -filter Box -resize 1000x -colors 32 -strip $@
+	python3 scripts/scale_picture.py $(LAYOUT_DIR)/place_wide.png --width 1000 --colors 32 -o $@
 	@size=$$(( $$(stat -c %s $@) / 1024 )); set -- $(SMALL_PICTURE_KB); \
 	if [ $$size -lt $$1 ] || [ $$size -gt $$2 ]; then \
 	  echo "$@: $$size KB, outside $$1 to $$2 KB" >&2; rm -f $@; exit 1; \
