@@ -76,6 +76,6 @@ for ((step = 1; step < ${#chain[@]}; step++)); do
   mkdir -p "$folder/in"
   python3 "$root/scripts/drop_ports.py" "${chain[step - 1]}" "$folder/in/golden.v" --top busselton_vbs --port scan_out
   python3 "$root/scripts/drop_ports.py" "${chain[step]}" "$folder/in/candidate.v" --top busselton_vbs --port scan_out
-  sed -e "s|@LIBS@|${quoted%, }|" -e "s|@THREADS@|$THREADS|" "$here/eqcheck_step.yaml.in" > "$folder/job.yaml"
+  sed -e "s|@LIBS@|${quoted%, }|" -e "s|@THREADS@|$THREADS|" "$here/${STEP_JOB:-eqcheck_step.yaml.in}" > "$folder/job.yaml"
   prove "$folder" "${chain[step - 1]}" "${chain[step]}" || exit $?
 done

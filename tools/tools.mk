@@ -32,3 +32,8 @@ prove_equal = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_SCRIPT) -
 # The layout scripts take OpenROAD's commands, so the router runs them as they stand.
 # $(call layout,SCRIPT)
 layout = $(PNR) -exit -no_init -threads $(THREADS) $(1)
+
+# The ECO's netlist against the resynthesized one: its registers hang on copies
+# of the release's clock gates, which pair only when the gates count as enables.
+# $(call prove_equal_eco,NETLIST,STAGES_DIR,WORK_DIR,LIB_LIST,RTL_FILES,EARLIER_NETLISTS)
+prove_equal_eco = STEP_JOB=eqcheck_eco_step.yaml.in $(prove_equal)
