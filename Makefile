@@ -74,6 +74,7 @@ FLOW_NETLISTS  :=
 LAYOUT_STAGES  := floorplan place cts route eco final
 -include flow/flow.mk
 -include flow/checks.mk
+-include eco/eco.mk
 
 define missing_stage
 .PHONY: $(1)
