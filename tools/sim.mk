@@ -9,11 +9,15 @@ SIM_RUNS    ?= workload conflicts back_to_back one_bank table ready_random coars
 
 SIM_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
+# RTL and bench, those of release 1.1 unless the ECO's patched copies are given
+SIM_RTL     ?= $(sort $(wildcard rtl/*.sv))
+SIM_BENCH   ?= tb/busselton_vbs_tb.sv
+
 # kit cells instantiated in the RTL come from the platform's models, read as a library
-$(SIM_DIR)/bench.f: $(wildcard rtl/*.sv tb/macros/*.v) tb/busselton_vbs_tb.sv
+$(SIM_DIR)/bench.f: $(SIM_RTL) $(wildcard tb/macros/*.v) $(SIM_BENCH)
 	mkdir -p $(SIM_DIR)
 	ls $(SIM_CELLS)/asap7sc7p5t_*.v | sed 's/^/-v /' > $@
-	ls rtl/*.sv tb/macros/*.v tb/busselton_vbs_tb.sv >> $@
+	ls $(SIM_RTL) tb/macros/*.v $(SIM_BENCH) >> $@
 
 # A run passes only when the simulator exits 0 and the log's last line is BENCH PASS.
 .PHONY: sim
@@ -81,7 +85,7 @@ scan-shift-test: scan-shift
 reset-x: $(SIM_DIR)/bench.f
 	@test -n "$(SIM_NETLIST)" || { echo "reset-x: no netlist; run the layout or give NETLIST" >&2; exit 1; }
 	rm -rf $(SIM_DIR)/reset_x && mkdir -p $(SIM_DIR)/reset_x
-	grep -v busselton_vbs_tb.sv $(SIM_DIR)/bench.f > $(SIM_DIR)/reset_x/rtl.f
+	grep -v $(notdir $(SIM_BENCH)) $(SIM_DIR)/bench.f > $(SIM_DIR)/reset_x/rtl.f
 	echo tb/reset_x_tb.sv >> $(SIM_DIR)/reset_x/rtl.f
 	rc=0; $(SIM) sim -f $(SIM_DIR)/reset_x/rtl.f --top reset_x_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	  --build-threads $(SIM_THREADS) > $(SIM_DIR)/reset_x/rtl.log 2>&1 || rc=$$?; \
