@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. A second reading later added S1 to S3, the closing runs added C1
-to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to C10. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs
-are named by their plusargs (see :doc:`verification`).
+to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to
+C10. The review of release 1.1 added G1 to G6, and the review of the mixed-quad change of release
+1.2 added E1 to E5. Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs (see
+:doc:`verification`).
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +114,16 @@ are named by their plusargs (see :doc:`verification`).
      - A quad whose pixels belong to two draws (an object edge inside a quad) goes out entirely
        under the draw of its lowest covered pixel, so the other pixels get the wrong state.
      - serious
-     - Not changed in the design. The rule that a quad's covered pixels share one draw is part of
-       the HSR interface (see :doc:`interface` and :doc:`integration`), and the outcome for a quad
-       that breaks it is defined. Splitting mixed quads would need up to four sort items a quad and
-       a larger sorter, which is an architecture change that needs its own review.
-     - ``test=window`` sends quads with several draws and checks the defined outcome.
+     - Release 1.2 flags such a quad. Its fine slot carries bit 94 and it never merges into a
+       coarse slot (E1), so dispatch can send it down its per-pixel path. What stays open is that
+       its pixels of the other draw still go out under the quad's draw, with that draw's state.
+       The rule that a quad's covered pixels share one draw remains part of the HSR interface (see
+       :doc:`interface` and :doc:`integration`). Splitting mixed quads would need up to four sort
+       items a quad and a larger sorter, which is an architecture change that needs its own
+       review.
+     - ``test=window`` sends quads with several draws and checks the defined outcome, flag
+       included. ``test=coarse`` checks the flag for every pair of covered pixels in a fine and a
+       coarse draw.
    * - S2
      - With dispatch stalled after gather N, pass 2 and gather of tile N+1 go ahead, and the
        compactor reads draw 5 for tile N+1 before the configuration write queued behind tile N has
@@ -159,8 +167,8 @@ are named by their plusargs (see :doc:`verification`).
      - None in the constraints. The audit searches from each of the 535 input bits twice at about
        1.5 s each, in both modes alike, so its length follows the frozen port count and graph.
        The configuration allows it about 100 minutes, and whole runs are made alone.
-     - Run a01 (search times by port) in ``runs/r10_closure.rst``, and the whole runs r10 and
-       r11, in which both audits finished inside the run.
+     - Run a01 (search times by port) in the run record "r10: closing the block", and the whole
+       runs r10 and r11, in which both audits finished inside the run.
    * - C4
      - Four clock-gate SE pins at the end of the scan-enable tree read 84.6 ps against 80 after
        extraction (r10). Case analysis holds ``scan_en`` in both modes, so the timing sessions of
@@ -190,8 +198,9 @@ are named by their plusargs (see :doc:`verification`).
      - minor
      - The loop counts the misses after every round, the last included, and fails the stage on
        any miss left.
-     - Run e02 in ``runs/g02_area_recovery.rst`` (a 300 ps setup margin, the stage failed with
-       "misses left after 2 rounds: setup 1"), and the CI slack gate of the ECO stage.
+     - Run e02 in the run record "g02 to g11: area and cell count of the routed block" (a 300 ps
+       setup margin, the stage failed with "misses left after 2 rounds: setup 1"), and the CI
+       slack gate of the ECO stage.
    * - F4
      - ``check-models`` scaled the models' output tables at the operating point that it then
        checked, so those comparisons were calibrated on themselves.
@@ -275,3 +284,89 @@ are named by their plusargs (see :doc:`verification`).
        stage repairs setup to 10 ps on its estimates.
      - The ECO stage in g12 (one round, no miss left, +12.7 ps); the sign-off's electrical and
        slack checks in the whole 1.1 run.
+   * - G1
+     - The README's section on release 1.1 called the release "the commit that carries this
+       section", which four commits do.
+     - minor
+     - The README names cf185bf as the release commit and says what 5478964 changed after it.
+     - The README's Release 1.1 section.
+   * - G2
+     - The hand-off SDCs sourced the sign-off command's own procedure file by its installed path,
+       which a chip's flow does not have.
+     - minor
+     - The hand-off SDCs are plain SDC, one for each mode and corner
+       (``busselton_vbs_{func,shift}_{SS,TT,FF}.sdc``), written by ``scripts/handoff_sdc.tcl``.
+     - ``make check-handoff-sdc`` reads each copy in a plain timing session and compares the slack
+       of every port with that under the project's SDC (16,200 rows, within 0.001 ps).
+       ``make check-handoff-sdc-test`` must reject two spoiled copies.
+   * - G3
+     - The Makefile grepped the synthesis log for a message code of the synthesis tool, outside
+       ``tools/``.
+     - minor
+     - The line is a macro of ``tools/tools.mk``.
+     - Every synthesis run, which prints its summary through the macro.
+   * - G4
+     - Dead and repeated code in the layout scripts.
+     - minor
+     - Removed, or shared in ``flow/scan_procs.tcl``.
+     - The final DEF of the 1.1 flow, which stays byte-identical to that of run r13.
+   * - G5
+     - The bound on start utilization of the floorplan check had no spoiled input in CI.
+     - minor
+     - A floorplan 5,000 flops fuller (64.1% start utilization) is added as a spoiled input, and the
+       check must fail on it.
+     - ``make check-floorplan-test``.
+   * - G6
+     - ``make picture-small`` needed ImageMagick.
+     - minor
+     - The picture is scaled with KLayout's Python module and NumPy.
+     - ``make picture-small``.
+   * - E1
+     - A flag on a coarse slot gives dispatch nothing to re-shade, because a coarse slot keeps only
+       the triangle of pixel 0 of each merged quad.
+     - serious
+     - A mixed quad never merges. In a coarse draw it leaves as a fine slot with its four triangle
+       IDs and bit 94 set, as a partly covered quad does. Only quads that are fully covered and not
+       mixed merge.
+     - ``test=coarse``: E1's quad alone in its block, beside three plain full quads, and two mixed
+       quads in one coarse block, against the model. ``test=ready_random`` (mixed quads in
+       back-to-back tiles with ``out_ready`` random) and ``test=reset`` (a reset with mixed quads in
+       flight).
+   * - E2
+     - Putting the flag into the compactor's 102-bit lane word would widen it and rename about 2,150
+       registers of the routed block.
+     - serious
+     - No existing vector changes width or bit order. The flags travel in vectors of their own,
+       ``LANES`` bits wide. The ECO stops unless the registers that differ are exactly those in
+       ``eco/registers.expected``.
+     - ``make eco-registers-test`` shows the stop on a patch that widens the lane word. The figures
+       cells_removed and cells_moved of the sign-off's frozen check, in the run record of the
+       mixed-quad ECO.
+   * - E3
+     - The new registers land on the few scan chains near the gather and the compactor, so the 16
+       chains no longer differ by at most one flop.
+     - serious
+     - Each new register goes on its nearest chain, and registers move between neighbouring strips
+       until the 16 chains differ by at most one. For the structure check, the ECO's sign-off
+       configuration lists the reserved inputs ``in_data[124+128j]``, which nothing reads any
+       more, with the interface's reason (reserved and ignored).
+     - ``make check-final`` and ``make scan-shift`` on the ECO layout, and the sign-off's structure
+       and crossings checks.
+   * - E4
+     - The repair loop of the ECO stage kept margins below the targets of the mixed-quad ECO
+       (+10 ps setup, +5 ps hold).
+     - minor
+     - The ECO stage repairs hold to 5 ps and setup to 16 ps, 6 ps above the target because
+       extraction read up to 6 ps worse than the estimates on the 1.1 layout. ``scan_en`` is set
+       free for the slew repair, and the stage fails on any miss left.
+     - The slack and electrical checks of the ECO's sign-off configuration, and the stage's own
+       count of misses.
+   * - E5
+     - The change's register list left out the capture registers of read-data bit 60 of the
+       high-half record macros, which release 1.1 had removed with their load, and its size estimate
+       left out the writer's cone.
+     - minor
+     - The capture registers are listed in ``eco/registers.expected`` and are placed by their
+       macros. The size comes from a trial extraction of the cones, with a cap of 2,500 cells.
+     - The trial's cell count, and the cells_added figure of the sign-off's frozen check in the run
+       record of the mixed-quad ECO.

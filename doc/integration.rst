@@ -189,10 +189,12 @@ chains                                  flops   at ``scan_out``
 Quads and draws
 ---------------
 
-The HSR unit must send quads whose covered pixels all belong to one draw. The block does not
-check this and flags nothing. A quad that breaks the rule goes out whole under the draw of its
-lowest covered pixel, with that draw's state and the triangle IDs of all four pixels as received.
-The draw IDs of its other pixels are dropped.
+The HSR unit must send quads whose covered pixels all belong to one draw. A quad that breaks the
+rule goes out whole under the draw of its lowest covered pixel, with that draw's state and the
+triangle IDs of all four pixels as received. The draw IDs of its other pixels are dropped. From
+release 1.2 the block sets bit 94 in the slot of such a quad and never merges it into a coarse
+slot, so dispatch can send it down its per-pixel path (see :doc:`interface`). Release 1.1 flags
+nothing.
 
 At most 1,023 draws may be live, counted from ``draw_base``. A quad of draw ``draw_base - 1`` is
 outside the window and is dropped without a sign.

@@ -98,8 +98,9 @@ Draw of a quad
 
 The HSR unit sends quads whose covered pixels all belong to one draw. The draw of a quad is the
 draw ID of its lowest covered pixel. This also defines the result for a quad that breaks the
-rule: its pixels all go out under that draw, and the other draw IDs are dropped. A quad whose
-coverage is zero is empty. It is stored but never sent on.
+rule: its pixels all go out under that draw, and the other draw IDs are dropped. From release 1.2
+such a quad is marked as mixed in its slot (see Mixed quads below). A quad whose coverage is zero
+is empty. It is stored but never sent on.
 
 Sort key
 ~~~~~~~~
@@ -196,9 +197,11 @@ bits     field       meaning
 13:10    coverage    fine slot: the quad's coverage. Coarse slot: bit j set when quad j
                      of the block is merged
 93:14    triangles   field j is ``bits[20*j+33:20*j+14]``. Fine slot: triangle ID of
-                     pixel j as received, covered or not. Coarse slot: triangle ID of pixel 0 of quad j of the block
-                     when that quad is merged, else 0
-95:94    reserved    0
+                     pixel j as received, covered or not. Coarse slot: triangle ID of
+                     pixel 0 of quad j of the block when that quad is merged, else 0
+94       mixed       fine slot: the quad is mixed (from release 1.2, 0 in release 1.1).
+                     Coarse slot: 0
+95       reserved    0
 =======  ==========  ===============================================================
 
 A slot that is not valid is all zeros. Valid slots fill a warp from slot 0 upwards, with no gap.
@@ -210,9 +213,31 @@ Forming slots
 ~~~~~~~~~~~~~
 
 Every covered quad of a draw whose coarse bit is 0 becomes a fine slot. For a draw whose coarse
-bit is 1, the fully covered quads (coverage 1111) of each 4x4 block are merged into one coarse
-slot, even when the block holds only one such quad. Partly covered quads of a coarse draw become
-fine slots. Empty and dropped quads produce no slot.
+bit is 1, the quads of each 4x4 block that are fully covered (coverage 1111) and not mixed are
+merged into one coarse slot, even when the block holds only one such quad. Partly covered and
+mixed quads of a coarse draw become fine slots. Empty and dropped quads produce no slot.
+
+Mixed quads
+~~~~~~~~~~~
+
+A quad is mixed when its covered pixels carry more than one draw ID. Only covered pixels count,
+so a pixel whose coverage bit is 0 never makes a quad mixed, whatever its draw ID, and a quad
+with one covered pixel is never mixed. The reserved input bits 127:124 play no part either, so
+bit 124 of an input quad never sets the flag.
+
+A mixed quad always leaves as a fine slot with bit 94 set, with its quad index, coverage and four
+triangle IDs as for any fine slot. In a coarse draw it never merges, just like a partly covered
+quad, so a coarse slot never carries the flag. Otherwise a mixed quad is treated like any other.
+Its draw is that of its lowest covered pixel, and its pixels of other draws go out under that
+draw. Its key, the order of its slot and the cutting of warps follow the rules of this page. The
+flag lets dispatch send the quad down its per-pixel path.
+
+Example. Draw 5 is coarse. Quad 4k+1 of block k is fully covered, pixels 0 and 1 carry draw 5 and
+triangle A, and pixels 2 and 3 carry draw 7 and triangle B. The quad belongs to draw 5 and is
+mixed, so it leaves as a fine slot with coverage 1111, triangles A, A, B and B, and bit 94 set.
+If quads 4k, 4k+2 and 4k+3 are fully covered quads of draw 5 that are not mixed, they merge into
+a coarse slot for block k with coverage 1101. That slot comes first, since its lowest quad index
+is 4k.
 
 Order of slots and warps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,9 +345,10 @@ two draw-state packets to one word                    applied in stream order, s
 packet inside a tile                                  ends the tile first, then applies as between tiles
 reset against a beat or a warp                        see Reset
 ``out_ready`` against the output register             see Handshakes
-quad with several draws                               the draw of its lowest covered pixel
-quads of one block, coarse draw                       merged into one coarse slot where fully covered,
-                                                      fine slots otherwise
+quad with several draws                               the draw of its lowest covered pixel. Bit 94 is
+                                                      set when its covered pixels carry several draws
+quads of one block, coarse draw                       merged into one coarse slot where fully covered
+                                                      and not mixed, fine slots otherwise
 draw equal to ``draw_base - 1``                       dropped, as it is outside the window
 ====================================================  ==================================================
 

@@ -52,11 +52,15 @@ Forming slots
 Stage 1 counts three sets of ranks, since the coarse bit is not known yet:
 
 * F, a fine draw. Every lane makes a slot, in lane order.
-* A, a coarse draw. A fully covered lane whose block already has a fully covered lane earlier
-  in the segment makes no slot. It merges into the slot of that earlier lane, which we call the
-  block's first full lane.
-* B, a coarse draw whose first block was left open by the previous group (see below). Its fully
-  covered lanes of that block merge into the open slot instead.
+* A, a coarse draw. A full lane whose block already has a full lane earlier in the segment makes
+  no slot. It merges into the slot of that earlier lane, which we call the block's first full
+  lane.
+* B, a coarse draw whose first block was left open by the previous group (see below). Its full
+  lanes of that block merge into the open slot instead.
+
+A lane is full when its quad is fully covered (coverage 1111) and not mixed, so in a coarse draw
+a mixed quad makes a slot of its own, like a partly covered one. Before release 1.2 every fully
+covered lane was full.
 
 A rank is kept one-hot and moves up one place past each lane that makes a slot, which costs one
 AND-OR level a lane where a prefix count would need an adder chain. A merging lane takes the rank
@@ -64,7 +68,8 @@ of its block's first full lane, so the crossbar ORs the images of a block into o
 image carries the quad index, coverage and four triangles. A coarse image carries the block
 index, one coverage bit and one triangle field, so the OR of the images of a block is its coarse
 slot. For example, a coarse draw whose quads 4, 5 and 7 are fully covered and quad 6 is not
-gives a coarse slot at quad 4 (coverage 1011) followed by a fine slot for quad 6.
+gives a coarse slot at quad 4 (coverage 1011) followed by a fine slot for quad 6. If quad 5 is
+mixed as well, the coarse slot has coverage 1001 and fine slots for quads 5 and 6 follow it.
 
 Stage 3 places rank r at position (fill + r) mod 8. Positions that wrap belong to the next
 warp, and the current warp moves to the final register in the same cycle. The 64 rotation
@@ -78,17 +83,35 @@ Open coarse slots
 
 Quads of one block are consecutive in the sorted stream, so a block of a coarse draw can be cut
 by a group boundary. When the last lane of a group belongs to a block of a coarse draw that has
-a fully covered quad, the tile goes on and the lane is not quad 3 of its block, the block's
-coarse slot is left open. We remember only its position and whether its warp has already moved
-to the final register. The first segment of the next group that still belongs to the block
-(marked ``cont`` at the group register) ORs its fully covered quads into that position,
-wherever the warp is. Stage 2 needs to know whether the slot is open when it chooses between A
-and B, so stage 3 hands it the state that it will have after its own segment. A final register that holds an open slot does not offer its warp to the
-fence until the slot closes. The slot closes when a later block or draw appears, when quad 3
-of the block arrives, or at the end of the tile.
+a full quad, the tile goes on and the lane is not quad 3 of its block, the block's coarse slot
+is left open. We remember only its position and whether its warp has already moved to the final
+register. The first segment of the next group that still belongs to the block (marked ``cont``
+at the group register) ORs its full quads into that position, wherever the warp is. Stage 2
+needs to know whether the slot is open when it chooses between A and B, so stage 3 hands it the
+state that it will have after its own segment. A final register that holds an open slot does not
+offer its warp to the fence until the slot closes. The slot closes when a later block or draw
+appears, when quad 3 of the block arrives, or at the end of the tile.
 
 The merge into the open slot is done even when stage 3 must stall for a full final register.
 Without that, a warp waiting for its open slot would block the segment that closes the slot.
+
+Mixed flag
+~~~~~~~~~~
+
+The flag of a mixed quad travels with the quad from the writer to its slot. The writer works it
+out beside the rank key and stores it in bit 124 of the record, in place of the input's reserved
+bit, which is not sent on. It computes the flag for the input register and for the first skid
+entry apart and picks one like the beat, so the compares of draw IDs start from registers and
+not from the skid select. The gather carries record bit 124 through its crossbar to its lane like
+any other record bit.
+
+The compactor takes bit 124 of each lane's record into vectors of its own, one bit a lane, beside
+the lane words (``u_group_mixed``, ``u_stage1_mixed`` and ``u_stage2_mixed``), which load with
+the lane registers next to them. Stage 1 counts a mixed lane as not full, and stage 2 places the
+flag in bit 94 of the lane's fine image. A coarse image keeps bit 94 at 0. The lane words keep
+their 102 bits and their order, and no other vector changes width either, because release 1.2 is
+an ECO on the routed 1.1 block and a wider lane word would rename the registers of every later
+lane (finding E2 of the design review).
 
 End of a tile
 ~~~~~~~~~~~~~
@@ -206,6 +229,8 @@ register                bits    flops/gate  enable
 ======================  ======  ==========  ===================================
 group register          824     16          a group is accepted
 stage 1, stage 2 lanes  816     16          the stage loads
+mixed flags of group,   3 x 8   8           as the lanes beside them
+stage 1 and stage 2
 stage 3 rank slots      864     16          stage 2 moves on
 warp register           768     16          stage 2 moves, merges or closes
 final register          795     16          a warp arrives or merges

@@ -17,12 +17,17 @@ configuration beat, short tiles are padded with empty quads, and a reset drops t
 and every tile still inside together with the draw-state table and ``draw_base``. For each tile it
 finds the draw of every quad (its lowest covered pixel), forms the rank key, drops empty quads and
 quads of ``draw_base - 1``, forms fine and coarse slots, sorts them by rank and lowest quad index
-and cuts them into warps. ``out_state`` is the table entry as it stood when the tile began.
+and cuts them into warps. Mixed quads get slot bit 94 and stay out of coarse slots. ``out_state``
+is the table entry as it stood when the tile began.
 
-Its own checks run with ``python3 -m unittest discover -s model``. They cover the example of the
+Its own checks run with ``python3 -m unittest discover -s model``. They cover the warp example of the
 interface page, empty tiles, the lowest-pixel rule, warp cutting, partly covered quads of a coarse
-draw, 65-beat bursts, a packet inside a tile and a reset in mid-tile. One test runs the example with
-one slot a warp and expects the example check to object, so a wrong setting is seen to fail.
+draw, 65-beat bursts, a packet inside a tile and a reset in mid-tile. For mixed quads they
+cover every pair of covered pixels, uncovered pixels of other draws, the reserved bits, and the
+interface page's mixed-quad example alone in its block, beside three plain full quads and twice
+in one block. One test runs the interface page's warp example with one slot a warp, and another
+lets mixed quads merge like plain ones. Both expect their check to object, so a wrong setting is
+seen to fail.
 
 ``python3 model/vbs_model.py tests/cases/NAME.txt`` recomputes the warps of a case file and
 compares them with the stored ones (exit 1 on any difference). ``--print`` lists the warps and
@@ -33,9 +38,9 @@ generator.
 Case files
 ----------
 
-A case file is text, one record a line. The bench reads it from ``tests/cases/TEST.txt``, or
-``tests/cases/TEST_SEED.txt`` when ``+seed`` is given. Input records are carried out in order.
-Warp records follow them.
+A case file is text, one record a line. The bench reads it from ``DIR/TEST.txt``, or
+``DIR/TEST_SEED.txt`` when ``+seed`` is given, where ``DIR`` is ``+cases`` (``tests/cases`` by
+default). Input records are carried out in order. Warp records follow them.
 
 ======  ==================================  =====================================================
 record  fields                              meaning
@@ -55,6 +60,9 @@ D       cycles                              Idle cycles.
 Y       mode a b [clock]                    How dispatch drives ``out_ready`` from now on. With
                                             clock 1 the block moves to test-mode capture, with
                                             clock 0 back to functional mode.
+S       tile figure                         The tiles from model tile number tile to the end of
+                                            the run form a section, whose tile rate the bench
+                                            prints as ``FIGURE figure``.
 W       segment tile warp last draw state   One expected warp, with its 768-bit data in hex.
         data
 ======  ==================================  =====================================================
@@ -175,20 +183,39 @@ test=table             one word loading draws 8 to 11 with draw 8      ``out_sta
                        and a ``draw_base`` change, tile N+1, with      in tile N+1
                        ``out_ready`` low for 900 cycles from just
                        after tile N
-test=ready_random      8 tiles with ``out_ready`` random at 15, 30,    no warp lost or sent twice, warps held while    R5, back-pressure
-                       50 and 85 percent, alternating every cycle,     not taken
-                       and one-cycle pulses, with input gaps
-test=coarse            coarse draws with partly covered quads in       merged coverage, triangle of pixel 0 of each    R6
+test=ready_random      8 tiles with ``out_ready`` random at 15, 30,    no warp lost or sent twice, warps held while    R5, E1,
+                       50 and 85 percent, alternating every cycle,     not taken, mixed flags under back-pressure      back-pressure
+                       and one-cycle pulses, with input gaps. Then 4
+                       back-to-back tiles whose edge quads carry two
+                       draws, with ``out_ready`` random at 50 and 20
+                       percent and alternating
+test=coarse            coarse draws with partly covered quads in       merged coverage, triangle of pixel 0 of each    R6, E1, S1
                        every position of a block, one merged quad,     merged quad, fine slots for partial quads in
-                       two coarse draws in one block, rasterized       quad order
-                       coarse draws with edge quads
-test=reset             resets of 4 cycles in mid-tile with a beat on   the tile in progress and tiles in flight lost,  R7, test mode
+                       two coarse draws in one block, rasterized       quad order. The mixed flag, mixed quads kept
+                       coarse draws with edge quads. Then mixed        out of coarse slots, open coarse slots with
+                       quads: the interface page's mixed-quad example  mixed quads on either side of the group
+                       alone in a block, beside three plain full       boundary, no flag from uncovered pixels,
+                       quads and twice in a block, a coarse block cut  single pixels or bit 124, and
+                       by a group boundary in six patterns, every      ``FIGURE mixed_tile_cycles``
+                       pair of covered pixels in a fine and a coarse
+                       draw, a tile with input bit 124 set in every
+                       quad, mixed quads in a short tile and in a
+                       tile that a packet ends, and a mixed quad of a
+                       dropped draw. Last, 16 back-to-back tiles of
+                       mostly coarse draws in aligned groups, with
+                       about a quarter of the quads mixed and
+                       ``out_ready`` high
+test=reset             resets of 4 cycles in mid-tile with a beat on   the tile in progress and tiles in flight lost,  R7, E1, test mode
                        offer, in mid-sort, in mid-gather with the      table and ``draw_base`` cleared, a beat taken
                        output stalled, and twice while the table is    in the first cycle ``in_ready`` rises, the
                        cleared, then packets first after reset. Then   warp stream in test-mode capture, where only
                        test-mode capture from ``scan_clk``: three      ``scan_clk`` may clock the block, and a reset
-                       tiles with a reset in mid-tile, and one more    through the bypass
-                       tile back in functional mode
+                       tiles with a reset in mid-tile, and one more    through the bypass. Mixed quads lost in flight
+                       tile back in functional mode. Last, resets      and flagged again after the reset
+                       with tiles of mixed quads in flight, in
+                       mid-tile and with warps held at the output,
+                       each followed by a beat taken in the first
+                       cycle that ``in_ready`` is high
 test=tile_length       63-, 1- and 17-beat tiles, 65-beat bursts, a    padding, tile ends, and a reset at each of the  R8
                        64-beat tile without ``in_last``, a packet      64 beat positions with the rest of the tile
                        with ``in_last`` in mid-tile, then a reset at   sent as a short tile
@@ -199,9 +226,9 @@ test=window            ``draw_base`` 1020 and 1021 with draws          ranks acr
                        draws, empty tiles, a tile of only dropped
                        quads, packets with unknown opcodes and
                        stray bits
-test=random +seed=1    about 25 seeded random tiles mixing all of        everything above, with resets at random         all
-and +seed=2            the above: random packets, ``draw_base``,       points, compared as prefixes
-                       ``out_ready`` modes, input gaps, short and
+test=random +seed=1    about 25 seeded random tiles mixing all of      everything above but mixed quads, which these   all
+and +seed=2            the above: random packets, ``draw_base``,       streams do not hold, with resets at random
+                       ``out_ready`` modes, input gaps, short and      points, compared as prefixes
                        long tiles, packets in mid-tile and up to
                        three resets
 =====================  ==============================================  ==============================================  ===================
@@ -227,6 +254,11 @@ count too. The specification's limit is 128.
 
 ``FIGURE conflict_tile_cycles`` (``test=conflicts``) is measured as ``tile_cycles`` on the run with
 bank conflicts.
+
+``FIGURE mixed_tile_cycles`` (``test=coarse``) is measured as ``tile_cycles`` on the last 16 tiles
+of the run, which the S record marks, with four of them again left out as fill. About a quarter
+of their covered quads are mixed and most of their draws are coarse, so it shows the cost of the
+fine slots that mixed quads add. It has no limit of its own and is read beside ``tile_cycles``.
 
 No bank conflicts in the workload
 ---------------------------------
