@@ -124,3 +124,44 @@ eco-registers-test: $(ECO_SRC)/.done $(ECO_START).v | $(LIB_LISTS)
 	  echo "eco_cones.py: exit $$rc on the widened lane word, where a stop on the register list is wanted" >&2; \
 	  tail -n 5 $(ECO_WIDEN_DIR)/cones.log >&2; exit 1; \
 	fi
+
+# The project's own checks on the ECO layout, as on release 1.1's
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_SIM_DIR   := $(ECO_DIR)/sim
+eco_check_env  = LIB_LIST=$(LIBS)/SS.list SDC_FILES="$(SDC_FUNC)" LAYOUT_DIR=$(ECO_CHECK_DIR)
+
+.PHONY: eco-check-clock eco-check-trunk eco-check-cells eco-check-final eco-check-ir eco-scan-shift eco-reset-x
+eco-check-clock: $(ECO_LAYOUT)/eco1.odb $(ECO_LAYOUT)/eco1.spef | $(LIB_LISTS)
+	mkdir -p $(ECO_CHECK_DIR)
+	$(eco_check_env) CLOCK_DB=$< CLOCK_SPEF=$(ECO_LAYOUT)/eco1.spef CLOCK_REPORT=$(ECO_CHECK_DIR)/clock.rpt \
+	  $(call layout,scripts/clock_skew.tcl) > $(ECO_CHECK_DIR)/clock.log 2>&1 \
+	  || { tail -n 20 $(ECO_CHECK_DIR)/clock.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(ECO_CHECK_DIR)/clock.rpt
+
+eco-check-trunk: $(ECO_LAYOUT)/eco1.def
+	python3 scripts/trunk_layers.py $<
+
+eco-check-cells: $(ECO_LAYOUT)/final.v
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/cell_report.py $< -o $(ECO_CHECK_DIR)/cells_final.txt --max-placed $(PLACED_CELL_TARGET) \
+	  || { grep -E "^(cells|placed_cells|slvt_pct) " $(ECO_CHECK_DIR)/cells_final.txt; exit 1; }
+	grep -E "^(cells|placed_cells|physical_cells|slvt_pct) " $(ECO_CHECK_DIR)/cells_final.txt
+
+eco-check-final: $(ECO_LAYOUT)/final.def
+	CHECK_DEF=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $<.check 2>&1 \
+	  || { grep -E "FAIL|Error" $<.check; exit 1; }
+	grep -E "^(PASS|FAIL)|check_floorplan" $<.check
+
+# Drop on the routed ECO layout, whose cell power includes the tree
+eco-check-ir: $(ECO_LAYOUT)/eco1.odb | $(LIB_LISTS)
+	mkdir -p $(ECO_CHECK_DIR)
+	$(eco_check_env) IR_DB=$< IR_REPORT=$(ECO_CHECK_DIR)/ir.rpt \
+	  $(call layout,scripts/ir_drop.tcl) > $(ECO_CHECK_DIR)/ir.log 2>&1 \
+	  || { tail -n 20 $(ECO_CHECK_DIR)/ir.log; exit 1; }
+	cat $(ECO_CHECK_DIR)/ir.rpt
+
+eco-scan-shift: $(ECO_LAYOUT)/final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$< SIM_DIR=$(ECO_SIM_DIR)
+
+eco-reset-x: $(ECO_LAYOUT)/final.v $(ECO_SRC)/.done
+	$(MAKE) --no-print-directory reset-x NETLIST=$< SIM_DIR=$(ECO_SIM_DIR) SIM_RTL="$(ECO_RTL)" SIM_BENCH=$(ECO_SRC)/tb/busselton_vbs_tb.sv

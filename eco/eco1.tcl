@@ -43,6 +43,7 @@ proc net_members {} {
     return $members
 }
 
+set touched_nets [dict create]
 proc reroute_changed {before} {
     set count 0
     dict for {name pins} [net_members] {
@@ -54,6 +55,7 @@ proc reroute_changed {before} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        dict set ::touched_nets $name 1
         incr count
     }
     return $count
@@ -79,12 +81,14 @@ proc route_round {label} {
     return $spef
 }
 
-# Only new and resized cells may move when the repairs are legalized
+# Legalizing the repairs: cells that a repair neither added, sized nor moved
+# are locked, so that the legalizer moves only those
 proc legalize_repairs {masters} {
     set locked {}
     dict for {name master} $masters {
         set inst [$::block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $master 0]
+                && [$inst getLocation] eq [lindex $master 1]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -100,10 +104,15 @@ proc placed_masters {} {
     set masters [dict create]
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set masters [$inst getName] [[$inst getMaster] getName]
+            dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         }
     }
     return $masters
+}
+
+set start_names [dict create]
+foreach inst [$block getInsts] {
+    dict set start_names [$inst getName] 1
 }
 
 # The patch, globally routed
@@ -115,31 +124,8 @@ puts "eco1 patch: [reroute_changed $members_before] nets to route"
 global_route -end_incremental -congestion_report_file $layout_dir/reports/eco1_congestion.rpt
 write_verilog $layout_dir/eco1_patch.v
 
-# Repair on global routes first, as the release's route stage does, so that
-# the detailed router runs once for most of the change. Setup is repaired with
-# the extraction's usual loss of 6 ps on top of the margin.
-# In these passes only the change's own cells and the cells that drive it may be
-# resized, so that the release's paths, which meet timing on extracted wires,
-# are left to the rounds below.
-set drivers_of_new_loads [dict create]
-foreach inst $added_cells {
-    if {[catch {$inst getName}]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-            dict set drivers_of_new_loads [[[$net getFirstOutput] getInst] getName] 1
-        }
-    }
-}
-set kept_before [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]] && ![dict exists $drivers_of_new_loads [$inst getName]]} {
-        dict set kept_before [$inst getName] [$inst isDoNotTouch]
-        $inst setDoNotTouch 1
-    }
-}
+# Repair on global routes first, so that the detailed router runs once for
+# most of the change.
 for {set pass 1} {$pass <= $eco1_global_passes} {incr pass} {
     estimate_parasitics -global_routing
     report_corners eco1_global_$pass
@@ -149,7 +135,7 @@ for {set pass 1} {$pass <= $eco1_global_passes} {incr pass} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $eco1_slew_margin_pct
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin [expr {$eco1_setup_margin_ps + $eco1_extraction_loss_ps}] -skip_buffer_removal
+    repair_timing -setup -setup_margin [expr {$eco1_setup_margin_ps + $eco1_extraction_loss_ps}] {*}$eco1_setup_options
     repair_hold $eco1_hold_margin_ps $eco1_hold_buffer_percent
     legalize_repairs $masters
     puts "eco1 global pass $pass: [reroute_changed $members_before] nets to route"
@@ -157,19 +143,16 @@ for {set pass 1} {$pass <= $eco1_global_passes} {incr pass} {
 }
 estimate_parasitics -global_routing
 report_corners eco1_global
-dict for {name kept} $kept_before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setDoNotTouch $kept
-    }
-}
 
 global_route -start_incremental
 set spef [route_round patch]
 write_db $layout_dir/eco1_patch.odb
 
 # Misses on the extracted wires, repaired in rounds as in the release's ECO
-# stage but to the margins of this change
+# stage. Repairs aim at the margins of this change, with the extraction's loss
+# on top for setup, since they work on estimates for the nets they change. A
+# miss is counted against the ECO's targets, +10 ps of setup and +5 ps of hold;
+# the release's own paths read +12.7 ps on these wires.
 proc electrical_misses {} {
     unset_case_analysis [get_ports scan_en]
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -184,7 +167,13 @@ while {1} {
     set hold [worst_slack -min -corner $hold_corner]
     set electrical [electrical_misses]
     puts [format "eco1 after round %d: setup %.1f ps, hold %.1f ps, electrical %d" $round $setup $hold $electrical]
-    if {$setup >= $eco1_setup_margin_ps && $hold >= $eco1_hold_margin_ps && $electrical == 0} {
+    if {$electrical > 0} {
+        unset_case_analysis [get_ports scan_en]
+        report_check_types -max_slew -max_capacitance -max_fanout -violators \
+            > $layout_dir/reports/eco1_electrical_$round.rpt
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    if {$setup >= $eco1_setup_target_ps && $hold >= $eco1_hold_margin_ps && $electrical == 0} {
         break
     }
     if {$round == $eco1_rounds} {
@@ -203,8 +192,19 @@ while {1} {
         repair_design -slew_margin $eco1_slew_margin_pct
         set_case_analysis 0 [get_ports scan_en]
     }
-    repair_timing -setup -setup_margin $eco1_setup_margin_ps -skip_buffer_removal
-    repair_hold $eco1_hold_margin_ps $eco1_hold_buffer_percent
+    # Setup and hold are repaired only where they miss: on routed wires a setup
+    # repair that aimed at its margin from +21.8 ps left -169.8 ps (run e1)
+    if {$setup < $eco1_setup_target_ps} {
+        repair_timing -setup -setup_margin [expr {$eco1_setup_margin_ps + $eco1_extraction_loss_ps}] {*}$eco1_setup_options
+    }
+    if {$hold < $eco1_hold_margin_ps} {
+        repair_hold $eco1_hold_margin_ps $eco1_hold_buffer_percent
+
+        # the delay cells of hold repair are weak, and their slew is repaired too
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin $eco1_slew_margin_pct
+        set_case_analysis 0 [get_ports scan_en]
+    }
     legalize_repairs $masters
     puts "eco1 round $round: [reroute_changed $members_before] nets to route"
     set spef [route_round $round]
@@ -213,6 +213,13 @@ file copy -force $spef $layout_dir/eco1.spef
 report_corners eco1
 puts "eco1 electrical misses: [electrical_misses]"
 
+set added_file [open $layout_dir/reports/eco1_added.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_names [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+        puts $added_file "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $added_file
 write_db $layout_dir/eco1.odb
 write_def $layout_dir/eco1.def
 write_verilog $layout_dir/eco1.v

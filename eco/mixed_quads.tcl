@@ -84,7 +84,7 @@ proc net_of {name} {
             set net [new_net "eco1_[regsub -all {[^A-Za-z0-9_]} [lindex $pin 1] _]"]
         } elseif {$kind eq "const"} {
             set tie [new_inst [expr {[lindex $pin 1] eq "1'b1" ? $::tie_high : $::tie_low}] "eco1_tie_[incr inverter_count]"]
-            set net [new_net "eco1_tie_$inverter_count"]
+            set net [new_net "eco1_tie_${inverter_count}_out"]
             [$tie findITerm [expr {[lindex $pin 1] eq "1'b1" ? "H" : "L"}]] connect $net
         } else {
             set net [routed_pin_net $pin]
@@ -92,7 +92,7 @@ proc net_of {name} {
                 set key [$net getName]
                 if {![dict exists $inverted_nets $key]} {
                     set inverter [new_inst $::eco_inverter "eco1_inv_[incr inverter_count]"]
-                    set output [new_net "eco1_inv_$inverter_count"]
+                    set output [new_net "eco1_inv_${inverter_count}_out"]
                     [$inverter findITerm A] connect $net
                     [$inverter findITerm Y] connect $output
                     dict set inverted_nets $key $output
@@ -101,7 +101,7 @@ proc net_of {name} {
             }
         }
     } else {
-        set net [new_net "eco1_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+        set net [new_net "eco1_net[regsub -all {[^A-Za-z0-9_]} $name _]"]
     }
     dict set eco_nets $name $net
     return $net
@@ -323,6 +323,8 @@ set new_names [dict create]
 foreach inst $added_cells {
     dict set new_names [$inst getName] 1
 }
+# A new cell belongs between the drivers of its inputs and the loads of its
+# outputs; the other loads of a net it reads say nothing about its place.
 proc neighbours {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -330,12 +332,19 @@ proc neighbours {inst} {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
             continue
         }
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend found [$driver getInst]
+            }
+            continue
+        }
         set members [$net getITerms]
         if {[llength $members] > $::placement_net_limit} {
             continue
         }
         foreach member $members {
-            if {[$member getInst] ne $inst} {
+            if {[$member getInst] ne $inst && [$member isInputSignal]} {
                 lappend found [$member getInst]
             }
         }
@@ -716,6 +725,14 @@ for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
 }
 note "registers moved between chains: $moved"
 note "chain lengths after: [lmap members $chains {llength $members}]"
+
+# Chain report of the ECO layout, in the release's form
+set chain_report [open $layout_dir/reports/scan_chains.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    puts $chain_report "chain $chain  [llength $members] flops  [[lindex $members 0] getName] .. [[lindex $members end] getName]"
+}
+close $chain_report
 note "cells swept after the chains: [sweep]"
 
 # Gate copies and anything the chains moved into place

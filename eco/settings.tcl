@@ -4,7 +4,9 @@
 set eco_inverter INVx1_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
-set eco_gate_cell ICGx2_ASAP7_75t_SL
+# one size above the release's table for eight registers: ICGx2 read 47.7 ps at
+# the eight mixed flags of the group register once routed
+set eco_gate_cell ICGx3_ASAP7_75t_SL
 
 # Start places from the connected cells; nets wider than the limit, such as
 # selects and enables, say little about where a cell belongs
@@ -17,7 +19,8 @@ set scan_chains 16
 
 # Repair on the extracted wires, with margins above the ECO's targets of +10 ps
 # setup and +5 ps hold, because extraction read up to 6 ps worse than the
-# estimates on the release layout
+# estimates on the release layout; misses count against the targets
+set eco1_setup_target_ps 10
 set eco1_setup_margin_ps 16
 set eco1_hold_margin_ps 5
 set eco1_slew_margin_pct 10
@@ -38,3 +41,9 @@ set eco_clock_slew_ps 40.0
 # and only from a driver this close; else it gets a gate copy or register
 # buffer of its own on the nearest leaf net that meets both conditions
 set eco_clock_join_um 12.0
+
+# Setup repair leaves the clock tree alone, which its last gasp would touch.
+# Held to the cells of failing paths (-few_cells), to start cells in place, or
+# without rebuilding logic (-skip_remap), it left the change's paths hundreds
+# of picoseconds short (run e1).
+set eco1_setup_options {-skip_buffer_removal -skip_last_gasp}

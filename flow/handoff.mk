@@ -1,5 +1,8 @@
 # Hand-off views of the routed block and the checks of them, included by flow/flow.mk
 
+# Release 1.2 hands off the ECO's layout; HANDOFF_LAYOUT=build/layout gives
+# the views of release 1.1
+HANDOFF_LAYOUT  ?= $(BUILD)/eco/layout
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 VIEWS_DIR       := $(BUILD)/views
@@ -11,17 +14,17 @@ HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) $(HANDO
 VIEWS_THREADS   ?= 2
 
 # Copies of the final stage
-$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # ASAP7 has a single set of extraction rules, so this one SPEF serves the SS,
 # TT and FF models and any corner of the top.
-$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.spef
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_LAYOUT)/final.spef
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -33,11 +36,11 @@ $(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.spef
 # between SS and FF, so each corner has its own copy.
 # $(call handoff_sdc_rule,CORNER)
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(TOP)_%_$(1).sdc: constraints/%.sdc $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+$(HANDOFF_DIR)/$(TOP)_%_$(1).sdc: constraints/%.sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef \
         scripts/handoff_sdc.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
 	LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list HANDOFF_FROM=$$< HANDOFF_SDC=$$@ \
-	  HANDOFF_NETLIST=$(LAYOUT_DIR)/final.v HANDOFF_SPEF=$(LAYOUT_DIR)/final.spef \
+	  HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v HANDOFF_SPEF=$(HANDOFF_LAYOUT)/final.spef \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/handoff_sdc.tcl \
 	  > $(VIEWS_DIR)/sdc_$$*_$(1).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/sdc_$$*_$(1).log; exit 1; }
 	grep "^reference" $(VIEWS_DIR)/sdc_$$*_$(1).log
@@ -45,7 +48,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
 # Abstract
-$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
 	$(layout_env) ABSTRACT_LEF=$@ $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/abstract.tcl)) \
 	  > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/abstract.log; exit 1; }
@@ -59,7 +62,7 @@ $(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v "set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.raw.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/model.sdc \
+$(VIEWS_DIR)/$(TOP)_%.raw.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
         scripts/timing_model.tcl | $(LIB_LISTS)
 	$(layout_env) LIB_LIST=$(LIBS)/$*.list MODEL_LIBRARY=$(TOP)_$* MODEL_SDC=$(VIEWS_DIR)/model.sdc MODEL_RAW=$@ \
 	  $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/timing_model.tcl)) > $(VIEWS_DIR)/model_$*.log 2>&1 \
@@ -67,10 +70,10 @@ $(VIEWS_DIR)/$(TOP)_%.raw.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef 
 
 # The flat block's arrivals come from OpenSTA, which the sign-off runs: on the
 # reset synchronizer's path to in_ready the router's timer read 12 ps less.
-$(VIEWS_DIR)/figures_%.txt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/model.sdc \
+$(VIEWS_DIR)/figures_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
         scripts/model_figures.tcl | $(LIB_LISTS)
 	LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$*.list FIGURES_SDC=$(VIEWS_DIR)/model.sdc FIGURES_NETLIST=$< \
-	  FIGURES_SPEF=$(LAYOUT_DIR)/final.spef FIGURES_OUT=$@ \
+	  FIGURES_SPEF=$(HANDOFF_LAYOUT)/final.spef FIGURES_OUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/model_figures.tcl \
 	  > $(VIEWS_DIR)/figures_$*.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/figures_$*.log; exit 1; }
 
@@ -91,14 +94,14 @@ handoff: $(HANDOFF_FILES)
 
 # Abstract against the routed DEF, and the check's test on a spoiled copy
 .PHONY: check-abstract check-abstract-test
-check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LAYOUT)/final.def
 	mkdir -p $(HANDOFF_CHECKS)
 	python3 scripts/check_abstract.py $^ --macro $(TOP) -o $(HANDOFF_CHECKS)/abstract.txt
 
-check-abstract-test: $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+check-abstract-test: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LAYOUT)/final.def
 	mkdir -p $(VIEWS_DIR)
 	python3 tests/cases/spoil_abstract.py $< $(VIEWS_DIR)/spoiled.lef
-	@if python3 scripts/check_abstract.py $(VIEWS_DIR)/spoiled.lef $(LAYOUT_DIR)/final.def --macro $(TOP) \
+	@if python3 scripts/check_abstract.py $(VIEWS_DIR)/spoiled.lef $(HANDOFF_LAYOUT)/final.def --macro $(TOP) \
 	     -o $(VIEWS_DIR)/spoiled_abstract.txt > /dev/null; then \
 	  echo "check_abstract.py passed a spoiled abstract" >&2; exit 1; \
 	fi
@@ -118,18 +121,18 @@ SDC_POINTS    := $(foreach mode,$(SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS)
 
 # $(call sdc_slack,CORNER,SDC,REPORT,MORE_ENV)
 sdc_slack = LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list SLACK_SDC=$(2) SLACK_REPORT=$(3) $(4) \
-  SLACK_NETLIST=$(LAYOUT_DIR)/final.v SLACK_SPEF=$(LAYOUT_DIR)/final.spef \
+  SLACK_NETLIST=$(HANDOFF_LAYOUT)/final.v SLACK_SPEF=$(HANDOFF_LAYOUT)/final.spef \
   $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/sdc_slack.tcl > $(3:.txt=.log) 2>&1
 
 # $(call sdc_slack_rules,CORNER)
 define sdc_slack_rules
-$(SDC_CHECK_DIR)/project_%_$(1).txt: constraints/%.sdc $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+$(SDC_CHECK_DIR)/project_%_$(1).txt: constraints/%.sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef \
         scripts/sdc_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(SDC_CHECK_DIR)
 	$$(call sdc_slack,$(1),$$<,$$@,SLACK_TREE_BUILT=1) || { tail -n 20 $$(@:.txt=.log); exit 1; }
 
-$(SDC_CHECK_DIR)/handoff_%_$(1).txt: $(HANDOFF_DIR)/$(TOP)_%_$(1).sdc $(LAYOUT_DIR)/final.v \
-        $(LAYOUT_DIR)/final.spef scripts/sdc_slack.tcl | $(LIB_LISTS)
+$(SDC_CHECK_DIR)/handoff_%_$(1).txt: $(HANDOFF_DIR)/$(TOP)_%_$(1).sdc $(HANDOFF_LAYOUT)/final.v \
+        $(HANDOFF_LAYOUT)/final.spef scripts/sdc_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(SDC_CHECK_DIR)
 	$$(call sdc_slack,$(1),$$<,$$@) || { tail -n 20 $$(@:.txt=.log); exit 1; }
 endef
@@ -202,7 +205,7 @@ MODEL_TOP          := $(VIEWS_DIR)/model_top.v
 MODEL_TOP_SDC      := $(VIEWS_DIR)/model_top.sdc
 slack_env = LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list SLACK_REPORT=$(2)
 
-$(MODEL_TOP) $(MODEL_TOP_SDC) &: $(LAYOUT_DIR)/final.v $(SDC_FUNC) scripts/model_top.py
+$(MODEL_TOP) $(MODEL_TOP_SDC) &: $(HANDOFF_LAYOUT)/final.v $(SDC_FUNC) scripts/model_top.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/model_top.py $< --module $(TOP) --sdc $(SDC_FUNC) \
 	  --out-netlist $(MODEL_TOP) --out-sdc $(MODEL_TOP_SDC)
@@ -211,19 +214,19 @@ $(POINT_DIR)/func.sdc: $(SDC_FUNC) scripts/operating_point.py
 	mkdir -p $(POINT_DIR)
 	python3 scripts/operating_point.py $< --load $(POINT_LOAD_FF) --clock-transition $(POINT_CLOCK_PS) -o $@
 
-$(POINT_DIR)/model_top.sdc: $(LAYOUT_DIR)/final.v $(POINT_DIR)/func.sdc scripts/model_top.py
+$(POINT_DIR)/model_top.sdc: $(HANDOFF_LAYOUT)/final.v $(POINT_DIR)/func.sdc scripts/model_top.py
 	python3 scripts/model_top.py $< --module $(TOP) --sdc $(POINT_DIR)/func.sdc --out-sdc $@
 
 # $(call flat_slack,CORNER,SDC,REPORT) and $(call model_slack,CORNER,MODEL,SDC,REPORT)
-flat_slack = $(call slack_env,$(1),$(3)) SLACK_NETLIST=$(LAYOUT_DIR)/final.v SLACK_TOP=$(TOP) SLACK_SDC=$(2) \
-  SLACK_SPEF=$(LAYOUT_DIR)/final.spef $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
+flat_slack = $(call slack_env,$(1),$(3)) SLACK_NETLIST=$(HANDOFF_LAYOUT)/final.v SLACK_TOP=$(TOP) SLACK_SDC=$(2) \
+  SLACK_SPEF=$(HANDOFF_LAYOUT)/final.spef $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
   scripts/port_slack.tcl > $(3:.txt=.log) 2>&1 || { tail -n 20 $(3:.txt=.log); exit 1; }
 model_slack = $(call slack_env,$(1),$(4)) SLACK_MODEL=$(2) SLACK_MODEL_LEF=$(HANDOFF_DIR)/$(TOP).lef \
   SLACK_NETLIST=$(MODEL_TOP) SLACK_TOP=model_top SLACK_SDC=$(3) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/port_slack.tcl > $(4:.txt=.log) 2>&1 \
   || { tail -n 20 $(4:.txt=.log); exit 1; }
 
-$(VIEWS_DIR)/slack_flat_%.txt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(SDC_FUNC) scripts/port_slack.tcl | $(LIB_LISTS)
+$(VIEWS_DIR)/slack_flat_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(SDC_FUNC) scripts/port_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(VIEWS_DIR)
 	$(call flat_slack,$*,$(SDC_FUNC),$@)
 
@@ -231,7 +234,7 @@ $(VIEWS_DIR)/slack_model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP
         scripts/port_slack.tcl | $(LIB_LISTS)
 	$(call model_slack,$*,$<,$(MODEL_TOP_SDC),$@)
 
-$(POINT_DIR)/slack_flat_%.txt: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(POINT_DIR)/func.sdc \
+$(POINT_DIR)/slack_flat_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(POINT_DIR)/func.sdc \
         scripts/port_slack.tcl | $(LIB_LISTS)
 	$(call flat_slack,$*,$(POINT_DIR)/func.sdc,$@)
 

@@ -93,6 +93,19 @@ layout_checks_lane() {
     check-handoff-sdc check-handoff-sdc-test
 }
 
+# Release 1.2: the mixed-quad ECO on the routed 1.1 block, through its routing,
+# and the bench of the changed design
+eco_lane() {
+  step eco_registers_test make eco-registers-test
+  step eco_layout make eco1-final
+  step eco_signoff_bench signoff run signoff/busselton_vbs_eco1.toml --only lock,design,bench -j 2 \
+    --out build/signoff/ci_eco_bench
+  step eco_equivalence make eco-equiv
+  step eco_final_layout_check make eco-check-final
+  gate_step eco_cells make own-check OWN_CHECK=eco-check-cells
+  step eco_scan_shift make eco-scan-shift
+}
+
 # Libraries, which the sign-off configuration names
 step libraries make libs
 
@@ -109,7 +122,7 @@ done
 # The checks of the layout share its build folder. Once it is built they only
 # read it, and run side by side. If it failed, every make would try to build it
 # again, so they run one after another.
-layout_lanes=(layout_signoff_lane constraints_lane simulation_lane layout_checks_lane)
+layout_lanes=(layout_signoff_lane constraints_lane simulation_lane layout_checks_lane eco_lane)
 if grep -q "^PASS" "$logs/layout.result"; then
   for lane in "${layout_lanes[@]}"; do
     "$lane" &

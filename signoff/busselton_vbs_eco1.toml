@@ -17,8 +17,122 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco1_*", "*_eco1_copy*"]
-reason = "cells of the mixed-quad logic and the clock-gate copies of its registers"
+# written from the ECO stage's list of the cells it removed (reports/eco1_removed.txt)
+except = [
+  "_075087_",
+  "_076564_",
+  "_078550_",
+  "_079188_",
+  "_079190_",
+  "_079217_",
+  "_079233_",
+  "_079244_",
+  "_079249_",
+  "_079250_",
+  "_079253_",
+  "_083527_",
+  "_083782_",
+  "_083910_",
+  "_086488_",
+  "_098781_",
+  "_098976_",
+  "_099169_",
+  "_099526_",
+  "_109925_",
+  "_109927_",
+  "_109934_",
+  "_109937_",
+  "_109959_",
+  "_110171_",
+  "_110520_",
+  "_118142_",
+  "_118147_",
+  "_118149_",
+  "_118151_",
+  "_118153_",
+  "_118174_",
+  "_119060_",
+  "_119062_",
+  "_121642_",
+  "_121770_",
+  "_121898_",
+  "_122026_",
+  "hold118777",
+  "hold118778",
+  "hold119057",
+  "hold119058",
+  "hold119952",
+  "hold119953",
+  "hold120048",
+  "hold120049",
+  "hold120355",
+  "hold120697",
+  "hold120704",
+  "hold130655",
+  "hold130737",
+  "hold131079",
+  "hold131426",
+  "hold131615",
+  "input74125",
+  "input74156",
+  "input74332",
+  "load_slew76157",
+  "rebuffer104965",
+  "rebuffer105733",
+  "rebuffer105812",
+  "rebuffer105813",
+  "rebuffer105968",
+  "rebuffer105973",
+  "rebuffer106027",
+  "rebuffer106028",
+  "rebuffer106029",
+  "rebuffer106030",
+  "rebuffer107573",
+  "rebuffer108032",
+  "rebuffer108038",
+  "rebuffer114709",
+  "rebuffer114710",
+  "rebuffer116053",
+  "rebuffer116054",
+  "rebuffer11812",
+  "rebuffer12092",
+  "rebuffer127671",
+  "rebuffer127672",
+  "rebuffer24606",
+  "rebuffer26426",
+  "rebuffer26621",
+  "rebuffer26622",
+  "rebuffer26985",
+  "rebuffer27580",
+  "rebuffer3792",
+  "rebuffer56518",
+  "rebuffer64890",
+  "rebuffer64892",
+  "rebuffer68180",
+  "rebuffer78770",
+  "rebuffer78771",
+  "rebuffer78898",
+  "rebuffer86105",
+  "rebuffer96686",
+  "rebuffer96687",
+  "rebuffer96946",
+  "remap111846",
+  "remap114005",
+  "remap129695",
+  "u_writer.u_input.chunk*stored*124*",
+  "u_writer.u_input.chunk*stored*252*",
+  "u_writer.u_input.chunk*stored*380*",
+  "u_writer.u_input.chunk*stored*508*",
+  "u_writer.u_skid_first.chunk*stored*124*",
+  "u_writer.u_skid_first.chunk*stored*252*",
+  "u_writer.u_skid_first.chunk*stored*380*",
+  "u_writer.u_skid_first.chunk*stored*508*",
+  "u_writer.u_skid_second.chunk*stored*124*",
+  "u_writer.u_skid_second.chunk*stored*252*",
+  "u_writer.u_skid_second.chunk*stored*380*",
+  "u_writer.u_skid_second.chunk*stored*508*"
+]
+reason = "cells of the logic that the mixed-quad change replaces: the old cones of the changed registers and the writer's input and skid registers of reserved bit 124"
 
 [[mode]]
 name = "func"
@@ -69,6 +183,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# bits 127:124 of an input quad are reserved and ignored; the change stores its
+# flag in record bit 124 in place of the input's, so nothing reads in_data[124+128j]
+[[allow]]
+what = "unread_input"
+names = ["in_data[124]", "in_data[252]", "in_data[380]", "in_data[508]"]
+reason = "reserved input bits, ignored as the interface states; the record keeps the mixed flag in bit 124"
 
 [[crossing]]
 scheme = "reset"
