@@ -491,3 +491,13 @@ written by the sign-off command, not by hand.
      - 0
      - SIGNOFF PASS, 29 checks passed, nothing open; record within 2% of ``signoff.csv``
      - :doc:`r13_signoff`
+   * - e1
+     - the commit of its record
+     - mixed-quad ECO on the routed 1.1 block, through routing and repair; partial sign-off
+     - +15.6 (ECO stage's extraction)
+     - 0
+     - +7.0 at FF (ECO stage's extraction)
+     - none
+     - 0
+     - slack, electrical, structure and equiv passed; frozen placement fails (1,677 start cells moved), listed; 2,504 cells added
+     - :doc:`e1_mixed_quads`

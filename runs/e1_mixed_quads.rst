@@ -1,0 +1,128 @@
+Run e1: the mixed-quad ECO on the routed block of release 1.1
+==============================================================
+
+Release 1.2 adds the mixed flag of slot bit 94 (see the interface notes, section Mixed quads) as
+a functional ECO on release 1.1's routed database, whose final DEF the build still writes
+byte-identical to run r13's (md5 d5072ffde8700a3ac3c0bd4d66d4a7da). The change's RTL, model and
+testbench are ``eco/mixed_quads.patch``; ``make eco1-final`` applies it to a copy, synthesizes
+the copy with the 1.1 settings, checks the registers that differ, adds the new logic to the
+routed block and writes the ECO's final layout. The figures below come from the ECO stage and
+own checks on the working tree of this record's commit, and from partial sign-off runs
+(``--only``) of ``busselton_vbs_eco1`` on that build.
+
+Registers that differ
+---------------------
+
+``scripts/eco_cones.py`` compares the two synthesized netlists by register name, and the stage
+stops unless the list equals ``eco/registers.expected``: 60 registers added (the eight capture
+registers of read-data bit 60 of the high-half record macros, 16 of record bit 124 in the
+gather's lane and output registers, the 24 flags of ``u_group_mixed``, ``u_stage1_mixed`` and
+``u_stage2_mixed``, and 9 of slot bit 94 of the rank slots, with 3 clock gates), 12 removed (the
+writer's input and skid registers of reserved bit 124) and 117 changed (the eight record-write
+registers of bit 124, 93 stage-2 registers of the compactor's merge logic, and the 16 bit-94
+registers of the warp and final registers, which 1.1 kept holding 0). No existing vector
+changed width. ``make eco-registers-test`` applies a patch that puts the flag into the 102-bit
+lane word, and the check stops on it.
+
+A register counts as changed where random simulation gives its inputs other values in the new
+netlist than in the old, or where they depend on a new register. A first rule, which also
+counted registers whose inputs depended on other old registers, flagged selects and open-slot
+bits that synthesis had merely rebuilt, and its list moved with every resynthesis.
+
+Trial cone extraction
+---------------------
+
+========================================================================  ========================
+cones taken from the new netlist down to                                  cells to add
+========================================================================  ========================
+registers, ports and macro pins                                           2,855
+and the D nets of unchanged registers                                     2,178
+and routed nets of the same value (3,072 random words)                    1,107 and 145 inverters
+the same, with the same start points required                             1,156 and 142 inverters
+and the change folded into 10 routed nets (rectification)                 586 and 98 inverters
+the released patch, whose writer compares before the skid select          854 and 159 inverters
+========================================================================  ========================
+
+Without the start-point rule, eqcheck found the copied logic wrong at a compactor register, where
+a routed net with the same 3,072 random values depended on other inputs. Rectification finds new
+nets that are a routed net with the change folded in (the compactor's full flags of each lane
+with the mixed flag), moves that routed net's loads to the new net, and keeps the routed rank
+logic behind it; each such move is kept only where the random words show more changed
+registers right and none of the others wrong. The final proof (below) checks the result.
+
+The first RTL computed the flag from the skid's output select, so its compares started about
+580 ps into the cycle, and the writer's record-write registers of bit 124 stayed the worst
+paths of the block (+6.8 ps after three rounds of repair). The patch now computes the flag for
+the input register and the first skid entry apart and picks it like the beat, for 268 more
+cells.
+
+Clocks and scan
+---------------
+
+New registers join a clock net of registers of the same name stem, within 12 um of its gate or
+buffer, with room in the release tree's load table and at most 40 ps on the release's extracted
+wires; else they get a gate copy (ICGx3) or register buffer on the nearest leaf net that meets
+the same rules. 25 copies were added. Joining nets by count alone gave 47.9 to 96 ps at the
+capture registers and some gates once routed; ICGx2 copies read 47.7 ps. Each new register goes
+behind the nearest flop of the nearest chain (lengths then 1,367 to 1,390), and 215 registers then
+moved between neighbouring strips to 8 chains of 1,375 and 8 of 1,376. The new chain report is
+``build/eco/layout/reports/scan_chains.rpt``.
+
+Repair
+------
+
+The stage repairs on global routes first (two passes of slew and setup repair to 22 ps and hold
+repair to 5 ps), routes, and then repairs on extracted wires only what misses. It fails unless
+setup is at least +10 ps, hold +5 ps and nothing breaks a slew or capacitance limit.
+
+=====================  ===========  ==========  =============
+point                  setup (SS)   hold (FF)   electrical
+=====================  ===========  ==========  =============
+patch, global routes   -707.7       -8.1        not counted
+after two passes       +19.8        +6.8        not counted
+routed, extracted      +21.8        +7.0        27
+round 1 (slew)         -6.7         +7.0        0
+round 2 (setup)        +15.6        +7.0        0
+=====================  ===========  ==========  =============
+
+Tried and dropped, each in one run of this stage: start cells held by dont_touch, by locking or by
+taking back their sizes and places after each repair, setup repair of failing paths alone
+(``-few_cells``), and setup repair without rebuilding logic (``-skip_remap``). Each left the
+change's paths between 250 and 2,800 ps short. A setup repair in the rounds that aimed at its
+margin from +21.8 ps left -169.8 ps once routed, so the rounds repair setup only under the target.
+The repair leaves the clock tree alone (``-skip_last_gasp``).
+
+Before and after
+----------------
+
+==================================  =====================  ======================
+figure                              release 1.1 (r13)      release 1.2 (e1)
+==================================  =====================  ======================
+cells added                         -                      2,504
+cells removed                       -                      114 (112 replaced)
+start cells moved                   -                      1,677
+start cells resized                 -                      9,192 (8,226 in place)
+placed standard cells               119,649                122,039
+scan chains                         1,372 to 1,373 flops   1,375 to 1,376 flops
+setup, ECO stage's extraction       +12.7                  +15.6
+hold, ECO stage's extraction        +7.1                   +7.0
+clock insertion, skew, slew         353.1, 49.8, 40.9      353.8, 50.0, 42.4
+IR drop, own script                 0.91% / 1.00% (cts)    0.95% / 0.97% (routed)
+==================================  =====================  ======================
+
+The sign-off's slack, electrical, structure and equiv checks of ``busselton_vbs_eco1`` passed on
+this build. Its frozen check fails on placement: the repair moved 1,677 start cells and rebuilt
+2, which ``signoff/pending`` lists with the goals ``cells_moved`` and ``cells_added`` (2,504
+against 2,500). Of the cells added, 956 are the change's logic, registers and clock-gate copies
+and 1,548 the repair's (890 slew buffers, 369 rebuilt gates, 265 hold cells, 24 wire buffers).
+
+Equivalence: ``make eco-equiv`` proves the synthesis of the patched RTL against the patched RTL
+and the ECO's netlist against that synthesis, with clock gates read as enables (``tools/``); the
+sign-off's equiv check proved the ECO's netlist against the resynthesized one. Own checks on the
+ECO layout: ``eco-check-final``, ``eco-check-trunk``, ``eco-check-clock``, ``eco-check-ir``,
+``eco-scan-shift`` and ``eco-reset-x`` passed; ``eco-check-cells`` misses at 122,039 placed
+cells, as listed.
+
+Not done in this run: the whole sign-off of either configuration, the ``--release`` runs, the
+hand-off views of the ECO layout and their checks, and a layout picture with the ECO's cells
+marked.

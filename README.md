@@ -51,6 +51,17 @@ path are estimates, because the macro views are typical-only.
 
 ## Status
 
+Release 1.2, the mixed flag of slot bit 94 (see `doc/interface.rst`, section Mixed quads), is
+built as a functional ECO on the routed block of release 1.1 and is not signed off yet. Run e1
+(`runs/e1_mixed_quads.rst`) made the ECO layout from this README's commit: the stage closed at
++15.6 ps of setup and +7.0 ps of hold on its extraction with no slew or capacitance miss, the
+sign-off's slack, electrical, structure and equiv checks of `busselton_vbs_eco1` passed, and
+the own checks passed on the ECO layout but the listed cell count. Open for 1.2, in
+`signoff/pending`: the `[frozen]` placement check and the goals `cells_moved` (1,677 start cells
+moved by the repair, against 0) and `cells_added` (2,504 against 2,500), and the placed cells of
+the ECO layout (122,039). Not run yet: the whole sign-off of both configurations from a clean
+checkout with `--record`, the `--release` runs, and the hand-off views of the ECO layout.
+
 Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
 rebuilt, levels, faults and record not applicable), and `runs/signoff.csv` was committed from it.
@@ -95,11 +106,14 @@ record is the r11 section of `runs/r10_closure.rst`.
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this section. Its RTL, constraints, flow and checks are
-those of 210057f, on which runs r13 and r14 were made; the commits after 210057f change only
-documents, run records, pictures and `runs/signoff.csv`. To rebuild it, check out the release
-commit and run `make signoff SIGNOFF_ARGS=--release`, which compares its figures with that
-commit's `runs/signoff.csv`.
+Release 1.1 is commit cf185bf. Its RTL, constraints, flow and checks are those of 210057f, on
+which runs r13 and r14 were made; the commits between them change only documents, run records,
+pictures and `runs/signoff.csv`. Commit 5478964 then named the equivalence chain and the
+floorplan check's start limit once each in the Makefile and the check script, with no change of
+behaviour: `make equiv`, `equiv-test`, `check-floorplan` and `check-floorplan-test` passed after
+it, the check still failed the 64.1% copy, and CI on 5478964 passed as on cf185bf. To rebuild
+release 1.1, check out cf185bf and run `make signoff SIGNOFF_ARGS=--release`, which compares its
+figures with that commit's `runs/signoff.csv`.
 
 Against release 1.0 it changes:
 
@@ -126,6 +140,21 @@ Together these took the routed block from 17,719.8 to 16,152.0 um2 and from 258.
 (logic 33.1 to 31.2 mW), with setup at +22.1 ps and hold at +6.6 ps in sign-off; the placed cells
 went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recovery.rst` and
 `runs/g12_xp_cells.rst`). Release 1.0 is rebuilt from f220581 as its section says.
+
+## Release 1.2
+
+Release 1.2 adds the mixed flag: a fine slot whose quad's covered pixels carry more than one
+draw ID sets slot bit 94, and such a quad never merges into a coarse slot. It is made as a
+functional ECO on release 1.1's routed database, which `make` still builds byte-identical to run
+r13's. The RTL, model and testbench change is `eco/mixed_quads.patch`, which `make eco1-final`
+applies to a copy under `build/eco`; the copy is synthesized with the 1.1 settings, the
+registers that differ are checked against `eco/registers.expected`, and `eco/eco1.tcl` adds the
+new logic, its clocks and scan links to the routed block, routes and repairs it
+(`runs/e1_mixed_quads.rst`). Its sign-off configuration is `signoff/busselton_vbs_eco1.toml`.
+The review of release 1.1 (G1 to G6 in `doc/design_review.rst`) brought plain hand-off SDCs, one
+for each mode and corner, with a check against the project's, and the findings on the scripts,
+the floorplan test and the small picture. `make handoff` now builds the views from the ECO
+layout (`HANDOFF_LAYOUT=build/layout` gives those of 1.1). Release 1.2 has no release commit yet.
 
 ## Building
 
