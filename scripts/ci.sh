@@ -54,6 +54,9 @@ gate_step() {
 function_lane() {
   step signoff_function signoff run signoff/busselton_vbs.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci_function
+  step eco_sources make eco-src
+  step eco_signoff_bench signoff run signoff/busselton_vbs_eco1.toml --only lock,design,bench -j 2 \
+    --out build/signoff/ci_eco_bench
 }
 
 own_tests_lane() {
@@ -72,6 +75,7 @@ constraints_lane() {
   step early_signoff signoff run signoff/busselton_vbs.toml --early build/layout/place.def --out build/signoff/ci_early
   step equivalence make equiv NETLIST=build/layout/final.v EQUIV_DIR=build/equiv_final
   step equivalence_test make equiv-test
+  step eco_registers_test make eco-registers-test
 }
 
 simulation_lane() {
@@ -89,17 +93,15 @@ layout_checks_lane() {
   gate_step clock_tree make own-check OWN_CHECK=check-clock
   step clock_tree_test make check-clock-test
   step ir_drop make check-ir check-ir-test
-  step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test \
-    check-handoff-sdc check-handoff-sdc-test
 }
 
 # Release 1.2: the mixed-quad ECO on the routed 1.1 block, through its routing,
 # and the bench of the changed design
 eco_lane() {
-  step eco_registers_test make eco-registers-test
   step eco_layout make eco1-final
-  step eco_signoff_bench signoff run signoff/busselton_vbs_eco1.toml --only lock,design,bench -j 2 \
-    --out build/signoff/ci_eco_bench
+  # the hand-off views come from the ECO layout, so they wait for it here
+  step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test \
+    check-handoff-sdc check-handoff-sdc-test
   step eco_equivalence make eco-equiv
   step eco_final_layout_check make eco-check-final
   gate_step eco_cells make own-check OWN_CHECK=eco-check-cells

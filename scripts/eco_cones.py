@@ -394,6 +394,19 @@ def main():
     with open(f"{args.out}/registers.txt", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # The ECO goes on only with exactly the expected registers
+    with open(args.expected) as handle:
+        expected = [line.split("#")[0].strip() for line in handle]
+    expected = sorted(line for line in expected if line)
+    if sorted(lines) != expected:
+        for line in sorted(set(lines) - set(expected)):
+            print(f"UNEXPECTED  {line}")
+        for line in sorted(set(expected) - set(lines)):
+            print(f"MISSING     {line}")
+        print(f"FAIL  the registers that differ are not those of {args.expected}")
+        return 1
+    print(f"PASS  the registers that differ are exactly those of {args.expected}")
+
     # A new clock gate whose clock, enable and test pins are those of an unchanged gate is
     # not copied: its registers go on that gate's copies in the layout.
     gate_pins = {}
@@ -632,17 +645,6 @@ def main():
           f"outputs changed: {len(ports)}; cone cells to copy: {len(cells)}, "
           f"inverters on routed nets: {inverters}")
 
-    with open(args.expected) as handle:
-        expected = [line.split("#")[0].strip() for line in handle]
-    expected = sorted(line for line in expected if line)
-    if sorted(lines) != expected:
-        for line in sorted(set(lines) - set(expected)):
-            print(f"UNEXPECTED  {line}")
-        for line in sorted(set(expected) - set(lines)):
-            print(f"MISSING     {line}")
-        print(f"FAIL  the registers that differ are not those of {args.expected}")
-        return 1
-    print(f"PASS  the registers that differ are exactly those of {args.expected}")
     return 0
 
 
