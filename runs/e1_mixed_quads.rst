@@ -88,7 +88,11 @@ round 2 (setup)        +15.6        +7.0        0
 Tried and dropped, each in one run of this stage: start cells held by dont_touch, by locking or by
 taking back their sizes and places after each repair, setup repair of failing paths alone
 (``-few_cells``), and setup repair without rebuilding logic (``-skip_remap``). Each left the
-change's paths between 250 and 2,800 ps short. A setup repair in the rounds that aimed at its
+change's paths between 250 and 2,800 ps short. Repairs that size cells only to their own
+footprint and move none closed at +17.7 ps but still moved 1,669 start cells, because the
+legalizer shifts the neighbours of new buffers; with every start cell of unchanged width locked
+as well, the rounds ran away to -387.7 ps. No setting found here keeps every start cell in
+place and meets the timing targets. A setup repair in the rounds that aimed at its
 margin from +21.8 ps left -169.8 ps once routed, so the rounds repair setup only under the target.
 The repair leaves the clock tree alone (``-skip_last_gasp``).
 
