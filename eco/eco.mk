@@ -165,3 +165,14 @@ eco-scan-shift: $(ECO_LAYOUT)/final.v
 
 eco-reset-x: $(ECO_LAYOUT)/final.v $(ECO_SRC)/.done
 	$(MAKE) --no-print-directory reset-x NETLIST=$< SIM_DIR=$(ECO_SIM_DIR) SIM_RTL="$(ECO_RTL)" SIM_BENCH=$(ECO_SRC)/tb/busselton_vbs_tb.sv
+
+# Picture of the routed ECO layout, wires left out, with the cells that the
+# stage added marked in red
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco1.odb scripts/layout_picture.tcl scripts/mark_picture.py
+	LAYOUT_DEF=$< LAYOUT_PNG=$(ECO_LAYOUT)/plain.png LAYOUT_WIDTH_PX=1000 LAYOUT_ROUTING=0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	$(PYTHON_EXE) scripts/mark_picture.py $(ECO_LAYOUT)/plain.png $< $(ECO_LAYOUT)/reports/eco1_added.txt -o $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.png

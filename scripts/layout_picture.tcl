@@ -32,22 +32,6 @@ if {[info exists ::env(LAYOUT_ROUTING)] && !$::env(LAYOUT_ROUTING)} {
     }
 }
 
-# LAYOUT_MARK names a file whose lines start with instance names, which are
-# drawn highlighted, such as the cells that an ECO added
-if {[info exists ::env(LAYOUT_MARK)] && $::env(LAYOUT_MARK) ne ""} {
-    set mark_file [open $::env(LAYOUT_MARK)]
-    set marked 0
-    foreach line [split [read $mark_file] "\n"] {
-        set name [lindex $line 0]
-        if {$name ne "" && [[ord::get_db_block] findInst $name] ne "NULL"} {
-            select -type Inst -name $name -highlight 0
-            incr marked
-        }
-    }
-    close $mark_file
-    puts "marked $marked instances"
-}
-
 # Microns a pixel, 0.1 unless a width in pixels is asked for
 set resolution 0.1
 if {[info exists ::env(LAYOUT_WIDTH_PX)]} {
