@@ -127,6 +127,9 @@ ECO layout: ``eco-check-final``, ``eco-check-trunk``, ``eco-check-clock``, ``eco
 ``eco-scan-shift`` and ``eco-reset-x`` passed; ``eco-check-cells`` misses at 122,039 placed
 cells, as listed.
 
-Not done in this run: the whole sign-off of either configuration, the ``--release`` runs, the
-hand-off views of the ECO layout and their checks, and a layout picture with the ECO's cells
-marked.
+The picture ``doc/images/busselton_vbs_eco1_routed.png`` (``make eco-picture``) shows the routed
+ECO layout without wires and the 2,504 added cells in red: the writer's compares at the west
+edge, the gather's bit along the middle and the compactor's flags in the east.
+
+Not done in this run: the whole sign-off of either configuration, the ``--release`` runs, and
+the hand-off views of the ECO layout and their checks.

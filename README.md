@@ -15,7 +15,9 @@ west edge, the warp output on the east edge and clock, reset, test and scan pins
 edge. The tie trees of the constant macro pins (304 cells) are too small to show at this scale.
 The routed 1.1 layout is in `doc/images/busselton_vbs_routed_1_1.png` (run r13's layout,
 `scripts/layout_picture.tcl` on its final DEF), and that of release 1.0 in
-`doc/images/busselton_vbs_routed.png` (run r08).
+`doc/images/busselton_vbs_routed.png` (run r08). The ECO layout of release 1.2 is in
+`doc/images/busselton_vbs_eco1_routed.png` (run e1, `make eco-picture`), with the cells that the
+ECO added in red.
 
 ## Targets
 
