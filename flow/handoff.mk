@@ -1,8 +1,9 @@
 # Hand-off views of the routed block and the checks of them, included by flow/flow.mk
 
-# Release 1.2 hands off the ECO's layout; HANDOFF_LAYOUT=build/layout gives
-# the views of release 1.1
-HANDOFF_LAYOUT  ?= $(BUILD)/eco/layout
+# The views of release 1.1's layout; HANDOFF_LAYOUT=build/eco/layout gives
+# those of the ECO's layout, whose timing models do not yet pass their check
+# (run e1)
+HANDOFF_LAYOUT  ?= $(LAYOUT_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 VIEWS_DIR       := $(BUILD)/views

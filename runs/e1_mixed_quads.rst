@@ -131,5 +131,11 @@ The picture ``doc/images/busselton_vbs_eco1_routed.png`` (``make eco-picture``) 
 ECO layout without wires and the 2,504 added cells in red: the writer's compares at the west
 edge, the gather's bit along the middle and the compactor's flags in the east.
 
-Not done in this run: the whole sign-off of either configuration, the ``--release`` runs, and
-the hand-off views of the ECO layout and their checks.
+The hand-off views built from the ECO layout (``make handoff HANDOFF_LAYOUT=build/eco/layout``,
+in the CI run on 7c4b6fb) stopped in ``scripts/finish_model.py``: at 21 output ports
+(``out_data[618]``, ``[367]``, ``[359]``, ``[353]``, ``[338]`` and others) the timing writer's
+clock-to-output arcs differ from the flat block's arrivals by 10 to 30 ps, against the check's
+20 ps, where release 1.1's layout passes. The cause is not found; ``make handoff`` keeps the
+1.1 views until it is.
+
+Not done in this run: the whole sign-off of either configuration and the ``--release`` runs.

@@ -155,8 +155,10 @@ new logic, its clocks and scan links to the routed block, routes and repairs it
 (`runs/e1_mixed_quads.rst`). Its sign-off configuration is `signoff/busselton_vbs_eco1.toml`.
 The review of release 1.1 (G1 to G6 in `doc/design_review.rst`) brought plain hand-off SDCs, one
 for each mode and corner, with a check against the project's, and the findings on the scripts,
-the floorplan test and the small picture. `make handoff` now builds the views from the ECO
-layout (`HANDOFF_LAYOUT=build/layout` gives those of 1.1). Release 1.2 has no release commit yet.
+the floorplan test and the small picture. `make handoff` still builds the views of the 1.1
+layout: built from the ECO layout (`HANDOFF_LAYOUT=build/eco/layout`), the timing models'
+check stops on 21 output ports whose clock-to-output arcs read 10 to 30 ps below the flat
+block's arrivals, which is open. Release 1.2 has no release commit yet.
 
 ## Building
 
