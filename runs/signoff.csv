@@ -15,3 +15,20 @@ busselton_vbs,setup_slack_ns,0.02211
 busselton_vbs,synth_cells,73550
 busselton_vbs,timed_endpoints,96869
 busselton_vbs,wire_length_um,791341
+busselton_vbs_eco1,bench_conflict_tile_cycles,206
+busselton_vbs_eco1,bench_first_warp_cycles,108
+busselton_vbs_eco1,bench_mixed_tile_cycles,92
+busselton_vbs_eco1,bench_tile_cycles,91
+busselton_vbs_eco1,cell_area_um2,16425.7
+busselton_vbs_eco1,core_area_um2,31933.1
+busselton_vbs_eco1,die_area_um2,32757.8
+busselton_vbs_eco1,excepted_endpoints,54
+busselton_vbs_eco1,exceptions,10
+busselton_vbs_eco1,hold_slack_ns,0.006531
+busselton_vbs_eco1,max_delays_ns,10.714
+busselton_vbs_eco1,period_ns,0.714
+busselton_vbs_eco1,power_mw,257.501
+busselton_vbs_eco1,setup_slack_ns,0.024948
+busselton_vbs_eco1,synth_cells,74594
+busselton_vbs_eco1,timed_endpoints,97091
+busselton_vbs_eco1,wire_length_um,820277
