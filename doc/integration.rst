@@ -271,3 +271,26 @@ The 1.1 layout above is signed off by run r13, ``make signoff SIGNOFF_ARGS=--rec
 clean checkout of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
 Its views pass ``check-abstract`` and ``check-models`` at both operating points (CI on the same
 commit).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the mixed flag in slot bit 94 (see :doc:`interface`, section Mixed quads) as a
+functional ECO on the 1.1 layout. Outline, pins, pin order, macros and the clock tree above the
+gates are those of 1.1, so the abstract and the floorplan facts above hold. The views in
+``build/handoff/`` are still those of the 1.1 layout: built from the ECO layout, the timing
+models missed their check at 21 output ports (run e1), which is open. The ECO layout's own
+sign-off figures by corner, from run e1 (``busselton_vbs_eco1``, not signed off):
+
+=============================================  ========  ========  ========
+figure (ps)                                    SS        TT        FF
+=============================================  ========  ========  ========
+func setup slack                               24.9      123.1     162.6
+func and shift hold slack                      18.2      11.5      6.5
+shift setup slack                              4,567.1   4,703.2   4,778.9
+mean clock arrival, func                       305.1     239.5     205.0
+=============================================  ========  ========  ========
+
+Against the routed 1.1 database the ECO added 2,504 cells, removed 114, resized 9,192 and moved
+1,677, and rerouted 19,320 nets (the ``[frozen]`` figures of run e1). Ports, pins, pin order and
+outline are unchanged; the moved cells are an open item of the ECO.

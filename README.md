@@ -27,42 +27,50 @@ of 210057f, except where a row names another run. Flow slacks are from the stage
 build. Slacks are at SS with the derates unless a corner is named. Figures that rest on an SRAM
 path are estimates, because the macro views are typical-only.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) |
-|---|---|---|---|
-| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 |
-| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 |
-| setup slack, func, SS | 0 ps; 1.1: at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off |
-| hold slack, func and shift, FF | 0 ps; 1.1: at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off |
-| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off |
-| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps |
-| design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) |
-| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) |
-| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) |
-| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) |
-| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um |
-| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage |
-| die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 |
-| placed standard cells | 1.1 target: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) |
-| cell area (`cell_area_um2`) | 1.1 goal: at most 16,500 um2 | 17,719.8 | 16,152.0 |
-| power on the workload (`power_mw`) | 1.1 goal: not above 258.9 mW | 258.9 (logic 33.1) | 256.9 (logic 31.2; SRAMs 225.7) |
-| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% |
-| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% |
-| router violations | 0 | 0 | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` in CI on 210057f) |
+| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 ECO (e1, 5cfcb16) |
+|---|---|---|---|---|
+| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 91 (mixed share run: 92) |
+| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 108 |
+| setup slack, func, SS | 0 ps; 1.1: at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | +15.6 ECO stage; +24.9 sign-off |
+| hold slack, func and shift, FF | 0 ps; 1.1: at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.0 ECO stage; +6.5 sign-off |
+| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | met, slack 42 of 42 |
+| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13 |
+| design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 |
+| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 353.8 ps (own script) |
+| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 50.0 ps (own script) |
+| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 42.4 ps clock pins, 41.3 ps tree cells (own script) |
+| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,448.1 um |
+| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% (sign-off); 0.95% and 0.97% own script, routed |
+| die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 | 32,757.8 |
+| placed standard cells | 1.1 target: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 122,039, missed, listed open (`eco1_placed_cells`) |
+| cell area (`cell_area_um2`) | 1.1 goal: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,425.7 |
+| power on the workload (`power_mw`) | 1.1 goal: not above 258.9 mW | 258.9 (logic 33.1) | 256.9 (logic 31.2; SRAMs 225.7) | 257.5 |
+| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.5% |
+| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 80.0% |
+| router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | ECO netlist proved against the patched RTL through its synthesis (`make eco-equiv`); sign-off equiv passed, rtl open (see Status) |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` in CI on 210057f) | open: the ECO layout's models miss their check at 21 ports (`eco1_views`) |
 
 ## Status
 
 Release 1.2, the mixed flag of slot bit 94 (see `doc/interface.rst`, section Mixed quads), is
 built as a functional ECO on the routed block of release 1.1 and is not signed off yet. Run e1
-(`runs/e1_mixed_quads.rst`) made the ECO layout from this README's commit: the stage closed at
-+15.6 ps of setup and +7.0 ps of hold on its extraction with no slew or capacitance miss, the
-sign-off's slack, electrical, structure and equiv checks of `busselton_vbs_eco1` passed, and
-the own checks passed on the ECO layout but the listed cell count. Open for 1.2, in
-`signoff/pending`: the `[frozen]` placement check and the goals `cells_moved` (1,677 start cells
-moved by the repair, against 0) and `cells_added` (2,504 against 2,500), and the placed cells of
-the ECO layout (122,039). Not run yet: the whole sign-off of both configurations from a clean
-checkout with `--record`, the `--release` runs, and the hand-off views of the ECO layout.
+(`runs/e1_mixed_quads.rst`) is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+5cfcb16, alone on the machine: `busselton_vbs` ended in SIGNOFF PASS with 28 checks passed and
+the figures of r13; `busselton_vbs_eco1` ended in SIGNOFF FAIL with 26 checks passed, failed
+only `rtl`, and open `frozen` and `goals`, as listed. The `rtl` check found slot 0 of the rank
+slots different through three constant registers that synthesis drops; they are now listed
+under `[[retimed]]` (806e9b5) and that check alone was run again on the same build
+(`runs/e1_mixed_quads.rst` gives its verdict). `runs/signoff.csv` holds both names' rows from e1.
+The ECO's sign-off figures: setup +24.9 ps at SS, hold +6.5 ps at FF, 16,425.7 um2 and
+257.5 mW (both within the 1.1 goals), tile rate 91 and first-warp latency 108 cycles. The own
+checks of both layouts passed but the listed cell counts.
+
+Open for 1.2, in `signoff/pending` with their causes: the `[frozen]` placement check and the
+goals `cells_moved` (1,677 start cells moved by the ECO's repair, against 0) and `cells_added`
+(2,504 against 2,500); the placed cells of the ECO layout (122,039); and the hand-off timing
+models of the ECO layout (`eco1_views`). Not run yet: the `--release` runs of both
+configurations.
 
 Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
@@ -200,7 +208,7 @@ when the content of their inputs changes.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases and spoiled inputs of the own checks |
 | `constraints/` | SDC for the func and shift modes |
