@@ -170,7 +170,8 @@ added and 1,677 moved as above) and ran both configurations, then the own checks
 The three registers that the ``rtl`` check missed hold constant selects of lane 0's first rank,
 which synthesis drops as it does in release 1.1; from a free start the checker then finds the
 rank slots they feed different. eqcheck proves the ECO netlist equal to the patched RTL, so they
-are listed under ``[[retimed]]`` (806e9b5), and the ``rtl`` check alone was run again on the
-same build with its own output folder.
+are listed under ``[[retimed]]`` (806e9b5). The ``rtl`` check alone, run again on the same build
+with its own output folder, passed: ``PASS rtl``, with a note that 249 of 70,540 compare points
+rest on 20,000 random cycles.
 
 Not done: the ``--release`` runs of both configurations.

@@ -60,11 +60,13 @@ built as a functional ECO on the routed block of release 1.1 and is not signed o
 the figures of r13; `busselton_vbs_eco1` ended in SIGNOFF FAIL with 26 checks passed, failed
 only `rtl`, and open `frozen` and `goals`, as listed. The `rtl` check found slot 0 of the rank
 slots different through three constant registers that synthesis drops; they are now listed
-under `[[retimed]]` (806e9b5) and that check alone was run again on the same build
-(`runs/e1_mixed_quads.rst` gives its verdict). `runs/signoff.csv` holds both names' rows from e1.
+under `[[retimed]]` (806e9b5), and that check alone, run again on the same build, passed (249
+of 70,540 points rest on its random runs). `runs/signoff.csv` holds both names' rows from e1.
 The ECO's sign-off figures: setup +24.9 ps at SS, hold +6.5 ps at FF, 16,425.7 um2 and
 257.5 mW (both within the 1.1 goals), tile rate 91 and first-warp latency 108 cycles. The own
-checks of both layouts passed but the listed cell counts.
+checks of both layouts passed but the listed cell counts. CI (`.ci/run` on a clean clone of
+806e9b5, empty HOME) passed 34 steps with the two listed cell counts open, in 1,224 s; the later
+commits change only documents.
 
 Open for 1.2, in `signoff/pending` with their causes: the `[frozen]` placement check and the
 goals `cells_moved` (1,677 start cells moved by the ECO's repair, against 0) and `cells_added`
