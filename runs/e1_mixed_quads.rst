@@ -43,7 +43,7 @@ and the change folded into 10 routed nets (rectification)                 586 an
 the released patch, whose writer compares before the skid select          854 and 159 inverters
 ========================================================================  ========================
 
-Without the start-point rule, eqcheck found the copied logic wrong at a compactor register, where
+Without the start-point rule, the equivalence proof found the copied logic wrong at a compactor register, where
 a routed net with the same 3,072 random values depended on other inputs. Rectification finds new
 nets that are a routed net with the change folded in (the compactor's full flags of each lane
 with the mixed flag), moves that routed net's loads to the new net, and keeps the routed rank
@@ -169,7 +169,7 @@ added and 1,677 moved as above) and ran both configurations, then the own checks
 
 The three registers that the ``rtl`` check missed hold constant selects of lane 0's first rank,
 which synthesis drops as it does in release 1.1; from a free start the checker then finds the
-rank slots they feed different. eqcheck proves the ECO netlist equal to the patched RTL, so they
+rank slots they feed different. The equivalence proof shows the ECO netlist equal to the patched RTL, so they
 are listed under ``[[retimed]]`` (806e9b5). The ``rtl`` check alone, run again on the same build
 with its own output folder, passed: ``PASS rtl``, with a note that 249 of 70,540 compare points
 rest on 20,000 random cycles.

@@ -193,7 +193,7 @@ reason = "reserved input bits, ignored as the interface states; the record keeps
 
 # The selects of lane 0's first rank are constant from reset on, and synthesis
 # drops them (release 1.1 does too). The checker then takes them as free and
-# finds the rank slots they feed different; eqcheck proves the ECO netlist
+# finds the rank slots they feed different; the project's equivalence proof shows the ECO netlist
 # equal to the patched RTL through its synthesis (make eco-equiv).
 [[retimed]]
 registers = ["u_compactor.stage2_place_a[0][0]", "u_compactor.stage2_place_b[0][0]", "u_compactor.stage2_place_f[0][0]"]
