@@ -43,7 +43,6 @@ proc net_members {} {
     return $members
 }
 
-set touched_nets [dict create]
 proc reroute_changed {before} {
     set count 0
     dict for {name pins} [net_members] {
@@ -55,7 +54,6 @@ proc reroute_changed {before} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        dict set ::touched_nets $name 1
         incr count
     }
     return $count
