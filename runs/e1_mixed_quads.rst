@@ -96,6 +96,20 @@ place and meets the timing targets. A setup repair in the rounds that aimed at i
 margin from +21.8 ps left -169.8 ps once routed, so the rounds repair setup only under the target.
 The repair leaves the clock tree alone (``-skip_last_gasp``).
 
+A later set of trials kept every start cell in place by construction. After each repair the
+stage put moved start cells back and gave each resized one the widest size, in the repair's
+threshold voltage, that still fits before its right-hand neighbour. Only new cells were then
+legalized. One pass on global routes reached +17.7 ps (logic rebuilt in that pass stayed inside
+the new cones, while a second pass rebuilt 89 start cells). Once routed, the block read +22.7 ps
+and +7.0 ps but had 116 slew misses, and each round of repair on the routed block then lost
+setup, to -130 ps after the first. The legalizer put the rounds' new buffers up to 16 um from
+where the repair had placed them (DPL-9537), because no site was free nearer. The same rounds
+with every start cell locked went from +1.2 to -304 ps in three rounds, and locking them during
+the first pass as well left -95 ps before routing. Marking the cells that were sized back as
+dont_touch and repeating each repair left -55 ps. The change's paths need room beside the start
+cells of the writer, which the release layout does not have there, so ``cells_moved`` stays
+open.
+
 Before and after
 ----------------
 
