@@ -49,9 +49,12 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
 # Abstract
+# layout_env points LAYOUT_DIR at release 1.1's layout, so the sessions of the
+# abstract and the models get their database and SPEF by name.
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
-	$(layout_env) ABSTRACT_LEF=$@ $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/abstract.tcl)) \
+	$(layout_env) LAYOUT_DIR=$(VIEWS_DIR) ABSTRACT_DB=$< ABSTRACT_LEF=$@ \
+	  $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/abstract.tcl)) \
 	  > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # Timing models
@@ -65,7 +68,8 @@ $(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
 
 $(VIEWS_DIR)/$(TOP)_%.raw.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
         scripts/timing_model.tcl | $(LIB_LISTS)
-	$(layout_env) LIB_LIST=$(LIBS)/$*.list MODEL_LIBRARY=$(TOP)_$* MODEL_SDC=$(VIEWS_DIR)/model.sdc MODEL_RAW=$@ \
+	$(layout_env) LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$*.list MODEL_DB=$(HANDOFF_LAYOUT)/final.odb \
+	  MODEL_SPEF=$(HANDOFF_LAYOUT)/final.spef MODEL_LIBRARY=$(TOP)_$* MODEL_SDC=$(VIEWS_DIR)/model.sdc MODEL_RAW=$@ \
 	  $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/timing_model.tcl)) > $(VIEWS_DIR)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/model_$*.log; exit 1; }
 

@@ -2,11 +2,13 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 
-if {![info exists ::env(ABSTRACT_LEF)]} {
-    error "ABSTRACT_LEF is not set"
+foreach name {ABSTRACT_DB ABSTRACT_LEF} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
 }
 
 source $flow_dir/settings/final.tcl
 
-read_db $layout_dir/final.odb
+read_db $::env(ABSTRACT_DB)
 write_abstract_lef {*}$abstract_options $::env(ABSTRACT_LEF)
