@@ -1,9 +1,8 @@
 # Hand-off views of the routed block and the checks of them, included by flow/flow.mk
 
-# The views of release 1.1's layout; HANDOFF_LAYOUT=build/eco/layout gives
-# those of the ECO's layout, whose timing models do not yet pass their check
-# (run e1)
-HANDOFF_LAYOUT  ?= $(LAYOUT_DIR)
+# The views of release 1.2's layout, the ECO's; HANDOFF_LAYOUT=build/layout
+# gives those of release 1.1
+HANDOFF_LAYOUT  ?= $(BUILD)/eco/layout
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 VIEWS_DIR       := $(BUILD)/views
@@ -14,18 +13,24 @@ HANDOFF_SDCS    := $(foreach mode,$(SDC_MODES),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 VIEWS_THREADS   ?= 2
 
+# Views of another layout, or of a layout built again, replace every view:
+# the rules below go by dates, and a switch of HANDOFF_LAYOUT alone would
+# leave the other layout's views in place
+$(eval $(call stamp,handoff_layout,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF_LAYOUT)))
+HANDOFF_STAMP := $(STAMPS)/handoff_layout.stamp
+
 # Copies of the final stage
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # ASAP7 has a single set of extraction rules, so this one SPEF serves the SS,
 # TT and FF models and any corner of the top.
-$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_LAYOUT)/final.spef
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -37,7 +42,7 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_LAYOUT)/final.spef
 # between SS and FF, so each corner has its own copy.
 # $(call handoff_sdc_rule,CORNER)
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(TOP)_%_$(1).sdc: constraints/%.sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef \
+$(HANDOFF_DIR)/$(TOP)_%_$(1).sdc: constraints/%.sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.spef \
         scripts/handoff_sdc.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
 	LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list HANDOFF_FROM=$$< HANDOFF_SDC=$$@ \
@@ -51,7 +56,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 # Abstract
 # layout_env points LAYOUT_DIR at release 1.1's layout, so the sessions of the
 # abstract and the models get their database and SPEF by name.
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_STAMP) scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
 	$(layout_env) LAYOUT_DIR=$(VIEWS_DIR) ABSTRACT_DB=$< ABSTRACT_LEF=$@ \
 	  $(let THREADS,$(VIEWS_THREADS),$(call layout,scripts/abstract.tcl)) \
@@ -66,7 +71,7 @@ $(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v "set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.raw.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
+$(VIEWS_DIR)/$(TOP)_%.raw.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
         scripts/timing_model.tcl | $(LIB_LISTS)
 	$(layout_env) LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$*.list MODEL_DB=$(HANDOFF_LAYOUT)/final.odb \
 	  MODEL_SPEF=$(HANDOFF_LAYOUT)/final.spef MODEL_LIBRARY=$(TOP)_$* MODEL_SDC=$(VIEWS_DIR)/model.sdc MODEL_RAW=$@ \
@@ -75,7 +80,7 @@ $(VIEWS_DIR)/$(TOP)_%.raw.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/fin
 
 # The flat block's arrivals come from OpenSTA, which the sign-off runs: on the
 # reset synchronizer's path to in_ready the router's timer read 12 ps less.
-$(VIEWS_DIR)/figures_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
+$(VIEWS_DIR)/figures_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.spef $(VIEWS_DIR)/model.sdc \
         scripts/model_figures.tcl | $(LIB_LISTS)
 	LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$*.list FIGURES_SDC=$(VIEWS_DIR)/model.sdc FIGURES_NETLIST=$< \
 	  FIGURES_SPEF=$(HANDOFF_LAYOUT)/final.spef FIGURES_OUT=$@ \
@@ -131,12 +136,12 @@ sdc_slack = LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list SLACK_SDC=$(2) SL
 
 # $(call sdc_slack_rules,CORNER)
 define sdc_slack_rules
-$(SDC_CHECK_DIR)/project_%_$(1).txt: constraints/%.sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef \
+$(SDC_CHECK_DIR)/project_%_$(1).txt: constraints/%.sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.spef \
         scripts/sdc_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(SDC_CHECK_DIR)
 	$$(call sdc_slack,$(1),$$<,$$@,SLACK_TREE_BUILT=1) || { tail -n 20 $$(@:.txt=.log); exit 1; }
 
-$(SDC_CHECK_DIR)/handoff_%_$(1).txt: $(HANDOFF_DIR)/$(TOP)_%_$(1).sdc $(HANDOFF_LAYOUT)/final.v \
+$(SDC_CHECK_DIR)/handoff_%_$(1).txt: $(HANDOFF_DIR)/$(TOP)_%_$(1).sdc $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) \
         $(HANDOFF_LAYOUT)/final.spef scripts/sdc_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(SDC_CHECK_DIR)
 	$$(call sdc_slack,$(1),$$<,$$@) || { tail -n 20 $$(@:.txt=.log); exit 1; }
@@ -210,7 +215,7 @@ MODEL_TOP          := $(VIEWS_DIR)/model_top.v
 MODEL_TOP_SDC      := $(VIEWS_DIR)/model_top.sdc
 slack_env = LAYOUT_DIR=$(VIEWS_DIR) LIB_LIST=$(LIBS)/$(1).list SLACK_REPORT=$(2)
 
-$(MODEL_TOP) $(MODEL_TOP_SDC) &: $(HANDOFF_LAYOUT)/final.v $(SDC_FUNC) scripts/model_top.py
+$(MODEL_TOP) $(MODEL_TOP_SDC) &: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(SDC_FUNC) scripts/model_top.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/model_top.py $< --module $(TOP) --sdc $(SDC_FUNC) \
 	  --out-netlist $(MODEL_TOP) --out-sdc $(MODEL_TOP_SDC)
@@ -219,7 +224,7 @@ $(POINT_DIR)/func.sdc: $(SDC_FUNC) scripts/operating_point.py
 	mkdir -p $(POINT_DIR)
 	python3 scripts/operating_point.py $< --load $(POINT_LOAD_FF) --clock-transition $(POINT_CLOCK_PS) -o $@
 
-$(POINT_DIR)/model_top.sdc: $(HANDOFF_LAYOUT)/final.v $(POINT_DIR)/func.sdc scripts/model_top.py
+$(POINT_DIR)/model_top.sdc: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(POINT_DIR)/func.sdc scripts/model_top.py
 	python3 scripts/model_top.py $< --module $(TOP) --sdc $(POINT_DIR)/func.sdc --out-sdc $@
 
 # $(call flat_slack,CORNER,SDC,REPORT) and $(call model_slack,CORNER,MODEL,SDC,REPORT)
@@ -231,7 +236,7 @@ model_slack = $(call slack_env,$(1),$(4)) SLACK_MODEL=$(2) SLACK_MODEL_LEF=$(HAN
   $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/port_slack.tcl > $(4:.txt=.log) 2>&1 \
   || { tail -n 20 $(4:.txt=.log); exit 1; }
 
-$(VIEWS_DIR)/slack_flat_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(SDC_FUNC) scripts/port_slack.tcl | $(LIB_LISTS)
+$(VIEWS_DIR)/slack_flat_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.spef $(SDC_FUNC) scripts/port_slack.tcl | $(LIB_LISTS)
 	mkdir -p $(VIEWS_DIR)
 	$(call flat_slack,$*,$(SDC_FUNC),$@)
 
@@ -239,7 +244,7 @@ $(VIEWS_DIR)/slack_model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP
         scripts/port_slack.tcl | $(LIB_LISTS)
 	$(call model_slack,$*,$<,$(MODEL_TOP_SDC),$@)
 
-$(POINT_DIR)/slack_flat_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(POINT_DIR)/func.sdc \
+$(POINT_DIR)/slack_flat_%.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.spef $(POINT_DIR)/func.sdc \
         scripts/port_slack.tcl | $(LIB_LISTS)
 	$(call flat_slack,$*,$(POINT_DIR)/func.sdc,$@)
 

@@ -93,14 +93,14 @@ layout_checks_lane() {
   gate_step clock_tree make own-check OWN_CHECK=check-clock
   step clock_tree_test make check-clock-test
   step ir_drop make check-ir check-ir-test
-  step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test \
-    check-handoff-sdc check-handoff-sdc-test
 }
 
 # Release 1.2: the mixed-quad ECO on the routed 1.1 block, through its routing,
-# and the bench of the changed design
+# its hand-off views and the bench of the changed design
 eco_lane() {
   step eco_layout make eco1-final
+  step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test \
+    check-handoff-sdc check-handoff-sdc-test
   step eco_equivalence make eco-equiv
   step eco_final_layout_check make eco-check-final
   gate_step eco_cells make own-check OWN_CHECK=eco-check-cells
