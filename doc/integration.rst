@@ -277,10 +277,12 @@ Release 1.2
 
 Release 1.2 adds the mixed flag in slot bit 94 (see :doc:`interface`, section Mixed quads) as a
 functional ECO on the 1.1 layout. Outline, pins, pin order, macros and the clock tree above the
-gates are those of 1.1, so the abstract and the floorplan facts above hold. The views in
-``build/handoff/`` are still those of the 1.1 layout: built from the ECO layout, the timing
-models missed their check at 21 output ports (run e1), which is open. The ECO layout's own
-sign-off figures by corner, from run e1 (``busselton_vbs_eco1``, not signed off):
+gates are those of 1.1, so the abstract and the floorplan facts above hold, and the LEF of the
+ECO layout equals that of 1.1. ``make handoff`` builds the views in ``build/handoff/`` from the
+ECO layout (``HANDOFF_LAYOUT=build/layout`` gives those of 1.1). They pass ``check-models``,
+``check-abstract`` and ``check-handoff-sdc`` at both operating points (5615cec and ec76b11). The
+ECO layout's own sign-off figures by corner, from run e1 (``busselton_vbs_eco1``, not signed
+off):
 
 =============================================  ========  ========  ========
 figure (ps)                                    SS        TT        FF
@@ -294,3 +296,24 @@ mean clock arrival, func                       305.1     239.5     205.0
 Against the routed 1.1 database the ECO added 2,504 cells, removed 114, resized 9,192 and moved
 1,677, and rerouted 19,320 nets (the ``[frozen]`` figures of run e1). Ports, pins, pin order and
 outline are unchanged; the moved cells are an open item of the ECO.
+
+The worst port slack of each group on the ECO layout, from the flat block at the constraints'
+point (``build/handoff/checks/model_slack.csv``):
+
+=============================================  ========  ========  ========
+paths (ps)                                     SS        TT        FF
+=============================================  ========  ========  ========
+``in_*`` to the input flops, setup             26.5      160.0     219.7
+``in_*`` to the input flops, hold              72.5      39.3      26.1
+``in_ready`` from its flop, setup              142.1     207.8     253.0
+``in_ready`` from its flop, hold               160.3     113.9     78.4
+``out_ready`` to the output register, setup    43.4      125.2     156.5
+``out_ready`` to the output register, hold     53.7      33.3      26.9
+``out_*`` from the output register, setup      92.7      147.8     185.6
+``out_*`` from the output register, hold       92.3      61.8      36.2
+``rst_n`` to ``out_valid`` and ``in_ready``    111.3     170.1     202.1
+=============================================  ========  ========  ========
+
+The reserved inputs ``in_data[124+128j]`` drive nothing in the ECO layout. The hand-off SDC
+check prints a setup slack of -626.7 ps at SS for them under both SDCs, which is the timer's
+port property only: ``report_checks`` finds no path from them.

@@ -148,9 +148,26 @@ edge, the gather's bit along the middle and the compactor's flags in the east.
 The hand-off views built from the ECO layout (``make handoff HANDOFF_LAYOUT=build/eco/layout``,
 in the CI run on 7c4b6fb) stopped in ``scripts/finish_model.py``: at 21 output ports
 (``out_data[618]``, ``[367]``, ``[359]``, ``[353]``, ``[338]`` and others) the timing writer's
-clock-to-output arcs differ from the flat block's arrivals by 10 to 30 ps, against the check's
-20 ps, where release 1.1's layout passes. The cause is not found; ``make handoff`` keeps the
-1.1 views until it is.
+clock-to-output arcs differed from the flat block's arrivals by 10 to 30 ps, against the check's
+20 ps. The cause was in the make rules. The abstract and model sessions took their database and
+SPEF from ``LAYOUT_DIR``, which always named the 1.1 layout, so the LEF and the three models were
+written from release 1.1 while the flat figures came from the ECO. On ``out_data[367]`` and
+``[359]`` the ECO's hold cells add about 25 ps early, and on ``out_data[618]`` its resized
+buffers take 12.4 ps off. On one layout the router's timer and OpenSTA agree within 0.4 ps:
+
+=================  ======================  ======================
+port, SS           ECO, router / OpenSTA   1.1, router / OpenSTA
+=================  ======================  ======================
+``out_data[618]``  530.6 / 530.9 (max)     543.0 / 543.4
+``out_data[367]``  395.0 / 395.1 (min)     370.0 / 370.1
+``out_data[359]``  401.8 / 401.8 (min)     375.0 / 375.1
+=================  ======================  ======================
+
+Since 5615cec both sessions read ``HANDOFF_LAYOUT``'s database, and since ec76b11 ``make
+handoff`` builds the ECO's views, with a stamp on the layout that renews every view when it
+changes. On the ECO layout the models are within 4.42, 3.33 and 2.80 ps of the flat block at SS,
+TT and FF (20 ps allowed), and ``check-models``, ``check-abstract`` and ``check-handoff-sdc``
+pass, as they still do for the 1.1 layout. The ECO's LEF equals that of 1.1.
 
 Whole sign-off
 --------------
