@@ -107,8 +107,9 @@ where the repair had placed them (DPL-9537), because no site was free nearer. Th
 with every start cell locked went from +1.2 to -304 ps in three rounds, and locking them during
 the first pass as well left -95 ps before routing. Marking the cells that were sized back as
 dont_touch and repeating each repair left -55 ps. The change's paths need room beside the start
-cells of the writer, which the release layout does not have there, so ``cells_moved`` stays
-open.
+cells of the writer, which the release layout does not have there: between 16 and 32 um from
+the west edge and 32 to 96 um up, its cells fill 91 to 92% of the rows (tap cells counted, fill
+not), against 77 to 86% in the 16 um strip beside it. So ``cells_moved`` stays open.
 
 Before and after
 ----------------
