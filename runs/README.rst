@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r13), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (e1 on 5cfcb16, committed in 806e9b5), and is
 written by the sign-off command, not by hand.
 
 .. list-table::

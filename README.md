@@ -210,7 +210,7 @@ when the content of their inputs changes.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases and spoiled inputs of the own checks |
 | `constraints/` | SDC for the func and shift modes |
