@@ -501,3 +501,13 @@ written by the sign-off command, not by hand.
      - 0
      - slack, electrical, structure and equiv passed; frozen placement fails (1,677 start cells moved), listed; 2,504 cells added
      - :doc:`e1_mixed_quads`
+   * - e2
+     - 28c0f90
+     - both configurations with ``--release`` from a clean checkout, own checks of both layouts
+     - +24.9 (ECO sign-off)
+     - 0
+     - +6.5 at FF (ECO sign-off)
+     - none
+     - 0
+     - ``busselton_vbs`` SIGNOFF PASS, 29 checks; ``busselton_vbs_eco1`` SIGNOFF FAIL, 28 passed, frozen placement and goals (listed items)
+     - :doc:`e2_release_runs`

@@ -27,7 +27,7 @@ of 210057f, except where a row names another run. Flow slacks are from the stage
 build. Slacks are at SS with the derates unless a corner is named. Figures that rest on an SRAM
 path are estimates, because the macro views are typical-only.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 ECO (e1, 5cfcb16) |
+| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 ECO (e1 on 5cfcb16, e2 on 28c0f90) |
 |---|---|---|---|---|
 | tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 91 (mixed share run: 92) |
 | first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 108 |
@@ -48,31 +48,31 @@ path are estimates, because the macro views are typical-only.
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.5% |
 | mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 80.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | ECO netlist proved against the patched RTL through its synthesis (`make eco-equiv`); sign-off equiv passed, rtl open (see Status) |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` in CI on 210057f) | open: the ECO layout's models miss their check at 21 ports (`eco1_views`) |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | ECO netlist proved against the patched RTL through its synthesis (`make eco-equiv`); sign-off equiv and rtl passed (e2) |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the ECO layout, ec76b11) |
 
 ## Status
 
 Release 1.2, the mixed flag of slot bit 94 (see `doc/interface.rst`, section Mixed quads), is
-built as a functional ECO on the routed block of release 1.1 and is not signed off yet. Run e1
-(`runs/e1_mixed_quads.rst`) is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-5cfcb16, alone on the machine: `busselton_vbs` ended in SIGNOFF PASS with 28 checks passed and
-the figures of r13; `busselton_vbs_eco1` ended in SIGNOFF FAIL with 26 checks passed, failed
-only `rtl`, and open `frozen` and `goals`, as listed. The `rtl` check found slot 0 of the rank
-slots different through three constant registers that synthesis drops; they are now listed
-under `[[retimed]]` (806e9b5), and that check alone, run again on the same build, passed (249
-of 70,540 points rest on its random runs). `runs/signoff.csv` holds both names' rows from e1.
-The ECO's sign-off figures: setup +24.9 ps at SS, hold +6.5 ps at FF, 16,425.7 um2 and
-257.5 mW (both within the 1.1 goals), tile rate 91 and first-warp latency 108 cycles. The own
-checks of both layouts passed but the listed cell counts. CI (`.ci/run` on a clean clone of
-806e9b5, empty HOME) passed 34 steps with the two listed cell counts open, in 1,224 s; the later
-commits change only documents.
+built as a functional ECO on the routed block of release 1.1 and is not signed off: its
+`[frozen]` placement and two of its own goals miss. Run e2 (`runs/e2_release_runs.rst`) is
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 28c0f90 with `build/` empty. It
+rebuilt both layouts byte-identical to r13's and e1's. `busselton_vbs` ended in SIGNOFF PASS with
+29 checks passed and nothing open. `busselton_vbs_eco1` ended in SIGNOFF FAIL with 28 checks
+passed, failing only the listed items `frozen` (placement) and `goals` (`cells_moved`,
+`cells_added`); its record check found e1's figures again. The own checks of both layouts passed
+but the listed cell counts. Run e1 (`runs/e1_mixed_quads.rst`, `make signoff
+SIGNOFF_ARGS=--record` on 5cfcb16) wrote `runs/signoff.csv` for both names. The ECO's sign-off
+figures: setup +24.9 ps at SS, hold +6.5 ps at FF, 16,425.7 um2 and 257.5 mW (both within the
+1.1 goals), tile rate 91 and first-warp latency 108 cycles. `make handoff` builds the views of
+the ECO layout, and `check-models`, `check-abstract` and `check-handoff-sdc` pass on them at both
+operating points (ec76b11).
 
 Open for 1.2, in `signoff/pending` with their causes: the `[frozen]` placement check and the
 goals `cells_moved` (1,677 start cells moved by the ECO's repair, against 0) and `cells_added`
-(2,504 against 2,500); the placed cells of the ECO layout (122,039); and the hand-off timing
-models of the ECO layout (`eco1_views`). Not run yet: the `--release` runs of both
-configurations.
+(2,504 against 2,500), and the placed cells of the ECO layout (122,039). Every way tried to keep
+the start cells in place left the change's paths short, because the release layout's rows at the
+writer are 91 to 92% full (run e1). Release 1.2 has no release commit.
 
 Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
@@ -165,10 +165,11 @@ new logic, its clocks and scan links to the routed block, routes and repairs it
 (`runs/e1_mixed_quads.rst`). Its sign-off configuration is `signoff/busselton_vbs_eco1.toml`.
 The review of release 1.1 (G1 to G6 in `doc/design_review.rst`) brought plain hand-off SDCs, one
 for each mode and corner, with a check against the project's, and the findings on the scripts,
-the floorplan test and the small picture. `make handoff` still builds the views of the 1.1
-layout: built from the ECO layout (`HANDOFF_LAYOUT=build/eco/layout`), the timing models'
-check stops on 21 output ports whose clock-to-output arcs read 10 to 30 ps below the flat
-block's arrivals, which is open. Release 1.2 has no release commit yet.
+the floorplan test and the small picture. `make handoff` builds the views of the ECO layout
+(`HANDOFF_LAYOUT=build/layout` gives those of 1.1); before 5615cec the abstract and the timing
+models were written from the 1.1 database whatever the layout named, which was why the ECO's
+models had missed their check. Release 1.2 has no release commit, since its sign-off has not
+passed. Release 1.1 is rebuilt from cf185bf and 1.0 from f220581, as their sections say.
 
 ## Building
 
