@@ -200,7 +200,9 @@ CI (`make ci`) runs the sign-off's function checks beside synthesis and the layo
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
 PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean checkout of the release commit cf185bf (the layout and checks of r13) passed
 27 steps in 16 minutes with no failure, the hand-off views and their checks among them, and
-reported the listed placed-cell target as open; on 210057f it had given the same in 13 minutes.
+reported the listed placed-cell target as open; on 210057f it had given the same in 13 minutes. On 061de67, `.ci/run` on a clean clone with an empty HOME passed 34 steps with no failure,
+among them the ECO through its routing, its equivalence proof and the hand-off views of the ECO
+layout with their checks, and reported the two listed placed-cell counts as open, in 1,284 s.
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
