@@ -298,7 +298,8 @@ Against the routed 1.1 database the ECO added 2,504 cells, removed 114, resized 
 outline are unchanged; the moved cells are an open item of the ECO.
 
 The worst port slack of each group on the ECO layout, from the flat block at the constraints'
-point (``build/handoff/checks/model_slack.csv``):
+point (``build/handoff/checks/model_slack.csv`` of ``make check-models`` at ec76b11, on the
+ECO layout that run e2 rebuilt byte for byte):
 
 =============================================  ========  ========  ========
 paths (ps)                                     SS        TT        FF
