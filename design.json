@@ -39,6 +39,7 @@
       "+test=table",
       "+test=ready_random",
       "+test=coarse",
+      "+test=mixed_share",
       "+test=reset",
       "+test=tile_length",
       "+test=window",

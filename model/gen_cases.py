@@ -105,8 +105,12 @@ class Source:
     def rank_draw(self, rank):
         return (self.draw_base + rank) % m.DRAWS
 
-    def painted(self, draws, triangles_per_draw=(1, 4), size=(6, 40), background=0.15):
-        """A tile rasterized from random triangles, later draws on top."""
+    def painted(self, draws, triangles_per_draw=(1, 4), size=(6, 40), background=0.15, mixed=False):
+        """A tile rasterized from random triangles, later draws on top.
+
+        With mixed set, a quad keeps every covered pixel, so quads on the edge between two draws
+        carry both.
+        """
         rng = self.rng
         owner = {}
         for draw in draws:
@@ -139,7 +143,7 @@ class Source:
                                              rng.getrandbits(4)))
                 continue
             draw = pixels[covered[0]][0]
-            coverage = sum(1 << p for p in covered if pixels[p][0] == draw)
+            coverage = sum(1 << p for p in covered if mixed or pixels[p][0] == draw)
             records.append(m.quad_record(
                 [pixels[p][0] if pixels[p] else rng.getrandbits(10) for p in range(4)],
                 [pixels[p][1] if pixels[p] else rng.getrandbits(20) for p in range(4)],
@@ -159,6 +163,29 @@ class Source:
                     records.append(self.quad(draw, coverage))
         assert len(records) <= m.QUADS
         return records + [0] * (m.QUADS - len(records))
+
+    def mix(self, records, share, draws):
+        """Give one covered pixel after the lowest a draw of draws other than the quad's own.
+
+        Each quad with two or more covered pixels is picked with probability share. The lowest
+        covered pixel keeps its draw, so sort keys and bank conflicts stay as they were.
+        """
+        rng = self.rng
+        result = []
+        for record in records:
+            coverage = m.field(record, 120, 4)
+            covered = [p for p in range(4) if coverage >> p & 1]
+            if len(covered) > 1 and rng.random() < share:
+                own = m.quad_draw(record)
+                pixel = rng.choice(covered[1:])
+                record = with_draw(record, pixel, rng.choice([d for d in draws if d != own]))
+            result.append(record)
+        return result
+
+
+def with_draw(record, pixel, draw):
+    low = 30 * pixel + 20
+    return record & ~(0x3FF << low) | (draw & 0x3FF) << low
 
 
 def shifted(source, rank, offset):
@@ -347,7 +374,16 @@ def ready_random():
         source.set_states({source.rank_draw(d): source.random_state() for d in draws})
         source.tile(source.painted([source.rank_draw(d) for d in draws]),
                     gaps=lambda k: rng.choice([0, 0, 0, 1, 2]))
-    return source.events, "out_ready random in every cycle, one-cycle pulses included"
+
+    # back-to-back tiles whose edge quads carry two draws, mostly coarse
+    for mode in [(2, 50, 0), (2, 50, 0), (3, 1, 1), (2, 20, 0)]:
+        source.ready(*mode)
+        draws = [source.rank_draw(d) for d in rng.sample(range(0, 64), rng.randint(3, 6))]
+        source.set_states({d: source.random_state(coarse=rng.random() < 0.7) for d in draws})
+        records = source.painted(draws, size=(6, 24), mixed=True)
+        source.tile(source.mix(records, 0.1, draws))
+    return source.events, ("out_ready random in every cycle, one-cycle pulses included, also behind "
+                           "back-to-back tiles of mixed quads")
 
 
 def coarse():
@@ -381,7 +417,110 @@ def coarse():
         draws = [30 + i for i in range(4)]
         source.set_states({d: source.random_state(coarse=rng.random() < 0.7) for d in draws})
         source.tile(source.painted(draws, triangles_per_draw=(1, 2), size=(8, 30)))
-    return source.events, "coarse draws with partly covered edge quads and mixed triangles"
+
+    mixed_quads(source)
+    return source.events, ("coarse draws with partly covered edge quads and mixed triangles, "
+                           "and quads of several draws")
+
+
+def mixed_quads(source):
+    """Quads whose covered pixels carry more than one draw, with coarse draw 5 and fine draw 22."""
+    rng = source.rng
+    source.set_states({5: 0x105 << 2 | COARSE, 7: 0x107 << 2, 2: 0x102 << 2})
+
+    def e1():
+        triangle = source.triangle
+        source.triangle += 2
+        return m.quad_record([5, 5, 7, 7], [triangle, triangle, triangle + 1, triangle + 1], FULL)
+
+    # E1 alone in block 9, beside three plain quads in block 20, twice in block 33
+    records = [0] * m.QUADS
+    records[37] = e1()
+    source.tile(records)
+    records = [0] * m.QUADS
+    records[80:84] = [source.quad(5), e1(), source.quad(5), source.quad(5)]
+    source.tile(records)
+    records = [0] * m.QUADS
+    records[132:136] = [source.quad(5), e1(), source.quad(5), e1()]
+    records[160:164] = [e1(), e1(), source.quad(5), source.quad(5)]
+    source.tile(records)
+
+    # Block 10 of draw 5 behind six or seven quads of draw 2, so the group boundary cuts it
+    # after its second or first quad and the block's coarse slot may be left open.
+    for lead, pattern in ((6, "PPMP"), (6, "PMPP"), (6, "PMMM"), (6, "MMMM"), (7, "MPPP"), (7, "PMPM")):
+        records = [source.quad(2) for _ in range(lead)] + [0] * (m.QUADS - lead)
+        records[40:44] = [e1() if kind == "M" else source.quad(5) for kind in pattern]
+        records[44:48] = [source.quad(5), e1(), source.quad(5), source.quad(5)]
+        source.tile(records)
+
+    # every pair of covered pixels, alike and apart in draw ID, and one differing bit at a time
+    for draw in (22, 5):
+        records = []
+        for first in range(4):
+            for second in range(first + 1, 4):
+                for other in (draw, draw ^ 1, draw ^ 0x200):
+                    draws = [rng.getrandbits(10) for _ in range(4)]
+                    draws[first], draws[second] = draw, other
+                    triangles = [rng.getrandbits(20) for _ in range(4)]
+                    records.append(m.quad_record(draws, triangles, 1 << first | 1 << second))
+        for bit in range(10):
+            draws = [draw] * 4
+            draws[1 + bit % 3] = draw ^ (1 << bit)
+            records.append(m.quad_record(draws, [rng.getrandbits(20) for _ in range(4)], FULL))
+            records.append(source.quad(draw))
+        # one covered pixel, and uncovered pixels of other draws
+        for pixel in range(4):
+            draws = [rng.getrandbits(10) for _ in range(4)]
+            draws[pixel] = draw
+            records.append(m.quad_record(draws, [rng.getrandbits(20) for _ in range(4)], 1 << pixel))
+        for coverage in (0b0011, 0b0101, 0b1001, 0b0110, 0b1110, 0b0111):
+            records.append(source.quad(draw, coverage))
+        records += [0] * (m.QUADS // 2 - len(records))
+        rng.shuffle(records)
+        source.tile(records + [0] * (m.QUADS - len(records)))
+
+    # reserved bit 124 set in every quad, empty ones included, which must neither flag nor split
+    records = source.aligned([(5, 10), (22, 6), (20, 8), (None, 8)], partial=0.2)
+    source.tile([record | 1 << 124 for record in records])
+
+    # mixed quads in a short tile, and in a tile that a packet ends
+    records = source.mix(source.aligned([(5, 3), (22, 2), (7, 3)]), 0.5, [5, 7, 22])
+    source.tile(records, beats=21)
+    source.tile(records, beats=9, last_at=-1)
+    source.set_states({7: 0x107 << 2 | COARSE})
+    source.tile(records, first=9)
+
+    # a mixed quad whose own draw is dropped gives no slot
+    source.set_base(4)
+    records = [source.quad(5) for _ in range(m.QUADS)]
+    records[100] = m.quad_record([3, 5, 5, 5], [1, 2, 3, 4], FULL)
+    records[101] = m.quad_record([5, 3, 5, 5], [5, 6, 7, 8], FULL)
+    source.tile(records)
+    source.set_base(0)
+
+
+def mixed_share(tiles=16, share=0.25):
+    """Back-to-back tiles of coarse draws where a share of the quads carry a second draw.
+
+    Each draw covers whole aligned groups of eight, as in the workload, so no bank conflict adds
+    to the tile rate, which the bench prints as its mean tile cycles.
+    """
+    source = Source(11)
+    rng = source.rng
+    source.ready(1)
+    first = 40
+    for _ in range(tiles):
+        draws = list(range(first, first + rng.randint(2, 5)))
+        first += len(draws)
+        source.set_states({d: source.random_state(coarse=rng.random() < 0.8) for d in draws})
+        sizes = split_groups(rng, len(draws) + 1)
+        spans = [(draw, size) for draw, size in zip(draws, sizes)] + [(None, sizes[-1])]
+        rng.shuffle(spans)
+        records = source.aligned(spans, partial=0.1)
+        source.tile(source.mix(records, share, draws))
+    counts = m.stream_conflicts(source.events)[-tiles:]
+    assert all(c == (0, 0, 0) for c in counts), counts
+    return source.events, "back-to-back tiles of coarse draws with a share of mixed quads, out_ready high"
 
 
 def reset():
@@ -440,7 +579,28 @@ def reset():
     source.quiesce()
     source.ready(1, clock=0)
     source.tile(tile())
-    return source.events, "minimum-length resets in mid-tile, mid-sort and mid-gather, also in test mode"
+
+    # Mixed quads in flight at a reset in mid-tile, then with their warps held at the output.
+    # Both times the next beat is held through the reset and taken in the first cycle that
+    # in_ready is high again.
+    def mixed_tile():
+        draws = [source.rank_draw(d) for d in rng.sample(range(0, 20), 4)]
+        source.set_states({d: COARSE * (rng.random() < 0.7) | d << 2 for d in draws})
+        return source.mix(source.painted(draws, mixed=True), 0.2, draws)
+
+    source.quiesce()
+    source.tile(mixed_tile())
+    records = mixed_tile()
+    source.tile(records, beats=40, last_at=-1)
+    source.reset(delay=0, length=4, offer=1)
+    source.tile(records, first=40)
+    source.tile(mixed_tile())
+    source.ready(4, 200)
+    source.idle(90)
+    source.reset(delay=0, length=4, offer=1)
+    source.tile(mixed_tile())
+    return source.events, ("minimum-length resets in mid-tile, mid-sort and mid-gather, also in test mode "
+                           "and with mixed quads in flight")
 
 
 def tile_length():
@@ -569,6 +729,7 @@ CASES = {
     "table": table,
     "ready_random": ready_random,
     "coarse": coarse,
+    "mixed_share": mixed_share,
     "reset": reset,
     "tile_length": tile_length,
     "window": window,

@@ -91,6 +91,81 @@ class Tiles(unittest.TestCase):
         self.assertEqual(m.field(slots[1], 34, 20), records[1] & 0xFFFFF)
 
 
+# E1: coarse draw 5, quad 13 covered by triangle A of draw 5 (pixels 0, 1) and B of draw 7
+TRIANGLE_A, TRIANGLE_B = 0x1A1A1, 0xB0B0B
+E1 = m.quad_record([5, 5, 7, 7], [TRIANGLE_A, TRIANGLE_A, TRIANGLE_B, TRIANGLE_B], FULL)
+E1_SLOT = m.fine_slot(13, E1)
+
+
+def e1_slots(records):
+    events = [("beat", 0, 1, 0, m.state_packet(1, [0, 1, 0, 0]))]
+    _, warps, _ = m.run(events + tile_events(records))
+    return [(w[4], slots_of(w[6])) for w in warps]
+
+
+def e1_problems():
+    """Differences from the expected slots of E1 alone, beside plain quads, and twice in a block."""
+    plain = [quad(5, triangle=100 * j) for j in range(4)]
+    alone = [0] * 13 + [E1]
+    beside = [0] * 12 + [plain[0], E1, plain[2], plain[3]]
+    twice = [0] * 12 + [plain[0], E1, plain[2], E1]
+    expected = {
+        "alone": [E1_SLOT],
+        "beside": [m.coarse_slot(3, {0: plain[0], 2: plain[2], 3: plain[3]}), E1_SLOT],
+        "twice": [m.coarse_slot(3, {0: plain[0], 2: plain[2]}), E1_SLOT, m.fine_slot(15, E1)],
+    }
+    problems = []
+    for name, records in (("alone", alone), ("beside", beside), ("twice", twice)):
+        seen = e1_slots(records)
+        if seen != [(5, expected[name])]:
+            problems.append(f"{name}: {seen}")
+    return problems
+
+
+class Mixed(unittest.TestCase):
+    def test_e1_slot_fields(self):
+        self.assertEqual(m.field(E1_SLOT, 1, 1), 0)
+        self.assertEqual(m.field(E1_SLOT, 2, 8), 13)
+        self.assertEqual(m.field(E1_SLOT, 10, 4), FULL)
+        self.assertEqual([m.field(E1_SLOT, 14 + 20 * p, 20) for p in range(4)],
+                         [TRIANGLE_A, TRIANGLE_A, TRIANGLE_B, TRIANGLE_B])
+        self.assertEqual((m.field(E1_SLOT, 94, 1), m.field(E1_SLOT, 95, 1)), (1, 0))
+
+    def test_e1_in_coarse_blocks(self):
+        self.assertEqual(e1_problems(), [])
+
+    def test_merging_mixed_quad_is_caught(self):
+        with mock.patch.object(m, "quad_mixed", lambda record: False):
+            self.assertEqual(len(e1_problems()), 3)
+
+    def test_mixed_in_fine_draw(self):
+        record = m.quad_record([9, 4, 9, 9], [1, 2, 3, 4], FULL)
+        _, warps, _ = m.run(tile_events([0, record]))
+        self.assertEqual(slots_of(warps[0][6]), [m.fine_slot(1, record)])
+        self.assertEqual(m.field(slots_of(warps[0][6])[0], 94, 1), 1)
+
+    def test_pairs_of_covered_pixels(self):
+        for first in range(4):
+            for second in range(first + 1, 4):
+                draws = [3] * 4
+                draws[second] = 3 ^ 0x200
+                coverage = 1 << first | 1 << second
+                self.assertTrue(m.quad_mixed(m.quad_record(draws, [0] * 4, coverage)))
+                self.assertFalse(m.quad_mixed(m.quad_record([3] * 4, [0] * 4, coverage)))
+
+    def test_uncovered_pixels_and_single_pixel(self):
+        self.assertFalse(m.quad_mixed(m.quad_record([5, 8, 5, 9], [0] * 4, 0b0101)))
+        for pixel in range(4):
+            self.assertFalse(m.quad_mixed(m.quad_record([1, 2, 3, 4], [0] * 4, 1 << pixel)))
+        self.assertFalse(m.quad_mixed(m.quad_record([1, 2, 3, 4], [0] * 4, 0)))
+
+    def test_reserved_bits_neither_flag_nor_split(self):
+        records = [m.quad_record([5] * 4, [p] * 4, FULL, reserved=0xF) for p in range(4)]
+        self.assertEqual(e1_slots(records), [(5, [m.coarse_slot(0, dict(enumerate(records)))])])
+        record = m.quad_record([9] * 4, [1, 2, 3, 4], 0b0011, reserved=1)
+        self.assertEqual(m.field(m.fine_slot(0, record), 94, 2), 0)
+
+
 class Stream(unittest.TestCase):
     def test_burst_of_65_beats(self):
         events = tile_events([quad(1)] * 8)

@@ -60,6 +60,13 @@ def quad_draw(record):
     return None
 
 
+def quad_mixed(record):
+    """Covered pixels of more than one draw. Uncovered pixels and the reserved bits play no part."""
+    coverage = field(record, 120, 4)
+    draws = {field(record, 30 * pixel + 20, 10) for pixel in range(4) if coverage >> pixel & 1}
+    return len(draws) > 1
+
+
 def rank(draw, draw_base):
     if draw is None:
         return EMPTY_RANK
@@ -69,7 +76,7 @@ def rank(draw, draw_base):
 # slots and warps
 
 def fine_slot(quad, record):
-    slot = 1 | quad << 2 | field(record, 120, 4) << 10
+    slot = 1 | quad << 2 | field(record, 120, 4) << 10 | int(quad_mixed(record)) << 94
     for pixel in range(4):
         slot |= field(record, 30 * pixel, 20) << (20 * pixel + 14)
     return slot
@@ -101,7 +108,7 @@ def tile_warps(records, table, draw_base):
         blocks = {}
         for quad in quads:
             record = records[quad]
-            if coarse and field(record, 120, 4) == 0xF:
+            if coarse and field(record, 120, 4) == 0xF and not quad_mixed(record):
                 blocks.setdefault(quad >> 2, {})[quad & 3] = record
             else:
                 keyed.append(((key, quad), draw, fine_slot(quad, record)))

@@ -3,6 +3,8 @@
 // reads that draw's table entry on its way down the pipeline. Stage 2 ORs the slot
 // images into rank order, so the fully covered quads of a coarse block share one slot,
 // and stage 3 rotates them into the warp register behind the slots already there.
+// A quad whose covered pixels carry more than one draw (record bit 124) never merges,
+// and its fine slot carries the flag in bit 94.
 module vbs_compactor #(
   parameter int LANES = 8
 ) (
@@ -47,6 +49,8 @@ module vbs_compactor #(
   logic                  group_last;
   logic                  group_fresh;
   logic [LANES-1:0]      pending;
+  logic [LANES-1:0]      incoming_mixed;
+  logic [LANES-1:0]      group_mixed;
 
   for (genvar i = 0; i < LANES; i++) begin : incoming
     logic [127:0] record;
@@ -54,6 +58,7 @@ module vbs_compactor #(
     assign record = sorted_record[128*i +: 128];
     assign incoming_lanes[QUAD*i +: QUAD] = {sorted_draw[10*i +: 10], sorted_index[8*i +: 8], record[123:120],
                                              record[109:90], record[79:60], record[49:30], record[19:0]};
+    assign incoming_mixed[i] = record[124];
 
     if (i == 0) begin : first
       assign incoming_boundary[i] = 1'b0;
@@ -75,6 +80,19 @@ module vbs_compactor #(
     .enable   (group_load),
     .data_in  ({incoming_boundary, incoming_lanes}),
     .data_out ({group_boundary, group_lanes})
+  );
+
+  // mixed flags beside the lanes, in vectors of their own so that no lane word moves
+  vbs_gated_register #(
+    .WIDTH      (LANES),
+    .GATE_WIDTH (16)
+  ) u_group_mixed (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (group_load),
+    .data_in  (incoming_mixed),
+    .data_out (group_mixed)
   );
 
   // head segment of the group
@@ -195,6 +213,7 @@ module vbs_compactor #(
   logic                  stage1_trailing;
   logic                  stage1_tile_end;
   logic [LANES*QUAD-1:0] stage1_lanes;
+  logic [LANES-1:0]      stage1_mixed;
   logic                  stage2_accept;
 
   assign stage1_accept = !stage1_valid || stage2_accept;
@@ -228,6 +247,18 @@ module vbs_compactor #(
     .enable   (advance),
     .data_in  (group_lanes),
     .data_out (stage1_lanes)
+  );
+
+  vbs_gated_register #(
+    .WIDTH      (LANES),
+    .GATE_WIDTH (16)
+  ) u_stage1_mixed (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (advance),
+    .data_in  (group_mixed),
+    .data_out (stage1_mixed)
   );
 
   // Slot ranks for a fine draw (F), a coarse draw (A), and a coarse draw whose first
@@ -272,7 +303,7 @@ module vbs_compactor #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      full[i] = stage1_lanes[QUAD*i + 80 +: 4] == 4'hf;
+      full[i] = stage1_lanes[QUAD*i + 80 +: 4] == 4'hf && !stage1_mixed[i];
       block[i] = stage1_lanes[QUAD*i + 86 +: 6];
       coarse_full[i] = stage1_mask[i] && full[i];
     end
@@ -354,6 +385,7 @@ module vbs_compactor #(
   logic                  stage2_trailing;
   logic                  stage2_tile_end;
   logic [LANES*QUAD-1:0] stage2_lanes;
+  logic [LANES-1:0]      stage2_mixed;
   logic [7:0]            stage2_place_a [LANES];
   logic [7:0]            stage2_place_b [LANES];
   logic [7:0]            stage2_place_f [LANES];
@@ -419,6 +451,18 @@ module vbs_compactor #(
     .enable   (stage2_accept && stage1_valid),
     .data_in  (stage1_lanes),
     .data_out (stage2_lanes)
+  );
+
+  vbs_gated_register #(
+    .WIDTH      (LANES),
+    .GATE_WIDTH (16)
+  ) u_stage2_mixed (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .enable   (stage2_accept && stage1_valid),
+    .data_in  (stage1_mixed),
+    .data_out (stage2_mixed)
   );
 
   // draw-state entries, in the order of the reads
@@ -496,7 +540,7 @@ module vbs_compactor #(
 
       lane = stage2_lanes[QUAD*i +: QUAD];
       quad = lane[85:84];
-      fine_image = {2'b00, lane[79:0], lane[83:80], lane[91:84], 1'b0, 1'b1};
+      fine_image = {1'b0, stage2_mixed[i], lane[79:0], lane[83:80], lane[91:84], 1'b0, 1'b1};
       coarse_image = '0;
       coarse_image[0] = 1'b1;
       coarse_image[1] = 1'b1;

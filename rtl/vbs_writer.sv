@@ -248,6 +248,31 @@ module vbs_writer (
     end
   end
 
+  // mixed quads: covered pixels of more than one draw, flagged in record bit 124.
+  // The flags are worked out for the input register and the first skid entry
+  // apart and picked like the beat, so that the compares start from registers
+  // and not from the skid select.
+  function automatic logic [3:0] mixed_quads(input logic [511:0] data);
+    logic [127:0] record;
+
+    for (int quad = 0; quad < 4; quad++) begin
+      record = data[quad*128 +: 128];
+      mixed_quads[quad] = 1'b0;
+      for (int first = 0; first < 3; first++) begin
+        for (int second = first + 1; second < 4; second++) begin
+          if (record[120 + first] && record[120 + second]
+              && record[first*30 + 20 +: 10] != record[second*30 + 20 +: 10]) begin
+            mixed_quads[quad] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  logic [3:0] mixed;
+
+  assign mixed = (skid_count != 2'd0) ? mixed_quads(skid_beat[0][511:0]) : mixed_quads(input_beat[511:0]);
+
   // key row to the key buffer and the histogram
   logic       key_first;
   logic       key_close;
@@ -325,7 +350,8 @@ module vbs_writer (
       .reset    (reset),
       .scan_en  (scan_en),
       .enable   (bank_write[b]),
-      .data_in  ({write_slot, beat[5:1], head_data[(b % 4)*128 +: 128]}),
+      .data_in  ({write_slot, beat[5:1], head_data[(b % 4)*128 + 125 +: 3], mixed[b % 4],
+                  head_data[(b % 4)*128 +: 124]}),
       .data_out ({record_write_address[b*6 +: 6], record_write_data[b*128 +: 128]})
     );
   end
