@@ -39,7 +39,6 @@
       "+test=table",
       "+test=ready_random",
       "+test=coarse",
-      "+test=mixed_share",
       "+test=reset",
       "+test=tile_length",
       "+test=window",

@@ -419,8 +419,9 @@ def coarse():
         source.tile(source.painted(draws, triangles_per_draw=(1, 2), size=(8, 30)))
 
     mixed_quads(source)
+    mixed_share(source)
     return source.events, ("coarse draws with partly covered edge quads and mixed triangles, "
-                           "and quads of several draws")
+                           "quads of several draws, and back-to-back tiles with a share of them")
 
 
 def mixed_quads(source):
@@ -499,13 +500,12 @@ def mixed_quads(source):
     source.set_base(0)
 
 
-def mixed_share(tiles=16, share=0.25):
+def mixed_share(source, tiles=16, share=0.25):
     """Back-to-back tiles of coarse draws where a share of the quads carry a second draw.
 
     Each draw covers whole aligned groups of eight, as in the workload, so no bank conflict adds
-    to the tile rate, which the bench prints as its mean tile cycles.
+    to the tile rate.
     """
-    source = Source(11)
     rng = source.rng
     source.ready(1)
     first = 40
@@ -520,7 +520,6 @@ def mixed_share(tiles=16, share=0.25):
         source.tile(source.mix(records, share, draws))
     counts = m.stream_conflicts(source.events)[-tiles:]
     assert all(c == (0, 0, 0) for c in counts), counts
-    return source.events, "back-to-back tiles of coarse draws with a share of mixed quads, out_ready high"
 
 
 def reset():
@@ -729,7 +728,6 @@ CASES = {
     "table": table,
     "ready_random": ready_random,
     "coarse": coarse,
-    "mixed_share": mixed_share,
     "reset": reset,
     "tile_length": tile_length,
     "window": window,
