@@ -74,7 +74,6 @@ FLOW_NETLISTS  :=
 LAYOUT_STAGES  := floorplan place cts route eco final
 -include flow/flow.mk
 -include flow/checks.mk
--include eco/eco.mk
 
 define missing_stage
 .PHONY: $(1)
@@ -140,9 +139,8 @@ early: $(EARLY_INPUT)
 # signoff/pending lists under its key (OWN_CHECK_KEYS) is reported open and
 # passes, and one that passes while still listed fails. CI and make signoff
 # both run the own checks through this target.
-OWN_CHECKS     := scan-shift reset-x check-clock check-trunk check-cells check-final check-ir
-OWN_CHECK_KEYS := check-clock=clock_tree check-cells=placed_cells eco-check-clock=eco1_clock_tree \
-                  eco-check-cells=eco1_placed_cells
+OWN_CHECKS     := scan-shift reset-x check-clock check-trunk check-cells check-placed check-final check-ir
+OWN_CHECK_KEYS := check-clock=clock_tree check-placed=placed_cells
 
 .PHONY: own-check
 own-check:
@@ -157,21 +155,16 @@ own-check:
 	  exit 1; \
 	fi
 
-# The whole sign-off of release 1.1 and of the ECO of release 1.2, one after
-# the other, then the project's own checks of both routed layouts and their
-# netlists. Every check runs, and the target fails when any of them fails.
+# The whole sign-off, then the project's own checks of the routed layout and
+# its netlist. Every check runs, and the target fails when any of them fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF  := signoff/$(TOP)_eco1.toml
-ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-check-clock eco-check-trunk eco-check-cells \
-                  eco-check-final eco-check-ir
 
 .PHONY: signoff
-signoff: all eco1-final eco-src
+signoff: all
 	rc=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || rc=1; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || rc=1; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory own-check OWN_CHECK=$$check || { echo "make signoff: $$check failed"; rc=1; }; \
 	done; \

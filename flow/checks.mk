@@ -65,17 +65,29 @@ check-ir-test: $(LAYOUT_DIR)/cts.odb | $(LIB_LISTS)
 
 # Cell counts of the routed netlist: SLVT share, scan flops and macros. Fill
 # and taps count apart from the logic.
-# Release 1.1 aims at the plan's 80,000 placed cells and must stay under
-# PLACED_CELL_TARGET, taps, fill and macros not counted.
+CELLS_NETLIST ?= $(LAYOUT_DIR)/final.v
+CELLS_REPORT  := $(CHECK_DIR)/cells_$(notdir $(basename $(CELLS_NETLIST)))
+
+.PHONY: check-cells check-cells-test check-placed
+check-cells: $(CELLS_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_report.py $< -o $(CELLS_REPORT).txt \
+	  || { grep -E "^(cells|placed_cells|slvt_pct) " $(CELLS_REPORT).txt; exit 1; }
+	grep -E "^(cells|placed_cells|physical_cells|slvt_pct) " $(CELLS_REPORT).txt
+
+# The plan's 80,000 placed cells, with a target of 90,000 from release 1.1.
+# Taps, fill and macros are not counted.
 PLACED_CELL_TARGET := 90000
 
-.PHONY: check-cells check-cells-test
-check-cells: $(LAYOUT_DIR)/final.v
+check-placed: $(CELLS_NETLIST)
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/cell_report.py $< -o $(CHECK_DIR)/cells_final.txt --max-placed $(PLACED_CELL_TARGET) \
-	  || { grep -E "^(cells|placed_cells|slvt_pct) " $(CHECK_DIR)/cells_final.txt; exit 1; }
-	grep -E "^(cells|placed_cells|physical_cells|slvt_pct) " $(CHECK_DIR)/cells_final.txt
+	python3 scripts/cell_report.py $< -o $(CELLS_REPORT)_placed.txt --max-placed $(PLACED_CELL_TARGET) \
+	  || { grep -E "^placed_cells " $(CELLS_REPORT)_placed.txt; exit 1; }
+	grep -E "^placed_cells " $(CELLS_REPORT)_placed.txt
 
+# The bad netlist is half SLVT and far under the placed-cell target. Its SLVT
+# share must fail check-cells through own-check whether or not placed_cells
+# is listed in signoff/pending.
 check-cells-test:
 	mkdir -p $(CHECK_DIR)
 	@if python3 scripts/cell_report.py tests/cases/cells_bad.v -o $(CHECK_DIR)/cells_bad.txt 2> $(CHECK_DIR)/cells_bad.log; then \
@@ -91,6 +103,14 @@ check-cells-test:
 	@grep -q "placed standard cells, more than the target of 3" $(CHECK_DIR)/cells_many.log \
 	  || { echo "cell_report.py failed the netlist, but not on its placed-cell target" >&2; exit 1; }
 	@echo "cell_report.py rejects a netlist over its placed-cell target"
+	@if $(MAKE) --no-print-directory own-check OWN_CHECK=check-cells CELLS_NETLIST=tests/cases/cells_bad.v \
+	     > $(CHECK_DIR)/cells_bad_own.log 2>&1; then \
+	  echo "own-check passed check-cells on the netlist with half its cells SLVT" >&2; exit 1; \
+	fi
+	@grep -q "SLVT holds 50.0%" $(CHECK_DIR)/cells_bad_own.log \
+	  || { echo "own-check failed check-cells on the bad netlist, but not on SLVT" >&2; exit 1; }
+	@if grep -q "^placed_cells[[:space:]]" signoff/pending; then state="listed"; else state="not listed"; fi; \
+	  echo "own-check fails check-cells on the netlist with half its cells SLVT, with placed_cells $$state in signoff/pending"
 
 # Slack gate of the stage logs, on cases that it must fail or pass. A listed
 # miss passes as open, and a listed stage whose slack is met fails.

@@ -1,8 +1,6 @@
 # Hand-off views of the routed block and the checks of them, included by flow/flow.mk
 
-# The views of release 1.2's layout, the ECO's; HANDOFF_LAYOUT=build/layout
-# gives those of release 1.1
-HANDOFF_LAYOUT  ?= $(BUILD)/eco/layout
+HANDOFF_LAYOUT  ?= $(LAYOUT_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 VIEWS_DIR       := $(BUILD)/views
@@ -13,9 +11,8 @@ HANDOFF_SDCS    := $(foreach mode,$(SDC_MODES),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 VIEWS_THREADS   ?= 2
 
-# Views of another layout, or of a layout built again, replace every view:
-# the rules below go by dates, and a switch of HANDOFF_LAYOUT alone would
-# leave the other layout's views in place
+# A layout built again replaces every view: the rules below go by dates, and
+# a layout rebuilt with other content could leave older views in place
 $(eval $(call stamp,handoff_layout,$(HANDOFF_LAYOUT)/final.def,$(HANDOFF_LAYOUT)))
 HANDOFF_STAMP := $(STAMPS)/handoff_layout.stamp
 
@@ -54,8 +51,6 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
 # Abstract
-# layout_env points LAYOUT_DIR at release 1.1's layout, so the sessions of the
-# abstract and the models get their database and SPEF by name.
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_STAMP) scripts/abstract.tcl flow/settings/final.tcl | $(LIB_LISTS)
 	mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
 	$(layout_env) LAYOUT_DIR=$(VIEWS_DIR) ABSTRACT_DB=$< ABSTRACT_LEF=$@ \

@@ -54,9 +54,6 @@ gate_step() {
 function_lane() {
   step signoff_function signoff run signoff/busselton_vbs.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci_function
-  step eco_sources make eco-src
-  step eco_signoff_bench signoff run signoff/busselton_vbs_eco1.toml --only lock,design,bench -j 2 \
-    --out build/signoff/ci_eco_bench
 }
 
 own_tests_lane() {
@@ -75,7 +72,6 @@ constraints_lane() {
   step early_signoff signoff run signoff/busselton_vbs.toml --early build/layout/place.def --out build/signoff/ci_early
   step equivalence make equiv NETLIST=build/layout/final.v EQUIV_DIR=build/equiv_final
   step equivalence_test make equiv-test
-  step eco_registers_test make eco-registers-test
 }
 
 simulation_lane() {
@@ -84,10 +80,10 @@ simulation_lane() {
 }
 
 layout_checks_lane() {
-  step gds make all
   step floorplan_check make check-floorplan check-floorplan-test
   step final_layout_check make check-final
-  gate_step cells make own-check OWN_CHECK=check-cells
+  step cells make own-check OWN_CHECK=check-cells
+  gate_step placed_cells make own-check OWN_CHECK=check-placed
   step cells_test make check-cells-test
   step trunk_layers make check-trunk
   gate_step clock_tree make own-check OWN_CHECK=check-clock
@@ -95,16 +91,11 @@ layout_checks_lane() {
   step ir_drop make check-ir check-ir-test
 }
 
-# Release 1.2: the mixed-quad ECO on the routed 1.1 block, through its routing,
-# its hand-off views and the bench of the changed design
-eco_lane() {
-  step eco_layout make eco1-final
+# The GDS, then the hand-off views and their checks
+views_lane() {
+  step gds make all
   step views make -j3 handoff check-abstract check-abstract-test check-models check-models-test \
     check-handoff-sdc check-handoff-sdc-test
-  step eco_equivalence make eco-equiv
-  step eco_final_layout_check make eco-check-final
-  gate_step eco_cells make own-check OWN_CHECK=eco-check-cells
-  step eco_scan_shift make eco-scan-shift
 }
 
 # Libraries, which the sign-off configuration names
@@ -123,7 +114,7 @@ done
 # The checks of the layout share its build folder. Once it is built they only
 # read it, and run side by side. If it failed, every make would try to build it
 # again, so they run one after another.
-layout_lanes=(layout_signoff_lane constraints_lane simulation_lane layout_checks_lane eco_lane)
+layout_lanes=(layout_signoff_lane constraints_lane simulation_lane layout_checks_lane views_lane)
 if grep -q "^PASS" "$logs/layout.result"; then
   for lane in "${layout_lanes[@]}"; do
     "$lane" &
