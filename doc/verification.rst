@@ -162,8 +162,10 @@ run                    drives                                          checks in
 test=workload          26 tiles with draw-state and ``draw_base``      the tile rate and the largest first-warp        R2, R9, throughput
                        packets between them, 1 to 6 draws a tile,      latency (figures below), with no bank           and latency
                        coarse and blending draws, empty, nearly        conflict by construction
-                       empty and fully covered tiles, input offered
-                       every cycle, ``out_ready`` high
+                       empty and fully covered tiles. Then 8 fine
+                       and 8 coarse tiles of 32 draws, each draw one
+                       aligned group of eight full quads. Input
+                       offered every cycle, ``out_ready`` high
 test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
                        mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
 test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2, output

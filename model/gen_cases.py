@@ -235,10 +235,24 @@ def workload():
             rng.shuffle(spans)
             records = source.aligned(spans, partial=0.2 if kind == "full_partial" else 0.0)
         source.tile(records)
+
+    # 32 draws a tile, one aligned group of eight quads each
+    # The state words ahead of each set overflow the four-word fence queue, so every set starts
+    # with the block drained and its second tile right behind the first.
+    for coarse, count in ((False, 8), (True, 8)):
+        draws = list(range(newest, newest + 32))
+        newest += len(draws)
+        source.set_states({draw: source.random_state(coarse=coarse) for draw in draws})
+        for _ in range(count):
+            rng.shuffle(draws)
+            source.tile(source.aligned([(draw, 1) for draw in draws]))
+    assert newest - source.draw_base < m.EMPTY_RANK
+
     conflicts = m.stream_conflicts(source.events)
     assert all(c == (0, 0, 0) for c in conflicts), conflicts
-    assert len(conflicts) >= 16
-    return source.events, "sustained workload without bank conflicts"
+    assert len(conflicts) >= 42
+    return source.events, ("sustained workload without bank conflicts, then 8 fine and 8 coarse tiles "
+                           "of 32 draws, one aligned group of eight quads each")
 
 
 def conflicts():
