@@ -152,7 +152,7 @@ of a running ``gpu_clk``. The block synchronizes the release itself, so the GPU 
 ``rst_n`` at any time too. ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` does and stay
 low through the reset. ``out_data``, ``out_draw``, ``out_state`` and ``out_last`` are not reset and
 mean nothing while ``out_valid`` is low. After the release the block clears its draw-state table,
-and ``in_ready`` rises at the 261st rising edge (at most 300). :doc:`interface` gives what happens
+and ``in_ready`` is high from exactly the 261st rising edge after the release. :doc:`interface` gives what happens
 to a beat or a warp on offer when ``rst_n`` falls. In short, everything inside is lost, and a beat
 that had not moved can be offered again after the reset.
 

@@ -148,7 +148,8 @@ opcode  packet               fields
 0x01    draw-state word      ``in_data[15:8]`` word address w, ``in_data[79:16]`` the
                              word: the entry of draw 4w+i is ``in_data[16*i+31:16*i+16]``
 0x02    mode registers       ``in_data[25:16]`` new ``draw_base``
-other   none                 accepted and ignored
+other   none                 accepted. Like any packet it ends a tile in progress, and it
+                             has no other effect
 ======  ===================  =======================================================
 
 Other bits of a packet are ignored. A packet takes effect for every quad beat that follows it in
@@ -267,8 +268,8 @@ to 0, one word a cycle, before the first beat is taken. The outputs behave as fo
 port                   while ``rst_n`` is low                  after ``rst_n`` rises
 =====================  ======================================  ======================================
 ``in_ready``           low as soon as ``rst_n`` falls, with    low while the table is cleared, then
-                       no clock edge needed                    high from the 261st rising edge after
-                                                               the release (at most 300)
+                       no clock edge needed                    high from exactly the 261st rising
+                                                               edge after the release
 ``out_valid``          low as soon as ``rst_n`` falls, with    low until the first warp of a tile
                        no clock edge needed                    taken after the reset
 ``out_data``,          not specified                           not specified while ``out_valid`` is

@@ -216,7 +216,7 @@ k+259                                    the clear is done
 
 The output side is clear after three edges whatever k is, because the synchronizer stretches
 the reset. The specification's minimum of four cycles leaves one edge of margin. ``in_ready``
-rises about 260 cycles after ``rst_n``, within the specification's 300.
+is high from exactly the 261st rising edge after the release.
 
 Clock gating
 ------------
