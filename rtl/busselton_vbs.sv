@@ -155,6 +155,11 @@ module busselton_vbs #(
   logic [SORT_LANES*8-1:0]    sorted_index;
   logic [SORT_LANES*10-1:0]   sorted_draw;
   logic                       sorted_last;
+  logic                       gathered_valid;
+  logic                       gathered_move;
+  logic [SORT_LANES-1:0]      gathered_lane_valid;
+  logic [SORT_LANES*10-1:0]   gathered_draw;
+  logic                       gathered_last;
 
   vbs_gather #(
     .LANES (SORT_LANES)
@@ -180,7 +185,12 @@ module busselton_vbs #(
     .sorted_record           (sorted_record),
     .sorted_index            (sorted_index),
     .sorted_draw             (sorted_draw),
-    .sorted_last             (sorted_last)
+    .sorted_last             (sorted_last),
+    .gathered_valid          (gathered_valid),
+    .gathered_move           (gathered_move),
+    .gathered_lane_valid     (gathered_lane_valid),
+    .gathered_draw           (gathered_draw),
+    .gathered_last           (gathered_last)
   );
 
   // record and descriptor storage
@@ -225,28 +235,33 @@ module busselton_vbs #(
   vbs_compactor #(
     .LANES (SORT_LANES)
   ) u_compactor (
-    .clk               (clk),
-    .reset             (reset),
-    .scan_en           (scan_en),
-    .sorted_valid      (sorted_valid),
-    .sorted_ready      (sorted_ready),
-    .sorted_lane_valid (sorted_lane_valid),
-    .sorted_record     (sorted_record),
-    .sorted_index      (sorted_index),
-    .sorted_draw       (sorted_draw),
-    .sorted_last       (sorted_last),
-    .read_tile         (read_tile),
-    .table_hold        (table_hold),
-    .table_read        (table_read),
-    .table_read_draw   (table_read_draw),
-    .table_read_done   (table_read_done),
-    .table_read_entry  (table_read_entry),
-    .warp_valid        (warp_valid),
-    .warp_ready        (warp_ready),
-    .warp_data         (warp_data),
-    .warp_draw         (warp_draw),
-    .warp_state        (warp_state),
-    .warp_last         (warp_last)
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .sorted_valid        (sorted_valid),
+    .sorted_ready        (sorted_ready),
+    .sorted_lane_valid   (sorted_lane_valid),
+    .sorted_record       (sorted_record),
+    .sorted_index        (sorted_index),
+    .sorted_draw         (sorted_draw),
+    .sorted_last         (sorted_last),
+    .gathered_valid      (gathered_valid),
+    .gathered_move       (gathered_move),
+    .gathered_lane_valid (gathered_lane_valid),
+    .gathered_draw       (gathered_draw),
+    .gathered_last       (gathered_last),
+    .read_tile           (read_tile),
+    .table_hold          (table_hold),
+    .table_read          (table_read),
+    .table_read_draw     (table_read_draw),
+    .table_read_done     (table_read_done),
+    .table_read_entry    (table_read_entry),
+    .warp_valid          (warp_valid),
+    .warp_ready          (warp_ready),
+    .warp_data           (warp_data),
+    .warp_draw           (warp_draw),
+    .warp_state          (warp_state),
+    .warp_last           (warp_last)
   );
 
   // fence and output register

@@ -1,8 +1,9 @@
 // Warp compactor: sorted quads in, warps of up to eight slots of one draw out.
-// Each gather group is cut into segments of one draw, and a segment that starts a draw
-// reads that draw's table entry on its way down the pipeline. Stage 2 ORs the slot
-// images into rank order, so the fully covered quads of a coarse block share one slot,
-// and stage 3 rotates them into the warp register behind the slots already there.
+// Each gather group is cut into segments of one draw. The table entry of each new draw
+// is read while its group still waits in the gather, and stage 2 takes it from a queue
+// when the draw's first segment arrives. Stage 2 ORs the slot images into rank order,
+// so the fully covered quads of a coarse block share one slot, and stage 3 rotates them
+// into the warp register behind the slots already there.
 // A quad whose covered pixels carry more than one draw (record bit 124) never merges,
 // and its fine slot carries the flag in bit 94.
 module vbs_compactor #(
@@ -19,6 +20,12 @@ module vbs_compactor #(
   input  logic [LANES*8-1:0]   sorted_index,
   input  logic [LANES*10-1:0]  sorted_draw,
   input  logic                 sorted_last,
+
+  input  logic                 gathered_valid,
+  input  logic                 gathered_move,
+  input  logic [LANES-1:0]     gathered_lane_valid,
+  input  logic [LANES*10-1:0]  gathered_draw,
+  input  logic                 gathered_last,
 
   output logic [3:0]           read_tile,
   input  logic                 table_hold,
@@ -105,7 +112,7 @@ module vbs_compactor #(
   logic [9:0]       last_draw;
   logic             tile_first;
   logic             needs_read;
-  logic             issued;
+  logic             offered_read;
   logic             advance;
   logic             stage1_accept;
   logic [9:0]       tail_draw;
@@ -152,11 +159,10 @@ module vbs_compactor #(
   // Later segments of a group always start a new draw, so only lane 0 is compared.
   assign needs_read = !segment_empty && (!group_fresh || tile_first || group_lanes[92 +: 10] != last_draw);
 
-  assign table_read = group_valid && needs_read && !issued && !table_hold;
-  assign table_read_draw = segment_draw;
-
-  assign advance = group_valid && (!needs_read || issued) && stage1_accept;
-  assign sorted_ready = !group_valid || (advance && segment_final);
+  // Every draw start of a group is read before the group is taken, so the segments
+  // here never wait for the table.
+  assign advance = group_valid && stage1_accept;
+  assign sorted_ready = (!group_valid || (advance && segment_final)) && offered_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,28 +170,18 @@ module vbs_compactor #(
       group_last <= 1'b0;
       group_fresh <= 1'b0;
       pending <= '0;
-      issued <= 1'b0;
       tile_first <= 1'b1;
       last_draw <= '0;
-      read_tile <= '0;
       tail_valid <= 1'b0;
       tail_draw <= '0;
       tail_block <= '0;
     end else begin
-      if (table_read) begin
-        issued <= 1'b1;
-      end
-
       if (advance) begin
         pending <= pending & ~segment_mask;
         group_fresh <= 1'b0;
-        issued <= 1'b0;
         tile_first <= segment_final && group_last;
         if (needs_read) begin
           last_draw <= segment_draw;
-        end
-        if (segment_final && group_last) begin
-          read_tile <= read_tile + 4'd1;
         end
         if (segment_final) begin
           group_valid <= 1'b0;
@@ -466,10 +462,12 @@ module vbs_compactor #(
   );
 
   // draw-state entries, in the order of the reads
-  logic [15:0] entry_queue [4];
-  logic [1:0]  entry_head;
-  logic [1:0]  entry_tail;
-  logic [2:0]  entry_count;
+  localparam int ENTRIES = 8;
+
+  logic [15:0] entry_queue [ENTRIES];
+  logic [2:0]  entry_head;
+  logic [2:0]  entry_tail;
+  logic [3:0]  entry_count;
   logic        entry_ready;
   logic [15:0] entry;
   logic [15:0] draw_entry;
@@ -480,7 +478,7 @@ module vbs_compactor #(
 
   // The entry is always taken from the queue, one cycle after it arrives, so that the
   // coarse bit, which selects every slot image, starts from a register.
-  assign entry_ready = !stage2_new_draw || entry_count != 3'd0;
+  assign entry_ready = !stage2_new_draw || entry_count != 4'd0;
   assign entry = entry_queue[entry_head];
   assign segment_entry = stage2_new_draw ? entry : draw_entry;
   assign stage2_move = stage2_valid && entry_ready && stage3_accept;
@@ -496,12 +494,12 @@ module vbs_compactor #(
       draw_entry <= '0;
     end else begin
       if (entry_push) begin
-        entry_tail <= entry_tail + 2'd1;
+        entry_tail <= entry_tail + 3'd1;
       end
       if (entry_pop) begin
-        entry_head <= entry_head + 2'd1;
+        entry_head <= entry_head + 3'd1;
       end
-      entry_count <= entry_count + 3'(entry_push) - 3'(entry_pop);
+      entry_count <= entry_count + 4'(entry_push) - 4'(entry_pop);
       if (take_entry) begin
         draw_entry <= entry;
       end
@@ -511,6 +509,130 @@ module vbs_compactor #(
   always_ff @(posedge clk) begin
     if (entry_push) begin
       entry_queue[entry_tail] <= table_read_entry;
+    end
+  end
+
+  // table reads ahead of the segments
+  // Draw starts are read in stream order, one a cycle, from the gather's offered group
+  // and then from its group register behind it, about two groups ahead of the segments.
+  // The offered group is taken only once all its starts are read, so ENTRIES must be at
+  // least LANES. Otherwise a group of many draws would wait for entries that only its
+  // own segments can free.
+  logic [LANES-1:0]    offered_unread;
+  logic [LANES-1:0]    gathered_unread;
+  logic [LANES-1:0]    gathered_boundary;
+  logic [3:0]          reserved;
+  logic                read_first;
+  logic [9:0]          last_read_draw;
+  logic [1:0]          present;
+  logic [LANES-1:0]    unread [2];
+  logic [LANES-1:0]    lanes [2];
+  logic [LANES-1:0]    boundary [2];
+  logic [LANES*10-1:0] draws [2];
+  logic [1:0]          last;
+  logic [LANES-1:0]    starts [2];
+  logic [LANES-1:0]    unread_after [2];
+  logic [9:0]          start_draw [2];
+  logic                on_gathered;
+  logic                look_start;
+  logic                look_last;
+  logic                look_step;
+  logic [LANES-1:0]    look_after;
+  logic                tile_passed;
+
+  always_comb begin
+    gathered_boundary[0] = 1'b0;
+    for (int i = 1; i < LANES; i++) begin
+      gathered_boundary[i] = gathered_draw[10*i +: 10] != gathered_draw[10*(i-1) +: 10];
+    end
+  end
+
+  assign present = {gathered_valid, sorted_valid};
+  assign unread[0] = offered_unread;
+  assign unread[1] = gathered_unread;
+  assign lanes[0] = sorted_lane_valid;
+  assign lanes[1] = gathered_lane_valid;
+  assign boundary[0] = incoming_boundary;
+  assign boundary[1] = gathered_boundary;
+  assign draws[0] = sorted_draw;
+  assign draws[1] = gathered_draw;
+  assign last = {gathered_last, sorted_last};
+
+  // Both groups are looked at side by side, and the choice between them comes last.
+  always_comb begin
+    logic             found;
+    logic [LANES-1:0] through;
+
+    for (int p = 0; p < 2; p++) begin
+      // Lane 0 starts a draw at a tile's start or when it differs from the last read.
+      for (int i = 0; i < LANES; i++) begin
+        if (i == 0) begin
+          starts[p][i] = present[p] && unread[p][i] && lanes[p][i]
+                         && (read_first || draws[p][9:0] != last_read_draw);
+        end else begin
+          starts[p][i] = present[p] && unread[p][i] && lanes[p][i] && boundary[p][i];
+        end
+      end
+
+      found = 1'b0;
+      start_draw[p] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        through[i] = !found;
+        if (starts[p][i] && !found) begin
+          start_draw[p] = draws[p][10*i +: 10];
+        end
+        found = found || starts[p][i];
+      end
+
+      // The group is done once no start remains behind the one read now.
+      unread_after[p] = unread[p] & ~through;
+      if ((starts[p] & ~through) == '0) begin
+        unread_after[p] = '0;
+      end
+    end
+  end
+
+  assign offered_read = !sorted_valid || offered_unread == '0;
+  assign on_gathered = offered_read && gathered_valid && gathered_unread != '0;
+  assign look_start = on_gathered ? starts[1] != '0 : starts[0] != '0;
+  assign look_last = on_gathered ? gathered_last : sorted_last;
+  assign look_after = on_gathered ? unread_after[1] : unread_after[0];
+
+  assign table_read = look_start && !table_hold && reserved < 4'(ENTRIES);
+  assign table_read_draw = on_gathered ? start_draw[1] : start_draw[0];
+  assign look_step = (!offered_read || on_gathered) && (!look_start || table_read);
+  assign tile_passed = look_step && look_after == '0 && look_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offered_unread <= '0;
+      gathered_unread <= '0;
+      read_first <= 1'b1;
+      last_read_draw <= '0;
+      read_tile <= '0;
+      reserved <= '0;
+    end else begin
+      if (gathered_move) begin
+        offered_unread <= (look_step && on_gathered) ? unread_after[1] : gathered_unread;
+      end else if (look_step && !on_gathered) begin
+        offered_unread <= unread_after[0];
+      end
+
+      if (gathered_move || !gathered_valid) begin
+        gathered_unread <= '1;
+      end else if (look_step && on_gathered) begin
+        gathered_unread <= unread_after[1];
+      end
+
+      if (table_read) begin
+        read_first <= 1'b0;
+        last_read_draw <= table_read_draw;
+      end
+      if (tile_passed) begin
+        read_first <= 1'b1;
+        read_tile <= read_tile + 4'd1;
+      end
+      reserved <= reserved + 4'(table_read) - 4'(entry_pop);
     end
   end
 

@@ -28,6 +28,12 @@ module vbs_gather #(
   output logic                 slot_release,
   output logic                 slot_release_slot,
 
+  output logic                 gathered_valid,
+  output logic                 gathered_move,
+  output logic [LANES-1:0]     gathered_lane_valid,
+  output logic [LANES*10-1:0]  gathered_draw,
+  output logic                 gathered_last,
+
   output logic                 sorted_valid,
   input  logic                 sorted_ready,
   output logic [LANES-1:0]     sorted_lane_valid,
@@ -419,6 +425,13 @@ module vbs_gather #(
   );
 
   assign sorted_valid = output_valid;
+
+  // the complete group register, a step ahead of the output, for the compactor's table reads
+  assign gathered_valid = group_complete;
+  assign gathered_move = group_move;
+  assign gathered_lane_valid = group_lane_valid;
+  assign gathered_draw = group_draw;
+  assign gathered_last = group_last;
 
   assert property (@(posedge clk) disable iff (reset) sorted_tile |-> !reader_active);
   assert property (@(posedge clk) disable iff (reset) reserved <= 4'(DEPTH));
