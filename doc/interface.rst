@@ -368,7 +368,7 @@ single-port macro)          compactor read, same word or not     every tile star
                                                                  order. The next tile may read in the cycle
                                                                  after the last write and gets the new word.
                                                                  The last read of the tile before comes at least
-                                                                 two cycles ahead of the write and gets the old
+                                                                 one cycle ahead of the write and gets the old
                                                                  word (asserted)
 draw-state table            clear after reset and reads          every read is held during the 256-cycle clear,
                                                                  and no tile is in the block then

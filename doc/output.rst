@@ -22,10 +22,11 @@ stage                  what happens
 group register         holds the accepted group and a mask of lanes still to send.
                        The head segment is the first pending lane and every pending lane
                        up to the next change of draw.
-table read             a head segment that starts a draw, or starts a tile, requests the
-                       table once and moves on in the next cycle.
-stage 1                the segment waits for its entry. Slot ranks are counted for the
-                       three cases below.
+table read             runs ahead of the group register. The lanes that start a draw, or
+                       a tile, are read one a cycle in stream order, from the group that
+                       the gather offers and the complete group behind it.
+stage 1                the segment's entry is queued or on its way. Slot ranks are
+                       counted for the three cases below.
 stage 2                the entry is taken from the entry queue. The fine or coarse image
                        of each lane goes through an OR crossbar onto eight rank slots.
 stage 3 (placer)       the rank slots are rotated by the warp's fill count and ORed into
@@ -34,17 +35,20 @@ final register         a finished warp waits here for the fence.
 =====================  ===============================================================
 
 The table answers three cycles after the request (a register beside the macro, the macro and
-the wrapper's capture register). Every answer goes into a four-entry queue, and stage 2 takes it
-from there one cycle later, so the coarse bit, which selects every slot image, starts from a
-register. A segment of the draw that is already being placed needs no read and no entry. A new
-draw costs one cycle at the group register and, when its segment follows right behind another,
-one more at stage 2.
+the wrapper's capture register). Every answer goes into an eight-entry queue, and stage 2 takes
+it from there one cycle later, so the coarse bit, which selects every slot image, starts from a
+register. Because a read takes four cycles to reach stage 2, the reads look about two groups
+ahead, and the gather's group is taken only once every draw start in it has been read. The
+queue must hold ``SORT_LANES`` entries for that, since a group can start a draw in every lane.
+A segment of the draw that is already being placed needs no read and no entry. A draw change
+at a group boundary costs no cycle. A group that holds two draws still sends one segment a
+cycle, so it holds the gather for a cycle per extra segment.
 
-With eight lanes of fine quads of one draw, eight slots are placed each cycle, so one warp
-leaves per cycle. A warp that is exactly full waits in the warp register for the next segment,
-so the first warp of a tile reaches ``out_valid`` about nine cycles after the gather offers the
-tile's first group. The workload gives 108 cycles from the last input beat to the first warp,
-against the specification's 128.
+With eight lanes of fine quads of one draw, eight slots are placed each cycle, so from the
+first warp of a tile on, one warp leaves per cycle. A warp that is exactly full waits in the
+warp register for the next segment, so the first warp of a tile reaches ``out_valid`` about nine
+cycles after the gather offers the tile's first group. The workload gives 112 cycles from the
+last input beat to the first warp, against the specification's 128.
 
 Forming slots
 ~~~~~~~~~~~~~
@@ -154,8 +158,8 @@ Fence and the ordering rule
 The writer hands every draw-state word write to the fence in stream order and pulses
 ``tile_start`` when it accepts a tile's first beat. The fence counts the pulses and tags each
 queued write with the count at the time it arrives, which is the index of the first tile that
-must see the write. The compactor counts the tiles whose last segment has left the group
-register as ``read_tile``, which is the tile now doing table reads. The rule is then:
+must see the write. The compactor counts the tiles whose draw starts have all been read as
+``read_tile``, which is the tile now doing table reads. The rule is then:
 
 * the queue head is written when its tag is at most ``read_tile``, since every earlier tile has
   made its last read;
@@ -169,7 +173,7 @@ queue holds four words. When it is full, ``config_ready`` is low and the writer 
 configuration beat.
 
 For example, tile 5 is still being read when a packet writes word 2 between tiles 6 and 7. The
-write gets tag 7. Tile 6 reads word 2 unchanged. When tile 6's last segment leaves,
+write gets tag 7. Tile 6 reads word 2 unchanged. When tile 6's last read is issued,
 ``read_tile`` becomes 7, the write goes out and tile 7's first read waits one cycle for it.
 
 The tag counts tiles rather than warps, so a write is applied as soon as the earlier tiles have
