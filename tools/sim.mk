@@ -9,7 +9,7 @@ SIM_RUNS    ?= workload conflicts back_to_back one_bank table ready_random coars
 
 SIM_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# RTL and bench, those of release 1.1 unless the ECO's patched copies are given
+# RTL and bench, the project's own unless the ECO's patched copies are given
 SIM_RTL     ?= $(sort $(wildcard rtl/*.sv))
 SIM_BENCH   ?= tb/busselton_vbs_tb.sv
 
