@@ -1,5 +1,7 @@
 // Warp compactor: sorted quads in, warps of up to eight slots of one draw out.
-// Each gather group is cut into segments of one draw. The table entry of each new draw
+// Each gather group is cut into segments of one draw, sent one a cycle, except that a
+// head segment which fills its warp exactly goes on together with the next segment,
+// so a draw change costs no cycle in that common case. The table entry of each new draw
 // is read while its group still waits in the gather, and stage 2 takes it from a queue
 // when the draw's first segment arrives. Stage 2 ORs the slot images into rank order,
 // so the fully covered quads of a coarse block share one slot, and stage 3 rotates them
@@ -89,6 +91,56 @@ module vbs_compactor #(
     .data_out ({group_boundary, group_lanes})
   );
 
+  // First two segments of the incoming group, for pairing at the group register
+  logic [LANES-1:0] incoming_second;
+  logic [3:0]       incoming_first_count;
+  logic [3:0]       incoming_second_count;
+  logic             incoming_two_segments;
+  logic [9:0]       incoming_second_draw;
+  logic [LANES-1:0] group_second;
+  logic [3:0]       group_room;
+  logic [3:0]       group_second_count;
+  logic             group_two_segments;
+  logic             group_has_second;
+  logic [9:0]       group_second_draw;
+
+  always_comb begin
+    logic [1:0] cuts;
+
+    cuts = '0;
+    incoming_second = '0;
+    incoming_first_count = '0;
+    incoming_second_count = '0;
+    incoming_second_draw = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (sorted_lane_valid[i] && incoming_boundary[i] && cuts != 2'd2) begin
+        cuts = cuts + 2'd1;
+        if (cuts == 2'd1) begin
+          incoming_second_draw = sorted_draw[10*i +: 10];
+        end
+      end
+      if (sorted_lane_valid[i] && cuts == 2'd0) begin
+        incoming_first_count = incoming_first_count + 4'd1;
+      end
+      if (sorted_lane_valid[i] && cuts == 2'd1) begin
+        incoming_second[i] = 1'b1;
+        incoming_second_count = incoming_second_count + 4'd1;
+      end
+    end
+    incoming_two_segments = cuts == 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_load) begin
+      group_second <= incoming_second;
+      group_room <= 4'd8 - incoming_first_count;
+      group_second_count <= incoming_second_count;
+      group_two_segments <= incoming_two_segments;
+      group_has_second <= incoming_second != '0;
+      group_second_draw <= incoming_second_draw;
+    end
+  end
+
   // mixed flags beside the lanes, in vectors of their own so that no lane word moves
   vbs_gated_register #(
     .WIDTH      (LANES),
@@ -119,6 +171,14 @@ module vbs_compactor #(
   logic [5:0]       tail_block;
   logic             tail_valid;
   logic [5:0]       segment_tail_block;
+  logic             pair;
+  logic [LANES-1:0] send_mask;
+  logic [9:0]       send_draw;
+  logic             send_final;
+  logic             send_new_draw;
+  logic [5:0]       send_tail_block;
+  logic [3:0]       segment_count;
+  logic [3:0]       fill;
 
   always_comb begin
     segment_draw = '0;
@@ -142,10 +202,19 @@ module vbs_compactor #(
     end
 
     segment_tail_block = '0;
+    send_tail_block = '0;
+    segment_count = '0;
     for (int i = 0; i < LANES; i++) begin
       if (segment_mask[i]) begin
         segment_tail_block = group_lanes[QUAD*i + 86 +: 6];
+        segment_count = segment_count + 4'd1;
       end
+      if (group_second[i]) begin
+        send_tail_block = group_lanes[QUAD*i + 86 +: 6];
+      end
+    end
+    if (!pair) begin
+      send_tail_block = segment_tail_block;
     end
 
     for (int i = 0; i < LANES; i++) begin
@@ -162,7 +231,18 @@ module vbs_compactor #(
   // Every draw start of a group is read before the group is taken, so the segments
   // here never wait for the table.
   assign advance = group_valid && stage1_accept;
-  assign sorted_ready = (!group_valid || (advance && segment_final)) && offered_read;
+  assign sorted_ready = (!group_valid || (advance && send_final)) && offered_read;
+
+  // A pair is the head segment and the next one, sent as one segment
+  assign send_mask = pair ? segment_mask | group_second : segment_mask;
+  assign send_draw = pair ? group_second_draw : segment_draw;
+  assign send_final = pair ? group_two_segments : segment_final;
+  assign send_new_draw = needs_read || pair;
+
+  // The head segment continues its draw and fills the warp exactly, if that draw is
+  // fine, and the next segment starts a new draw. Stage 2 checks both coarse bits and
+  // splits the pair again when either draw is coarse.
+  assign pair = group_fresh && group_has_second && !needs_read && fill == group_room;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -175,19 +255,31 @@ module vbs_compactor #(
       tail_valid <= 1'b0;
       tail_draw <= '0;
       tail_block <= '0;
+      fill <= '0;
     end else begin
       if (advance) begin
-        pending <= pending & ~segment_mask;
+        pending <= pending & ~send_mask;
         group_fresh <= 1'b0;
-        tile_first <= segment_final && group_last;
-        if (needs_read) begin
-          last_draw <= segment_draw;
+        tile_first <= send_final && group_last;
+        if (send_new_draw) begin
+          last_draw <= send_draw;
         end
-        if (segment_final) begin
+        if (send_final) begin
           group_valid <= 1'b0;
           tail_valid <= !group_last;
-          tail_draw <= segment_draw;
-          tail_block <= segment_tail_block;
+          tail_draw <= send_draw;
+          tail_block <= send_tail_block;
+        end
+
+        // fill of the warp once this segment is placed, if its draw is fine
+        if (send_final && group_last) begin
+          fill <= '0;
+        end else if (pair) begin
+          fill <= group_second_count;
+        end else if (needs_read) begin
+          fill <= segment_count;
+        end else if (!segment_empty) begin
+          fill <= 4'(3'(fill + segment_count - 4'd1)) + 4'd1;
         end
       end
 
@@ -206,6 +298,8 @@ module vbs_compactor #(
   logic [LANES-1:0]      stage1_cont;
   logic [9:0]            stage1_draw;
   logic                  stage1_new_draw;
+  logic                  stage1_pair;
+  logic [LANES-1:0]      stage1_second;
   logic                  stage1_trailing;
   logic                  stage1_tile_end;
   logic [LANES*QUAD-1:0] stage1_lanes;
@@ -224,12 +318,14 @@ module vbs_compactor #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage1_mask <= segment_mask;
+      stage1_mask <= send_mask;
       stage1_cont <= segment_cont;
-      stage1_draw <= segment_draw;
-      stage1_new_draw <= needs_read;
-      stage1_trailing <= segment_final;
-      stage1_tile_end <= segment_final && group_last;
+      stage1_draw <= send_draw;
+      stage1_new_draw <= send_new_draw;
+      stage1_pair <= pair;
+      stage1_second <= pair ? group_second : '0;
+      stage1_trailing <= send_final;
+      stage1_tile_end <= send_final && group_last;
     end
   end
 
@@ -287,6 +383,10 @@ module vbs_compactor #(
   logic [2:0]       trailing_rank_b;
   logic             all_cont;
   logic             cont_index3;
+  logic             head_all_cont;
+  logic [8:0]       head_onehot_a;
+  logic [8:0]       head_onehot_b;
+  logic [8:0]       head_onehot_f;
 
   function automatic logic [3:0] rank_of(input logic [8:0] onehot);
     rank_of = '0;
@@ -309,7 +409,8 @@ module vbs_compactor #(
       first_lane[i] = 3'(i);
       for (int d = 1; d <= 3; d++) begin
         if (i >= d) begin
-          if (coarse_full[i] && coarse_full[i-d] && block[i-d] == block[i]) begin
+          if (coarse_full[i] && coarse_full[i-d] && block[i-d] == block[i]
+              && stage1_second[i] == stage1_second[i-d]) begin
             merge[i] = 1'b1;
             first_lane[i] = 3'(i - d);
           end
@@ -353,7 +454,7 @@ module vbs_compactor #(
     trailing_onehot_a = '0;
     trailing_onehot_b = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (coarse_full[i] && block[i] == trailing_block) begin
+      if (coarse_full[i] && block[i] == trailing_block && (stage1_second[i] || !stage1_pair)) begin
         trailing_full = 1'b1;
         trailing_onehot_a = onehot_a[i];
         trailing_onehot_b = onehot_b[i];
@@ -363,6 +464,20 @@ module vbs_compactor #(
     trailing_rank_b = rank_of(trailing_onehot_b)[2:0];
 
     all_cont = stage1_mask != '0 && (stage1_mask & ~stage1_cont) == '0;
+    head_all_cont = (stage1_mask & ~stage1_second) != '0
+                    && (stage1_mask & ~stage1_second & ~stage1_cont) == '0;
+
+    // slots made by the head segment of a pair
+    head_onehot_a = onehot_a[LANES];
+    head_onehot_b = onehot_b[LANES];
+    head_onehot_f = onehot_f[LANES];
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (stage1_second[i]) begin
+        head_onehot_a = onehot_a[i];
+        head_onehot_b = onehot_b[i];
+        head_onehot_f = onehot_f[i];
+      end
+    end
     cont_index3 = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       if (stage1_cont[i] && stage1_lanes[QUAD*i + 84 +: 2] == 2'd3) begin
@@ -378,6 +493,14 @@ module vbs_compactor #(
   logic [LANES-1:0]      stage2_full;
   logic [9:0]            stage2_draw;
   logic                  stage2_new_draw;
+  logic                  stage2_pair;
+  logic [LANES-1:0]      stage2_second;
+  logic [3:0]            stage2_head_count_a;
+  logic [3:0]            stage2_head_count_b;
+  logic [3:0]            stage2_head_count_f;
+  logic                  stage2_head_all_cont;
+  logic                  split;
+  logic                  stage2_second_pass;
   logic                  stage2_trailing;
   logic                  stage2_tile_end;
   logic [LANES*QUAD-1:0] stage2_lanes;
@@ -399,7 +522,7 @@ module vbs_compactor #(
   logic                  stage2_move;
   logic                  stage3_accept;
 
-  assign stage2_accept = !stage2_valid || stage2_move;
+  assign stage2_accept = !stage2_valid || (stage2_move && !split);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -410,12 +533,32 @@ module vbs_compactor #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_accept && stage1_valid) begin
+    if (stage2_move && split) begin
+      // the second segment of a split pair stays for the next cycle
+      stage2_mask <= stage2_second;
+      stage2_cont <= '0;
+      stage2_pair <= 1'b0;
+      stage2_second <= '0;
+      stage2_second_pass <= 1'b1;
+      stage2_count_a <= stage2_count_a - stage2_head_count_a;
+      stage2_count_f <= stage2_count_f - stage2_head_count_f;
+      stage2_trailing_rank_a <= stage2_trailing_rank_a - stage2_head_count_a[2:0];
+      stage2_has_cont <= 1'b0;
+      stage2_all_cont <= 1'b0;
+      stage2_cont_index3 <= 1'b0;
+    end else if (stage2_accept && stage1_valid) begin
       stage2_mask <= stage1_mask;
       stage2_cont <= stage1_cont;
       stage2_full <= full;
       stage2_draw <= stage1_draw;
       stage2_new_draw <= stage1_new_draw;
+      stage2_pair <= stage1_pair;
+      stage2_second <= stage1_second;
+      stage2_second_pass <= 1'b0;
+      stage2_head_count_a <= rank_of(head_onehot_a);
+      stage2_head_count_b <= rank_of(head_onehot_b);
+      stage2_head_count_f <= rank_of(head_onehot_f);
+      stage2_head_all_cont <= head_all_cont;
       stage2_trailing <= stage1_trailing;
       stage2_tile_end <= stage1_tile_end;
       for (int i = 0; i < LANES; i++) begin
@@ -480,9 +623,13 @@ module vbs_compactor #(
   // coarse bit, which selects every slot image, starts from a register.
   assign entry_ready = !stage2_new_draw || entry_count != 4'd0;
   assign entry = entry_queue[entry_head];
-  assign segment_entry = stage2_new_draw ? entry : draw_entry;
+  // A pair goes on whole only when both draws are fine, since its slots were ranked
+  // as one fine segment. Otherwise the head segment goes first on the entry of the
+  // draw being placed, and the second segment follows from stage 2 in the next cycle.
+  assign split = stage2_pair && (draw_entry[0] || entry[0]);
+  assign segment_entry = (stage2_new_draw && !split) ? entry : draw_entry;
   assign stage2_move = stage2_valid && entry_ready && stage3_accept;
-  assign take_entry = stage2_move && stage2_new_draw;
+  assign take_entry = stage2_move && stage2_new_draw && !split;
   assign entry_pop = take_entry;
   assign entry_push = table_read_done;
 
@@ -648,9 +795,10 @@ module vbs_compactor #(
   logic [8*SLOT-1:0]     ranked;
   logic [SLOT-1:0]       open_image;
   logic [3:0]            count_in;
+  logic [2:0]            offset_in;
   logic [2:0]            trailing_rank_in;
 
-  assign coarse = segment_entry[0];
+  assign coarse = (stage2_new_draw && !stage2_pair) ? entry[0] : draw_entry[0];
   assign use_b = coarse && stage2_has_cont && open_ahead;
 
   always_comb begin
@@ -702,13 +850,19 @@ module vbs_compactor #(
     end
 
     if (!coarse) begin
-      count_in = stage2_count_f;
+      count_in = split ? stage2_head_count_f : stage2_count_f;
     end else if (use_b) begin
-      count_in = stage2_count_b;
+      count_in = split ? stage2_head_count_b : stage2_count_b;
     end else begin
-      count_in = stage2_count_a;
+      count_in = split ? stage2_head_count_a : stage2_count_a;
     end
     trailing_rank_in = use_b ? stage2_trailing_rank_b : stage2_trailing_rank_a;
+
+    // The second segment of a split pair keeps the ranks it had behind the head segment.
+    offset_in = '0;
+    if (stage2_second_pass) begin
+      offset_in = coarse ? stage2_head_count_a[2:0] : stage2_head_count_f[2:0];
+    end
   end
 
   // stage 3: slot placer
@@ -718,9 +872,11 @@ module vbs_compactor #(
   logic                  stage3_coarse;
   logic                  stage3_use_b;
   logic                  stage3_new_draw;
+  logic                  stage3_new_warp;
   logic                  stage3_trailing;
   logic                  stage3_tile_end;
   logic [3:0]            stage3_count;
+  logic [2:0]            stage3_offset;
   logic                  stage3_trailing_full;
   logic                  stage3_trailing_index3;
   logic                  stage3_trailing_cont;
@@ -749,15 +905,17 @@ module vbs_compactor #(
       stage3_entry <= segment_entry;
       stage3_coarse <= coarse;
       stage3_use_b <= use_b;
-      stage3_new_draw <= stage2_new_draw;
-      stage3_trailing <= stage2_trailing;
-      stage3_tile_end <= stage2_tile_end;
+      stage3_new_draw <= stage2_new_draw && !split;
+      stage3_new_warp <= stage2_new_draw && !stage2_pair;
+      stage3_trailing <= stage2_trailing && !split;
+      stage3_tile_end <= stage2_tile_end && !split;
       stage3_count <= count_in;
+      stage3_offset <= offset_in;
       stage3_trailing_full <= stage2_trailing_full;
       stage3_trailing_index3 <= stage2_trailing_index3;
       stage3_trailing_cont <= stage2_trailing_cont;
       stage3_trailing_rank <= trailing_rank_in;
-      stage3_all_cont <= stage2_all_cont;
+      stage3_all_cont <= split ? stage2_head_all_cont : stage2_all_cont;
       stage3_cont_index3 <= stage2_cont_index3;
     end
   end
@@ -825,7 +983,8 @@ module vbs_compactor #(
   logic [4:0]      open_target;
   logic            keep_open;
 
-  assign base = (stage3_new_draw && warp_count != 4'd0) ? 4'd8 : warp_count;
+  // A pair fills the warp exactly, so its second draw starts the next warp by overflow.
+  assign base = (stage3_new_warp && warp_count != 4'd0) ? 4'd8 : warp_count;
   assign total = 5'(base) + 5'(stage3_count);
   assign overflow = total > 5'd8;
   assign close_now = stage3_tile_end && !overflow;
@@ -836,8 +995,9 @@ module vbs_compactor #(
   // The selects are registered one cycle ahead from the next fill count, because each
   // one fans out to a whole slot.
   logic [3:0] warp_count_next;
-  logic       next_new_draw;
+  logic       next_new_warp;
   logic [3:0] next_count;
+  logic [2:0] next_offset;
   logic [3:0] next_base;
   logic [7:0] select_next [8];
   logic [7:0] select [8];
@@ -859,16 +1019,17 @@ module vbs_compactor #(
       end
     end
 
-    next_new_draw = stage2_move ? stage2_new_draw : stage3_new_draw;
+    next_new_warp = stage2_move ? stage2_new_draw && !stage2_pair : stage3_new_warp;
     next_count = stage2_move ? count_in : stage3_count;
-    next_base = (next_new_draw && warp_count_next != 4'd0) ? 4'd8 : warp_count_next;
+    next_offset = stage2_move ? offset_in : stage3_offset;
+    next_base = (next_new_warp && warp_count_next != 4'd0) ? 4'd8 : warp_count_next;
     for (int p = 0; p < 8; p++) begin
       logic [2:0] rank;
 
       rank = 3'(p) - next_base[2:0];
       select_next[p] = '0;
       if (4'(rank) < next_count) begin
-        select_next[p][rank] = 1'b1;
+        select_next[p][rank + next_offset] = 1'b1;
       end
       next_placed_next[p] = 4'(p) < next_base;
     end
