@@ -59,6 +59,14 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Bits 127:124 of an input quad are reserved and ignored. The writer stores the
+# mixed flag in record bit 124 in place of the input's, so nothing reads
+# in_data[124+128j].
+[[allow]]
+what = "unread_input"
+names = ["in_data[124]", "in_data[252]", "in_data[380]", "in_data[508]"]
+reason = "reserved input bits, ignored as the interface states; the record keeps the mixed flag in bit 124"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
