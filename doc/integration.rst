@@ -162,7 +162,7 @@ reset directly, timed against ``scan_clk``. ``rst_n`` must be held high during s
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is a scan flop, 21,960 in all, on 16 chains from
+Every flop but the two of the reset synchronizer is a scan flop, 22,169 in all, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs with ``test_mode`` and ``scan_en`` high on
 ``scan_clk`` at up to 100 MHz. The tester drives ``scan_in`` and samples ``scan_out`` half a
 period from the edge, as the shift constraints assume. ``scan_en`` also forces every clock gate
@@ -182,8 +182,8 @@ value of its register in the RTL.
 ======================================  ======  ==========================
 chains                                  flops   at ``scan_out``
 ======================================  ======  ==========================
-0, 2, 4, 6, 8, 10, 12, 14               1,372   the pattern as shifted in
-1, 3, 5, 7, 9, 11, 13, 15               1,373   the pattern inverted
+0, 2, 4, 6, 9, 11, 13                   1,385   the pattern inverted
+1, 3, 5, 7, 8, 10, 12, 14, 15           1,386   the pattern as shifted in
 ======================================  ======  ==========================
 
 Quads and draws

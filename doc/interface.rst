@@ -322,10 +322,15 @@ No warp is lost or sent twice. When ``out_ready`` stays low, the block fills up 
 Throughput and latency
 ----------------------
 
-With eight sort lanes, no bank conflicts and ``out_ready`` held high, tiles can be sent back to
-back at one tile in about 90 cycles on average, and the first warp of a tile leaves at most 128
-cycles after the tile's last input beat was accepted. With bank conflicts a tile can take up to
-about 768 cycles. Bank conflicts change only the timing, never the warp stream.
+With eight sort lanes, no bank conflicts and ``out_ready`` held high, full tiles (64 beats) can be
+sent back to back at one tile in about 90 cycles on average, and the first warp of a full tile
+leaves at most 128 cycles after the tile's last input beat was accepted, however many draws the
+tile holds. A shorter tile has no latency limit. It is padded for 64 - n cycles before it is
+sorted and then waits behind the tile before it, so its first warp can leave well over 128
+cycles after its last beat. These figures are for eight lanes. At fewer lanes a
+tile takes about 768/lanes cycles and the first warp has no limit (see Sizing in
+:doc:`spec`). With bank conflicts a tile can take up to about 768 cycles. Bank conflicts change
+only the timing, never the warp stream.
 
 Where requests meet
 -------------------

@@ -41,8 +41,15 @@ register. Because a read takes four cycles to reach stage 2, the reads look abou
 ahead, and the gather's group is taken only once every draw start in it has been read. The
 queue must hold ``SORT_LANES`` entries for that, since a group can start a draw in every lane.
 A segment of the draw that is already being placed needs no read and no entry. A draw change
-at a group boundary costs no cycle. A group that holds two draws still sends one segment a
-cycle, so it holds the gather for a cycle per extra segment.
+at a group boundary costs no cycle.
+
+A group that holds two draws is sent on one segment a cycle, which holds the gather for a
+cycle. The common case is cheaper: when a group continues a fine draw and its head segment fills
+that draw's warp exactly, the head segment and the next one go on together as one fine segment,
+and the first draw's warp leaves as the second draw opens the next one. The group register
+tracks how full the current warp will be, so the choice is one compare. If either draw turns
+out to be coarse, stage 2 splits the pair again and the second segment follows a cycle later.
+Other groups of two or more draws still take a cycle for each segment.
 
 With eight lanes of fine quads of one draw, eight slots are placed each cycle, so from the
 first warp of a tile on, one warp leaves per cycle. A warp that is exactly full waits in the

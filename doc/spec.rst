@@ -94,10 +94,21 @@ Sizing
 cycles of sorting, 96 at eight lanes. The plan expected about 60,000 synthesized cells and 80,000
 placed instances at eight lanes. The first synthesis gave 71,203 cells (22,091 flops, 908 clock
 gates) and placement 112,734 instances, taps and repair buffers included. Fewer lanes would
-shrink the sorter and gather, but the first-warp latency then misses its limit (150 cycles at six
-lanes, 214 at four), so we keep eight lanes and take the larger size as the planned one. The
-extra cells are registers that the first estimate left out: the two-slot key buffer (5,120
-flops), the writer's input skid (1,028) and the group registers of the gather and compactor.
+shrink the sorter and gather, but the first-warp latency then misses its limit, so we keep eight
+lanes and take the larger size as the planned one. The extra cells are registers that the first
+estimate left out: the two-slot key buffer (5,120 flops), the writer's input skid (1,028) and
+the group registers of the gather and compactor.
+
+The RTL gives these figures for full tiles sent back to back without bank conflicts, with
+``out_ready`` high and 1 to 32 draws a tile, fine or coarse (run b02).
+
+=====  ============================  ==========================================
+lanes  tile rate, cycles             first warp after the last beat, cycles
+=====  ============================  ==========================================
+8      91                            112 to 115
+6      108, 123 for 32 coarse draws  156 to 160, 175 for 32 coarse draws
+4      141                           241 to 247
+=====  ============================  ==========================================
 
 Memories
 --------
