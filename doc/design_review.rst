@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it. A second reading later added S1 to S3, the closing runs added C1
 to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to
 C10. The review of release 1.1 added G1 to G6, and the review of the mixed-quad change of release
-1.2 added E1 to E5. Each row gives the failing case, its severity, the fix or the reason for none,
+1.2 added E1 to E5, and the work that laid release 1.2 out again from its RTL added H1 to H3.
+Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs (see
 :doc:`verification`).
 
@@ -338,8 +339,9 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
      - serious
      - No existing vector changes width or bit order. The flags travel in vectors of their own,
        ``LANES`` bits wide. The ECO stops unless the registers that differ are exactly those in
-       ``eco/registers.expected``.
-     - ``make eco-registers-test`` shows the stop on a patch that widens the lane word. The figures
+       ``eco/registers.expected``. Release 1.2 is now laid out from the RTL, so the register
+       check belongs to the ECO of ``eco/``, which runs at 5f3d7bc.
+     - ``make eco-registers-test`` at 5f3d7bc shows the stop on a patch that widens the lane word. The figures
        cells_removed and cells_moved of the sign-off's frozen check, in the run record of the
        mixed-quad ECO.
    * - E3
@@ -349,18 +351,21 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
      - Each new register goes on its nearest chain, and registers move between neighbouring strips
        until the 16 chains differ by at most one. For the structure check, the ECO's sign-off
        configuration lists the reserved inputs ``in_data[124+128j]``, which nothing reads any
-       more, with the interface's reason (reserved and ignored).
-     - ``make check-final`` and ``make scan-shift`` on the ECO layout, and the sign-off's structure
-       and crossings checks.
+       more, with the interface's reason (reserved and ignored). The layout of release 1.2
+       stitches all its chains afresh, and its configuration lists the same inputs.
+     - ``make check-final`` and ``make scan-shift`` on the release 1.2 layout (chains of 1,385 and
+       1,386 flops), and the sign-off's structure and crossings checks.
    * - E4
      - The repair loop of the ECO stage kept margins below the targets of the mixed-quad ECO
        (+10 ps setup, +5 ps hold).
      - minor
      - The ECO stage repairs hold to 5 ps and setup to 16 ps, 6 ps above the target because
        extraction read up to 6 ps worse than the estimates on the 1.1 layout. ``scan_en`` is set
-       free for the slew repair, and the stage fails on any miss left.
-     - The slack and electrical checks of the ECO's sign-off configuration, and the stage's own
-       count of misses.
+       free for the slew repair, and the stage fails on any miss left. This is the ECO of
+       ``eco/``, which runs at 5f3d7bc; the layout of release 1.2 closes with the flow's own
+       stages.
+     - The slack and electrical checks of the ECO's sign-off configuration at 5f3d7bc, and the
+       stage's own count of misses.
    * - E5
      - The change's register list left out the capture registers of read-data bit 60 of the
        high-half record macros, which release 1.1 had removed with their load, and its size estimate
@@ -370,3 +375,37 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        macros. The size comes from a trial extraction of the cones, with a cap of 2,500 cells.
      - The trial's cell count, and the cells_added figure of the sign-off's frozen check in the run
        record of the mixed-quad ECO.
+   * - H1
+     - A tile in which every aligned group of eight quads is a draw of its own (32 draws) gave its
+       first warp 141 cycles after its last beat and a tile every 113 cycles at eight lanes. The
+       compactor read a new draw's entry only when its segment reached the group register, and
+       took groups two or three cycles apart, so the gather's last descriptor read came late and
+       held the next tile's second pass.
+     - serious
+     - The compactor reads the draw starts one a cycle ahead of its group register, from the
+       gather's offered group and the complete group behind it, into an eight-entry queue.
+       ``read_tile`` counts a tile once its starts are all read, so ``table_hold`` keeps the
+       ordering rule.
+     - The workload ends with 8 fine and 8 coarse tiles of 32 draws, whose figures the goals read
+       (112 and 94 cycles, from 141 and 107). Run b02 at four, six and eight lanes.
+   * - H2
+     - At six lanes, groups straddle the eight-quad draws, and a group of two draws took two
+       cycles at the group register, so tiles of 32 draws ran at 129 cycles against 108 for one
+       draw.
+     - minor
+     - A group whose head segment fills the current fine warp exactly sends its two segments in
+       one cycle. Pairs with a coarse draw, and groups whose first segment leaves the warp part
+       full, still take a cycle for each segment: at six lanes, 32 coarse draws a tile give 123
+       cycles and a first warp after 175. Eight lanes with draws on group boundaries, which the
+       latency limit assumes, are not affected.
+     - Run b02.
+   * - H3
+     - ``check-cells`` judged the SLVT share, the scan flops, the macros and the placed-cell target
+       under one exit status, and the listed miss of the target hid the other three. A netlist of
+       50% SLVT passed as open.
+     - serious
+     - The placed-cell target is ``check-placed`` under the key ``placed_cells``, and
+       ``check-cells`` has no key.
+     - ``make check-cells-test`` runs ``own-check`` on the spoiled netlist, which must fail on its
+       SLVT share while ``placed_cells`` is listed. The README gives the SLVT share of each
+       release (run b01 and the sign-off run of release 1.2).
