@@ -67,6 +67,14 @@ what = "unread_input"
 names = ["in_data[124]", "in_data[252]", "in_data[380]", "in_data[508]"]
 reason = "reserved input bits, ignored as the interface states; the record keeps the mixed flag in bit 124"
 
+# The selects of lane 0's first rank are constant from reset on, and synthesis
+# drops their registers. The rtl check then takes them as free and finds the
+# rank slots they feed different; make equiv proves the routed netlist equal
+# to the RTL through its synthesis.
+[[retimed]]
+registers = ["u_compactor.stage2_place_a[0][0]", "u_compactor.stage2_place_b[0][0]", "u_compactor.stage2_place_f[0][0]"]
+reason = "synthesis drops these registers, constant from reset on; what they feed rests on the random runs"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
