@@ -60,9 +60,6 @@ D       cycles                              Idle cycles.
 Y       mode a b [clock]                    How dispatch drives ``out_ready`` from now on. With
                                             clock 1 the block moves to test-mode capture, with
                                             clock 0 back to functional mode.
-S       tile figure                         The tiles from model tile number tile to the end of
-                                            the run form a section, whose tile rate the bench
-                                            prints as ``FIGURE figure``.
 W       segment tile warp last draw state   One expected warp, with its 768-bit data in hex.
         data
 ======  ==================================  =====================================================
@@ -197,8 +194,8 @@ test=coarse            coarse draws with partly covered quads in       merged co
                        coarse draws with edge quads. Then mixed        out of coarse slots, open coarse slots with
                        quads: the interface page's mixed-quad example  mixed quads on either side of the group
                        alone in a block, beside three plain full       boundary, no flag from uncovered pixels,
-                       quads and twice in a block, a coarse block cut  single pixels or bit 124, and
-                       by a group boundary in six patterns, every      ``FIGURE mixed_tile_cycles``
+                       quads and twice in a block, a coarse block cut  single pixels or bit 124
+                       by a group boundary in six patterns, every
                        pair of covered pixels in a fine and a coarse
                        draw, a tile with input bit 124 set in every
                        quad, mixed quads in a short tile and in a
@@ -256,11 +253,6 @@ count too. The specification's limit is 128.
 
 ``FIGURE conflict_tile_cycles`` (``test=conflicts``) is measured as ``tile_cycles`` on the run with
 bank conflicts.
-
-``FIGURE mixed_tile_cycles`` (``test=coarse``) is measured as ``tile_cycles`` on the last 16 tiles
-of the run, which the S record marks, with four of them again left out as fill. About a quarter
-of their covered quads are mixed and most of their draws are coarse, so it shows the cost of the
-fine slots that mixed quads add. It has no limit of its own and is read beside ``tile_cycles``.
 
 No bank conflicts in the workload
 ---------------------------------
