@@ -120,9 +120,7 @@ The compactor takes bit 124 of each lane's record into vectors of its own, one b
 the lane words (``u_group_mixed``, ``u_stage1_mixed`` and ``u_stage2_mixed``), which load with
 the lane registers next to them. Stage 1 counts a mixed lane as not full, and stage 2 places the
 flag in bit 94 of the lane's fine image. A coarse image keeps bit 94 at 0. The lane words keep
-their 102 bits and their order, and no other vector changes width either, because release 1.2 is
-an ECO on the routed 1.1 block and a wider lane word would rename the registers of every later
-lane (finding E2 of the design review).
+their 102 bits and their order (finding E2 of the design review).
 
 End of a tile
 ~~~~~~~~~~~~~
