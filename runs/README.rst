@@ -4,8 +4,8 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (e1 on 5cfcb16, committed in 806e9b5), and is
-written by the sign-off command, not by hand.
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r15 on 25127d1), and is
+written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1`` are those of run e1.
 
 .. list-table::
    :header-rows: 1
@@ -511,3 +511,33 @@ written by the sign-off command, not by hand.
      - 0
      - ``busselton_vbs`` SIGNOFF PASS, 29 checks; ``busselton_vbs_eco1`` SIGNOFF FAIL, 28 passed, frozen placement and goals (listed items)
      - :doc:`e2_release_runs`
+   * - b01
+     - f220581 and 5f3d7bc
+     - rebuilds of releases 1.0 and 1.1; SLVT share, and power on the workload of 1.2
+     -
+     -
+     -
+     -
+     -
+     - SLVT 12.12% and 12.23%; 261.16 and 259.03 mW on the new workload
+     - :doc:`b01_slvt_and_power`
+   * - b02
+     - cd8822b
+     - RTL in the simulator at four, six and eight lanes, 1 to 32 draws a tile
+     -
+     -
+     -
+     -
+     -
+     - tile rate 91, 108 to 123 and 141 cycles; first warp 112 to 115, 156 to 175 and 241 to 247
+     - :doc:`b02_lanes`
+   * - r15
+     - 25127d1
+     - release 1.2 laid out from its RTL; whole sign-off from a clean checkout, with ``--record``
+     - +29.3 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF OPEN, 27 checks passed, goals cell_area_um2 (16,682 um2) and power_mw (260.54 mW) listed; 125,748 placed cells
+     - :doc:`r15_release_1_2`
