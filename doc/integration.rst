@@ -63,9 +63,9 @@ again, and the check must reject both.
 
 In shift mode OpenSTA passes only the falling edge of ``scan_clk`` through a clock gate once
 ``scan_en`` is held high, because the gate's Liberty arcs for that state are fall arcs alone. On
-the 1.1 layout the 19,840 registers behind clock gates then see no rising edge, so the mean of the
-shift copies counts the 2,122 others, and ``check_setup`` finds 33,251 unconstrained endpoints in
-that mode. Whether the sign-off's shift figures below are limited in the same way has not been
+the 1.2 layout the 19,877 registers behind clock gates then see no rising edge, so the mean of the
+shift copies counts the 2,294 others, and those registers' endpoints are unconstrained in that
+mode. Whether the sign-off's shift figures below are limited in the same way has not been
 checked.
 
 Clocking
@@ -138,7 +138,7 @@ M2 rails carry the supply down. Signals use M2 to M7 only, so M8 and M9 belong t
 
 The static IR-drop limit of 2.5% applies to the block from its M9 pins inwards, with an ideal
 supply on every one of the 15 shapes of each net, so the GPU's grid must feed all of them. The
-block's own drop is in the port table (run r13). The GPU's drop down to our pins comes on top of
+block's own drop is in the port table (run r15). The GPU's drop down to our pins comes on top of
 it, so the GPU's own share plus the block's figure must stay within the GPU's total limit. If that
 total is also 2.5%, the GPU's grid has only the difference left, which the port table gives. The
 block's figure rests on an assumed 1.5 mW in each of the 25 SRAMs,
@@ -173,18 +173,33 @@ chain 0 at the west, and snakes up and down through it so that it starts and end
 edge. The exact order of each chain is in the netlist, where every flop's SI pin is driven from the
 QN pin of the one before it.
 
-ASAP7's scan flops have only a QN output, so the scan data is inverted at every flop. Counting the
-flops of a chain from 1 at ``scan_in``, flop k holds the bit driven at ``scan_in`` when k is odd and
-its inverse when k is even. A chain of odd length therefore gives its pattern back inverted at
-``scan_out``. Synthesis keeps every register in its RTL polarity, so the bit a flop holds is the
-value of its register in the RTL.
+ASAP7's scan flops have only a QN output, so the scan data is inverted at every flop, and the
+layout puts inverters on some links between flops. Synthesis keeps every register in its RTL
+polarity, so the bit a flop holds is the value of its register in the RTL, and the tester must
+count the inversions along each chain. ``make scan-shift`` traces every chain of the final
+netlist and writes its length and its polarity at ``scan_out`` to ``build/sim/scan/chains.txt``.
+For the layout of release 1.2 (run r15) they are:
 
-======================================  ======  ==========================
-chains                                  flops   at ``scan_out``
-======================================  ======  ==========================
-0, 2, 4, 6, 9, 11, 13                   1,385   the pattern inverted
-1, 3, 5, 7, 8, 10, 12, 14, 15           1,386   the pattern as shifted in
-======================================  ======  ==========================
+=====  ======  ==========================
+chain  flops   at ``scan_out``
+=====  ======  ==========================
+0      1,385   the pattern inverted
+1      1,386   the pattern as shifted in
+2      1,385   the pattern inverted
+3      1,386   the pattern inverted
+4      1,385   the pattern as shifted in
+5      1,386   the pattern as shifted in
+6      1,385   the pattern inverted
+7      1,386   the pattern as shifted in
+8      1,386   the pattern as shifted in
+9      1,385   the pattern as shifted in
+10     1,386   the pattern inverted
+11     1,385   the pattern as shifted in
+12     1,386   the pattern as shifted in
+13     1,385   the pattern inverted
+14     1,386   the pattern as shifted in
+15     1,386   the pattern as shifted in
+=====  ======  ==========================
 
 Quads and draws
 ---------------
@@ -213,11 +228,11 @@ them as their LEF pins.
 Figures by corner
 -----------------
 
-The tables hold every figure of this page that depends on the corner, all from the 1.1 layout
-(commit 210057f, run r13). The port groups and the latency come from the flat sessions of
-``make check-models`` on that layout (OpenSTA, the functional constraints, the final SPEF), the
-rest from run r13's sign-off. Slacks are in ps, with the derates and the constraints of the
-functional mode.
+The tables hold every figure of this page that depends on the corner, all from the layout of
+release 1.2 (commit 25127d1, run r15, final DEF 8f8edbda). The port groups and the latency come
+from the flat sessions of ``make check-models`` on that layout (OpenSTA, the functional
+constraints, the final SPEF), the rest from run r15's sign-off. Slacks are in ps, with the
+derates and the constraints of the functional mode.
 
 Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
 give how far a neighbour's registers may be clocked from that latency before the neighbour's
@@ -226,14 +241,15 @@ budget shrinks, and the check that sets each limit.
 =============================================  =====  =====  =====  ================================
 figure (ps)                                    SS     TT     FF     set by
 =============================================  =====  =====  =====  ================================
-``gpu_clk`` latency                            299.4  234.6  200.4
-largest offset of a port register from it      13.9   12.4   12.0   sign-off limit 35.7
-HSR unit clocked late, at most                 29.7   112.6  80.1   ``in_*`` setup at SS,
+``gpu_clk`` latency                            299.3  234.2  199.9
+largest offset of a port register from it      16.0   13.8   12.9   sign-off limit 35.7
+HSR unit clocked late, at most                 40.3   148.5  110.0  ``in_*`` setup at SS,
                                                                     ``in_ready`` hold at TT and FF
-HSR unit clocked early, at most                71.2   40.8   23.8   ``in_*`` hold
-dispatch clocked late, at most                 38.6   60.6   38.0   ``out_ready`` setup at SS,
+HSR unit clocked early, at most                62.9   41.5   22.1   ``in_*`` hold
+dispatch clocked late, at most                 33.9   61.3   42.5   ``out_ready`` setup at SS,
                                                                     ``out_*`` hold at TT and FF
-dispatch clocked early, at most                59.2   40.4   29.1   ``out_ready`` hold
+dispatch clocked early, at most                58.2   48.3   35.0   ``out_*`` setup at SS,
+                                                                    ``out_ready`` hold at TT and FF
 =============================================  =====  =====  =====  ================================
 
 Port table. Each row gives the worst slack of its group of paths.
@@ -241,80 +257,42 @@ Port table. Each row gives the worst slack of its group of paths.
 =============================================  ========  ========  ========  =====================
 paths                                          SS        TT        FF        budget outside
 =============================================  ========  ========  ========  =====================
-``in_*`` to the input flops, setup             29.7      158.7     219.7     290 ps
-``in_*`` to the input flops, hold              71.2      40.8      23.8      0 ps
-``in_ready`` from its flop, setup              144.3     211.9     253.4     290 ps
-``in_ready`` from its flop, hold               161.7     112.6     80.1      0 ps
-``out_ready`` to the output register, setup    38.6      120.2     157.8     360 ps
-``out_ready`` to the output register, hold     59.2      40.4      29.1      0 ps
-``out_*`` from the output register, setup      95.1      152.0     186.0     360 ps
-``out_*`` from the output register, hold       93.8      60.6      38.0      0 ps
-``rst_n`` to ``out_valid`` and ``in_ready``    108.1     168.3     201.5
-``rst_n`` recovery at the synchronizer         650.3     668.7     677.8
-scan shift, every path, setup                  4,571.5   4,706.2   4,781.6   5 ns
-scan shift, every path, hold                   18.2      11.5      6.6       0 ns
-power on the workload (mW, estimate)           256.9                         225.7 mW in the SRAMs
+``in_*`` to the input flops, setup             40.3      158.6     224.8     290 ps
+``in_*`` to the input flops, hold              62.9      41.5      22.1      0 ps
+``in_ready`` from its flop, setup              82.7      177.4     230.7     290 ps
+``in_ready`` from its flop, hold               222.0     148.5     110.0     0 ps
+``out_ready`` to the output register, setup    33.9      112.0     155.7     360 ps
+``out_ready`` to the output register, hold     66.5      48.3      35.0      0 ps
+``out_*`` from the output register, setup      58.2      134.1     175.3     360 ps
+``out_*`` from the output register, hold       98.3      61.3      42.5      0 ps
+``rst_n`` to ``out_valid`` and ``in_ready``    56.5      132.0     173.0
+``rst_n`` recovery at the synchronizer         600.9     629.9     644.9
+scan shift, every path, setup                  4,575.2   4,708.0   4,782.4   5 ns
+scan shift, every path, hold                   20.9      11.3      6.9       0 ns
+power on the workload (mW, estimate)           260.5                         with the SRAMs
 static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
-                                               1.12%                         script at the clock
-                                                                             tree stage 0.91% /
-                                                                             1.00%
+                                               1.15%                         script at the clock
+                                                                             tree stage 1.18% /
+                                                                             1.23%
 left of 2.5% for the GPU's grid, VDD / VSS     1.28% /
-                                               1.38%
+                                               1.35%
 =============================================  ========  ========  ========  =====================
+
+The reserved inputs ``in_data[124+128j]`` drive nothing. The hand-off SDC check prints a port
+setup slack for them, which is the timer's port property only, since ``report_checks`` finds no
+path from them.
 
 Sign-off
 --------
 
 Release 1.0 is signed off: run r11, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 of commit a04f990, ended in SIGNOFF PASS, and its views are those of that commit (see the README).
-The 1.1 layout above is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a
-clean checkout of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
-Its views pass ``check-abstract`` and ``check-models`` at both operating points (CI on the same
-commit).
+Release 1.1 is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
 
-Release 1.2
------------
-
-Release 1.2 adds the mixed flag in slot bit 94 (see :doc:`interface`, section Mixed quads) as a
-functional ECO on the 1.1 layout. Outline, pins, pin order, macros and the clock tree above the
-gates are those of 1.1, so the abstract and the floorplan facts above hold, and the LEF of the
-ECO layout equals that of 1.1. ``make handoff`` builds the views in ``build/handoff/`` from the
-ECO layout (``HANDOFF_LAYOUT=build/layout`` gives those of 1.1). They pass ``check-models``,
-``check-abstract`` and ``check-handoff-sdc`` at both operating points (5615cec and ec76b11). The
-ECO layout's own sign-off figures by corner, from run e1 (``busselton_vbs_eco1``, not signed
-off):
-
-=============================================  ========  ========  ========
-figure (ps)                                    SS        TT        FF
-=============================================  ========  ========  ========
-func setup slack                               24.9      123.1     162.6
-func and shift hold slack                      18.2      11.5      6.5
-shift setup slack                              4,567.1   4,703.2   4,778.9
-mean clock arrival, func                       305.1     239.5     205.0
-=============================================  ========  ========  ========
-
-Against the routed 1.1 database the ECO added 2,504 cells, removed 114, resized 9,192 and moved
-1,677, and rerouted 19,320 nets (the ``[frozen]`` figures of run e1). Ports, pins, pin order and
-outline are unchanged; the moved cells are an open item of the ECO.
-
-The worst port slack of each group on the ECO layout, from the flat block at the constraints'
-point (``build/handoff/checks/model_slack.csv`` of ``make check-models`` at ec76b11, on the
-ECO layout that run e2 rebuilt byte for byte):
-
-=============================================  ========  ========  ========
-paths (ps)                                     SS        TT        FF
-=============================================  ========  ========  ========
-``in_*`` to the input flops, setup             26.5      160.0     219.7
-``in_*`` to the input flops, hold              72.5      39.3      26.1
-``in_ready`` from its flop, setup              142.1     207.8     253.0
-``in_ready`` from its flop, hold               160.3     113.9     78.4
-``out_ready`` to the output register, setup    43.4      125.2     156.5
-``out_ready`` to the output register, hold     53.7      33.3      26.9
-``out_*`` from the output register, setup      92.7      147.8     185.6
-``out_*`` from the output register, hold       92.3      61.8      36.2
-``rst_n`` to ``out_valid`` and ``in_ready``    111.3     170.1     202.1
-=============================================  ========  ========  ========
-
-The reserved inputs ``in_data[124+128j]`` drive nothing in the ECO layout. The hand-off SDC
-check prints a setup slack of -626.7 ps at SS for them under both SDCs, which is the timer's
-port property only: ``report_checks`` finds no path from them.
+Release 1.2, whose layout the figures above describe, is not signed off. Run r15 ended in
+SIGNOFF OPEN: its cell area (16,682 um2) and its power on the workload (260.54 mW) miss the goals
+that release 1.1 set, and both are listed as open with their causes. Every other check passed.
+``make handoff`` builds the views of this layout, and they pass ``check-abstract``,
+``check-models`` and ``check-handoff-sdc`` at both operating points. Outline, pins, pin order and
+macros are those of release 1.1, since the floorplan scripts did not change.

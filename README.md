@@ -8,101 +8,87 @@ four times in the GPU.
 
 ![placed block](doc/images/busselton_vbs_placed.png)
 
-The placed block without wires (`make picture-small`, the 1.1 layout of run r13): SRAM macros in
+The placed block without wires (`make picture-small`, the 1.2 layout of run r15): SRAM macros in
 green in two rows of record storage with the descriptor storage and the draw-state table at the
 east end, the channels between them in black, the logic in grey, the input stream's pins on the
 west edge, the warp output on the east edge and clock, reset, test and scan pins on the south
-edge. The tie trees of the constant macro pins (304 cells) are too small to show at this scale.
-The routed 1.1 layout is in `doc/images/busselton_vbs_routed_1_1.png` (run r13's layout,
-`scripts/layout_picture.tcl` on its final DEF), and that of release 1.0 in
-`doc/images/busselton_vbs_routed.png` (run r08). The ECO layout of release 1.2 is in
-`doc/images/busselton_vbs_eco1_routed.png` (run e1, `make eco-picture`), with the cells that the
-ECO added in red.
+edge. The tie trees of the constant macro pins are too small to show at this scale. The routed
+layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r15's layout,
+`scripts/layout_picture.tcl` on its final DEF), `busselton_vbs_routed_1_1.png` (run r13) and
+`busselton_vbs_routed.png` (release 1.0, run r08).
 
 ## Targets
 
 Release 1.0 was measured by run r11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of a04f990, and release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of 210057f, except where a row names another run. Flow slacks are from the stage logs of the same
-build. Slacks are at SS with the derates unless a corner is named. Figures that rest on an SRAM
-path are estimates, because the macro views are typical-only.
+of a04f990, release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of 210057f, and release 1.2 by run r15, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 25127d1, except where a row names another run. Flow slacks are from the stage logs
+of the same build. Slacks are at SS with the derates unless a corner is named. Figures that rest
+on an SRAM path are estimates, because the macro views are typical-only. The workload of
+release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did not hold.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 ECO (e1 on 5cfcb16, e2 on 28c0f90) |
+| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r15, 25127d1) |
 |---|---|---|---|---|
-| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 91 (mixed share run: 92) |
-| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 108 |
-| setup slack, func, SS | 0 ps; 1.1: at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | +15.6 ECO stage; +24.9 sign-off |
-| hold slack, func and shift, FF | 0 ps; 1.1: at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.0 ECO stage; +6.5 sign-off |
-| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | met, slack 42 of 42 |
-| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13 |
-| design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 |
-| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 353.8 ps (own script) |
-| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 50.0 ps (own script) |
-| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 42.4 ps clock pins, 41.3 ps tree cells (own script) |
-| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,448.1 um |
-| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% (sign-off); 0.95% and 0.97% own script, routed |
+| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 94 (the RTL of 1.1 gives 107 on this workload) |
+| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 112 (the RTL of 1.1 gives 141 on this workload) |
+| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | +13.5 placed, +15.9 clock tree, +21.8 routed; +29.3 sign-off |
+| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.2 routed; +6.9 sign-off |
+| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,575.2 sign-off |
+| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 39.8 ps |
+| design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) |
+| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 353.4 ps (own script) |
+| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 45.7 ps (own script) |
+| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 41.7 ps clock pins, 38.1 ps tree cells (own script) |
+| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,479.1 um |
+| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.15% VSS (sign-off); 1.18% and 1.23% own script at the clock tree stage |
 | die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 | 32,757.8 |
-| placed standard cells | 1.1 target: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 122,039, missed, listed open (`eco1_placed_cells`) |
-| cell area (`cell_area_um2`) | 1.1 goal: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,425.7 |
-| power on the workload (`power_mw`) | 1.1 goal: not above 258.9 mW | 258.9 (logic 33.1) | 256.9 (logic 31.2; SRAMs 225.7) | 257.5 |
-| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.5% |
-| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 80.0% |
-| router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | ECO netlist proved against the patched RTL through its synthesis (`make eco-equiv`); sign-off equiv and rtl passed (e2) |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the ECO layout, ec76b11) |
+| SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 12.23% (`check-cells`, r15) |
+| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 125,748, missed, listed open (`placed_cells`) |
+| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,682, missed, listed open |
+| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 260.54, missed, listed open |
+| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.3% |
+| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 70.0% |
+| router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` on the same DEF, 8f8edbda); sign-off equiv, and rtl with 264 of 71,030 points on random runs |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, 8f8edbda) |
 
 ## Status
 
-Release 1.2, the mixed flag of slot bit 94 (see `doc/interface.rst`, section Mixed quads), is
-built as a functional ECO on the routed block of release 1.1 and is not signed off: its
-`[frozen]` placement and two of its own goals miss. Run e2 (`runs/e2_release_runs.rst`) is
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 28c0f90 with `build/` empty. It
-rebuilt both layouts byte-identical to r13's and e1's. `busselton_vbs` ended in SIGNOFF PASS with
-29 checks passed and nothing open. `busselton_vbs_eco1` ended in SIGNOFF FAIL with 28 checks
-passed, failing only the listed items `frozen` (placement) and `goals` (`cells_moved`,
-`cells_added`); its record check found e1's figures again. The own checks of both layouts passed
-but the listed cell counts. Run e1 (`runs/e1_mixed_quads.rst`, `make signoff
-SIGNOFF_ARGS=--record` on 5cfcb16) wrote `runs/signoff.csv` for both names. The ECO's sign-off
-figures: setup +24.9 ps at SS, hold +6.5 ps at FF, 16,425.7 um2 and 257.5 mW (both within the
-1.1 goals), tile rate 91 and first-warp latency 108 cycles. `make handoff` builds the views of
-the ECO layout, and `check-models`, `check-abstract` and `check-handoff-sdc` pass on them at both
-operating points (ec76b11).
+Release 1.2 is laid out from its RTL and is not signed off. Run r15
+(`runs/r15_release_1_2.rst`), `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+25127d1 with `build/` empty, ended in SIGNOFF OPEN with 27 checks passed and only `goals` open:
+the goals `cell_area_um2` and `power_mw` miss and are listed. Every other check passed (frozen,
+antenna, rebuilt, levels, faults and record not applicable), with setup at +29.3 ps at SS, hold
+at +6.9 ps at FF, a tile rate of 94 and a first-warp latency of 112 cycles, and an SLVT share of
+12.23%. `runs/signoff.csv` was committed from it. `--release` was not run, because it accepts no
+open item.
 
-Open for 1.2, in `signoff/pending` with their causes: the `[frozen]` placement check and the
-goals `cells_moved` (1,677 start cells moved by the ECO's repair, against 0) and `cells_added`
-(2,504 against 2,500), and the placed cells of the ECO layout (122,039). Every way tried to keep
-the start cells in place left the change's paths short, because the release layout's rows at the
-writer are 91 to 92% full (run e1). Release 1.2 has no release commit.
+Open, in `signoff/pending` with their causes:
+
+- `busselton_vbs:goals:cell_area_um2`: 16,682 um2 against the goal of 16,500 that release 1.1
+  set. The mixed flag and the compactor's read-ahead and pairing add about 300 um2 in synthesis.
+- `busselton_vbs:goals:power_mw`: 260.54 mW against 258.9. The workload now ends with 16 full
+  tiles of 32 draws, on which releases 1.0 and 1.1 themselves read 261.16 and 259.03 mW (run b01).
+- `placed_cells`: 125,748 placed cells against the target of 90,000 (own check `check-placed`).
+  The xp cells that took the area of release 1.1 under its goal map the same logic in more,
+  smaller cells.
+
+The project's own checks all passed on the layout of r15, but `check-placed`, which is listed.
+The hand-off views of that layout pass `check-abstract`, `check-models` and `check-handoff-sdc`
+at both operating points (one build of the same DEF, 8f8edbda).
 
 Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
-rebuilt, levels, faults and record not applicable), and `runs/signoff.csv` was committed from it.
-The project's own checks all passed after it, but `check-cells`, which is open at 119,649 placed
-cells against the 1.1 target of 90,000, as listed. Run r14, `signoff run
+rebuilt, levels, faults and record not applicable). Run r14, `signoff run
 signoff/busselton_vbs.toml --release` on that build, ended in SIGNOFF PASS with 29 checks passed
-and nothing open. Run records are in `runs/`, the table in `runs/README.rst`, the area work in
-`runs/g02_area_recovery.rst` and `runs/g12_xp_cells.rst`, and both sign-off runs in
-`runs/r13_signoff.rst`. The figures of this README come from r13 and r14 unless a row names
-another run.
-
-Closed: the specification, interface and integration notes, the reference model and bench, the
-frozen RTL (b7f546b), synthesis, floorplan, placement with 16 scan chains stitched again after the
-clock tree, the clock tree, routing, the ECO stage, the GDS, the hand-off views and their checks
-at two operating points, setup and hold in both modes at every corner, drc, lvs, IR drop, power,
-the equivalence of the routed netlist, every sign-off check, and the 1.1 goals for cell area and
-power.
-
-Open, in `signoff/pending` with its cause:
-
-- `placed_cells`: 119,649 placed cells against the 1.1 target of 90,000 (own check). The xp cells
-  that took the area under its goal map the same logic in more, smaller cells.
+and nothing open. Run records are in `runs/`, with the table in `runs/README.rst`.
 
 Known weaknesses are listed in `doc/design_review.rst` and in the run records: an H-tree end copy
 far from its level-2 buffer can break the 45 ps clock slew limit once routed, which no stage
-repairs (C8; the 1.1 layout's copy reads 36.5 ps); the three layout settings made for the new
-netlist were tried on one placement draw; hold at FF stands at +6.6 ps in sign-off, on a scan
-link; and the control draw of the mutant check stands at 80% with its survivors reasoned in
-`doc/verification.rst`.
+repairs, and nothing holds the key buffer to the placement that avoids it (C8; run r15); at six
+lanes, a group whose two draws include a coarse one still takes a cycle for each segment (H2);
+hold at FF stands at +6.9 ps in sign-off, on a scan link; and the control draw of the mutant check stands at
+70% (the bar) with its survivors reasoned in `doc/verification.rst`.
 
 ## Release 1.0
 
@@ -155,21 +141,28 @@ went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recover
 
 ## Release 1.2
 
-Release 1.2 adds the mixed flag: a fine slot whose quad's covered pixels carry more than one
-draw ID sets slot bit 94, and such a quad never merges into a coarse slot. It is made as a
-functional ECO on release 1.1's routed database, which `make` still builds byte-identical to run
-r13's. The RTL, model and testbench change is `eco/mixed_quads.patch`, which `make eco1-final`
-applies to a copy under `build/eco`; the copy is synthesized with the 1.1 settings, the
-registers that differ are checked against `eco/registers.expected`, and `eco/eco1.tcl` adds the
-new logic, its clocks and scan links to the routed block, routes and repairs it
-(`runs/e1_mixed_quads.rst`). Its sign-off configuration is `signoff/busselton_vbs_eco1.toml`.
-The review of release 1.1 (G1 to G6 in `doc/design_review.rst`) brought plain hand-off SDCs, one
-for each mode and corner, with a check against the project's, and the findings on the scripts,
-the floorplan test and the small picture. `make handoff` builds the views of the ECO layout
-(`HANDOFF_LAYOUT=build/layout` gives those of 1.1); before 5615cec the abstract and the timing
-models were written from the 1.1 database whatever the layout named, which was why the ECO's
-models had missed their check. Release 1.2 has no release commit, since its sign-off has not
-passed. Release 1.1 is rebuilt from cf185bf and 1.0 from f220581, as their sections say.
+Release 1.2 has no release commit, since its sign-off has not passed; its figures are those of
+run r15 on 25127d1. Against release 1.1 it changes:
+
+- A fine slot whose quad's covered pixels carry more than one draw ID sets slot bit 94, and such
+  a quad never merges into a coarse slot (`doc/interface.rst`, section Mixed quads). The writer
+  keeps the flag in record bit 124 in place of the reserved input bit.
+- The compactor reads the table entries of new draws one a cycle ahead of its group register,
+  from an eight-entry queue, and sends a group's two segments in one cycle when the first fills
+  its warp. Tiles of 32 draws then run at the rate of tiles of one draw at eight lanes (run b02).
+- The workload ends with 8 fine and 8 coarse tiles of 32 draws, so the throughput goals cover
+  tiles with many draws.
+- The placed-cell target is an own check of its own (`check-placed`), so that its listed miss
+  hides no fault of `check-cells`.
+
+The mixed flag was first made as a functional ECO on the routed block of release 1.1: the patch
+`eco/mixed_quads.patch`, the ECO stage `eco/eco1.tcl` with its settings, register list and make
+include `eco/eco.mk`, and the configuration `eco/busselton_vbs_eco1.toml` (runs e1 and e2).
+Its sign-off missed the `[frozen]` placement, so the change went into `rtl/` and the block was
+laid out again. Those files stay in the tree, outside the build and CI. They run at commit
+5f3d7bc, where `make eco1-final` builds the ECO layout.
+
+Release 1.1 is rebuilt from cf185bf and 1.0 from f220581, as their sections say.
 
 ## Building
 
@@ -183,7 +176,8 @@ The project's own checks, which `make signoff` runs after the command and which 
 bad input in CI: `scan-shift` (a pattern through every chain of the routed netlist),
 `reset-x` (no unknown control output after reset, RTL and routed netlist), `check-clock` (skew,
 insertion and clock slew at SS with the derates), `check-trunk` (trunk wire on M6 and M7),
-`check-cells` (SLVT share, scan flops and the 90,000 placed-cell target of the routed netlist),
+`check-cells` (SLVT share, scan flops and macros of the routed netlist), `check-placed` (the
+90,000 placed-cell target),
 `check-final` (outline, utilization, macros, keep-outs, pins, layers and scan chains of the
 routed layout) and `check-ir` (static IR drop). A check whose miss `signoff/pending` lists under
 its own key is reported open, in `make signoff` as in CI. `make equiv` proves the last flow
@@ -198,11 +192,7 @@ hold, route and ECO stages.
 
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
-PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean checkout of the release commit cf185bf (the layout and checks of r13) passed
-27 steps in 16 minutes with no failure, the hand-off views and their checks among them, and
-reported the listed placed-cell target as open; on 210057f it had given the same in 13 minutes. On 061de67, `.ci/run` on a clean clone with an empty HOME passed 34 steps with no failure,
-among them the ECO through its routing, its equivalence proof and the hand-off views of the ECO
-layout with their checks, and reported the two listed placed-cell counts as open, in 1,284 s.
+PASS, FAIL or OPEN line, and the summary lists every step with its time. @CI@
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
@@ -220,6 +210,7 @@ when the content of their inputs changes.
 | `flow/` | one Tcl script per layout stage, settings by stage, pin order, hand-off views |
 | `scripts/` | library derivation, the project's own checks and the view checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | the mixed-quad ECO on the routed block of release 1.1, outside the build (see Release 1.2) |
 | `tools/` | everything that names the flow's tools |
 | `doc/` | specification, interface, review, verification, integration notes |
 | `runs/` | run table and records |
