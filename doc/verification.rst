@@ -190,17 +190,20 @@ test=ready_random      8 tiles with ``out_ready`` random at 15, 30,    no warp l
                        percent and alternating
 test=coarse            coarse draws with partly covered quads in       merged coverage, triangle of pixel 0 of each    R6, E1, S1
                        every position of a block, one merged quad,     merged quad, fine slots for partial quads in
-                       two coarse draws in one block, rasterized       quad order. The mixed flag, mixed quads kept
-                       coarse draws with edge quads. Then mixed        out of coarse slots, open coarse slots with
-                       quads: the interface page's mixed-quad example  mixed quads on either side of the group
-                       alone in a block, beside three plain full       boundary, no flag from uncovered pixels,
-                       quads and twice in a block, a coarse block cut  single pixels or bit 124
-                       by a group boundary in six patterns, every
-                       pair of covered pixels in a fine and a coarse
-                       draw, a tile with input bit 124 set in every
-                       quad, mixed quads in a short tile and in a
-                       tile that a packet ends, and a mixed quad of a
-                       dropped draw. Last, 16 back-to-back tiles of
+                       two coarse draws in one block, rasterized       quad order, the open slot of a split pair,
+                       coarse draws with edge quads. Then groups       placed by the second draw's quads alone. The
+                       whose head segment fills its warp and goes on   mixed flag, mixed quads kept out of coarse
+                       with a coarse draw that has quads in the same   slots, open coarse slots with mixed quads on
+                       block, for head segments of 1 to 7 lanes. Then  either side of the group boundary, no flag
+                       mixed quads: the interface page's mixed-quad    from uncovered pixels, single pixels or
+                       example alone in a block, beside three plain    bit 124
+                       full quads and twice in a block, a coarse
+                       block cut by a group boundary in six patterns,
+                       every pair of covered pixels in a fine and a
+                       coarse draw, a tile with input bit 124 set in
+                       every quad, mixed quads in a short tile and in
+                       a tile that a packet ends, and a mixed quad of
+                       a dropped draw. Last, 16 back-to-back tiles of
                        mostly coarse draws in aligned groups, with
                        about a quarter of the quads mixed and
                        ``out_ready`` high
@@ -335,16 +338,6 @@ change                                         why no output can differ
                                                while it reads half A, and pass 1 of the next
                                                tile waits until pass 2's reads are consumed. So
                                                the word is never rewritten while it is held
-clock inverted at pin ``clk`` of               The macro's inputs come from registers beside it
-``u_draw_state.u_ram.u_macro``, so the         and hold for the whole cycle. Its data come half
-draw-state macro runs on the falling edge
-                                               a cycle early and the wrapper still takes them
-                                               at the same rising edge, unless a second read
-                                               follows in the next cycle. The compactor reads
-                                               at most every other cycle, because it waits for
-                                               its issued flag, and a write leaves the macro's
-                                               read register alone. Only timing analysis can
-                                               see this change
 ``final_valid`` at 1 in ``final_leaving``      With ``final_valid`` low, the mutant may take
                                                the branch that clears ``final_valid``, which is
                                                already low, in place of the one that clears
@@ -358,19 +351,47 @@ no reset on the gather's ``group_complete``    ``output_valid`` and the tag pipe
                                                and clears it at the second edge, with
                                                ``group_free`` held low. The logic reset lasts
                                                at least three edges in functional mode, through
-                                               the synchronizer, and four in test mode
+                                               the synchronizer, and four in test mode. The
+                                               four-state bench run does fail on it, because
+                                               an unknown ``group_complete`` gives an unknown
+                                               ``group_move``, which never clears it, and no
+                                               warp comes out
 ``stage1_lanes[QUAD*i + 84 +: 2] == 2'd3`` at  Every gather group of a tile but the last has
 1 under ``if (stage1_mask[i])`` for lane 4     all eight lanes, so the last segment of a group
-(``i`` = 4), in the logic of                   ends at lane 7. Lane 4 as the last lane decides
-``trailing_index3``                            only in the tile's last group, where no slot is
-                                               left open. The same holds for bit 2 of
-                                               ``trailing_block`` at 1 when lane 7 is not in
-                                               the segment
+(``i`` = 4), in the logic of                   ends at lane 7, paired or not. Lane 4 as the
+``trailing_index3``                            last lane decides only in the tile's last group,
+                                               where no slot is left open. The same holds for
+                                               bit 2 of ``trailing_block`` at 1 when lane 7 is
+                                               not in the segment
 ``stage1_lanes[QUAD*i + 84 +: 2] == 2'd3`` at  A coarse block has at most four quads, and the
 1 for lane 6 (``i`` = 6), in the logic of      previous group's last lane is one of them, so
 ``cont_index3``                                only lanes 0 to 2 can continue an open block.
                                                Lane 6 never does. The same holds for
                                                ``stage2_trailing_cont`` at 0: a last segment
                                                whose last lane continues the block would need
-                                               nine quads in it
+                                               nine quads in it. The last lane of a pair is in
+                                               its second segment, which never continues a
+                                               block
+``(stage1_mask & ~stage1_second``              ``head_all_cont`` reaches the outputs only
+``& ~stage1_cont) == '0`` inverted, in the     through ``open_stays``, as ``stage3_all_cont``
+logic of ``head_all_cont``                     on the head pass of a split pair. That pass
+                                               never ends its group, so ``stage3_trailing`` is
+                                               low and ``open_stays`` with it, whatever
+                                               ``head_all_cont`` holds. The head pass closes
+                                               any open slot, as it must, because the second
+                                               draw follows
+``stage1_second[1]`` at 0 in                   The change drops lane 1 from a pair's trailing
+``stage1_second[i] || !stage1_pair``, in the   block when lane 1 is in the second segment. The
+logic of ``trailing_full``                     trailing block matters only when the pair ends
+                                               its group, and then it ends at lane 7, since
+                                               every group but a tile's last has eight lanes.
+                                               The second segment's lanes in that block are
+                                               quads of one draw and one block, at most four,
+                                               so they start at lane 4 at the earliest. In a
+                                               tile's last group no slot is left open
 =============================================  ================================================
+
+The draw-state macro's clock inverted, which runs the macro on the falling edge, is caught by the
+runs. The compactor reads draw starts one a cycle, so two reads often come in consecutive cycles,
+and the wrapper's capture register then takes the second read's word for the first one. Seven of
+the twelve runs, ``test=workload`` among them, fail on it with a wrong ``out_state``.

@@ -432,10 +432,40 @@ def coarse():
         source.set_states({d: source.random_state(coarse=rng.random() < 0.7) for d in draws})
         source.tile(source.painted(draws, triangles_per_draw=(1, 2), size=(8, 30)))
 
+    paired_blocks(source)
     mixed_quads(source)
     mixed_share(source)
     return source.events, ("coarse draws with partly covered edge quads and mixed triangles, "
                            "quads of several draws, and back-to-back tiles with a share of them")
+
+
+def paired_blocks(source):
+    """A head segment that fills its warp, paired with a coarse draw that shares its last block.
+
+    Draw 24 takes as many lanes of group 0 as draw 25 has at the head of group 1, so those quads
+    of draw 25 fill its warp exactly and go on together with coarse draw 26 behind them.
+    The last one or two head quads (83, or 82 and 83) lie in block 20, where draw 26 ends group 1
+    with quad 80 and goes on in group 2. Only draw 26's own quads of block 20 may decide whether
+    its coarse slot is left open, and where.
+    """
+    triangle = 0x40000
+    for head, shared, head_coarse, open_full in ((3, 1, False, True), (3, 1, False, False),
+                                                  (3, 1, True, True), (1, 1, False, True),
+                                                  (3, 2, True, False), (5, 2, False, True),
+                                                  (7, 2, True, True)):
+        quads = {24: list(range(100, 100 + head)),
+                 25: list(range(8, 16 - shared)) + list(range(84 - shared, 84)),
+                 26: list(range(40, 47 - head)) + list(range(80, 84 - shared)),
+                 27: list(range(200, 206))}
+        source.set_states({24: 0x124 << 2, 25: 0x125 << 2 | COARSE * head_coarse,
+                           26: 0x126 << 2 | COARSE, 27: 0x127 << 2})
+        records = [0] * m.QUADS
+        for draw, indices in quads.items():
+            for quad in indices:
+                coverage = 0b0111 if quad == 80 and not open_full else FULL
+                records[quad] = m.quad_record([draw] * 4, [triangle + p for p in range(4)], coverage)
+                triangle += 4
+        source.tile(records)
 
 
 def mixed_quads(source):
