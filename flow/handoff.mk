@@ -155,7 +155,8 @@ check-handoff-sdc: $(foreach point,$(SDC_POINTS),$(SDC_CHECK_DIR)/project_$(poin
 
 # Two spoiled functional SDCs at SS. The first has a late latency 10 ps higher
 # on the inputs' clock and a load on a missing port, so the check must fail on
-# the in_* setup rows and on the timer's warning. The second calls
+# the in_* setup rows, by 10 ps to the timer's rounding, and on the timer's
+# warning. The second calls
 # at_mean_arrival without its file, and its session must stop there.
 SDC_SPOILED_DIR := $(SDC_CHECK_DIR)/spoiled
 
@@ -169,7 +170,7 @@ check-handoff-sdc-test: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(SDC_CHECK_DIR)/proje
 	     -o $(SDC_SPOILED_DIR)/latency.csv > $(SDC_SPOILED_DIR)/latency_compare.log 2>&1; then \
 	  echo "compare_sdc_slack.py passed the SDC with the raised latency" >&2; exit 1; \
 	fi
-	@grep -q '^func_SS,in_data\[0\],input,setup,.*,-10.0000,FAIL,' $(SDC_SPOILED_DIR)/latency.csv \
+	@grep -Eq '^func_SS,in_data\[0\],input,setup,.*,-(9\.999|10\.000)[0-9],FAIL,' $(SDC_SPOILED_DIR)/latency.csv \
 	  || { echo "compare_sdc_slack.py missed the raised latency on in_data[0] setup" >&2; exit 1; }
 	@grep -q '^func_SS,sdc,,read,.*FAIL,.*no_such_port' $(SDC_SPOILED_DIR)/latency.csv \
 	  || { echo "compare_sdc_slack.py missed the timer's warning" >&2; exit 1; }
