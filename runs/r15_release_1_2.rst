@@ -94,7 +94,9 @@ rest on its random runs, with no difference in 64 runs of 20,000 cycles.
 
 The mutant check passed at 90% of all mutants and 70% of the control ones, which is the bar
 (release 1.1: 93.3% and 80.0%). Six of its nine survivors lie in the compactor's pairing and
-trailing-block logic.
+trailing-block logic. After r15, seven tiles added to the coarse run catch one of them (the
+inverted ``!stage1_pair`` of lane 2), the other eight have their reasons in the verification
+notes, and the mutant check of CI on d41d8c7 read 90% and 75%.
 
 ==========================  ============  ============  ==============
 figure                      release 1.1   release 1.2   limit or goal
