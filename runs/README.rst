@@ -531,6 +531,46 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      -
      - tile rate 91, 108 to 123 and 141 cycles; first warp 112 to 115, 156 to 175 and 241 to 247
      - :doc:`b02_lanes`
+   * - n01
+     - b54757e
+     - release 1.1 RTL with the mixed flag, flow through the ECO stage; failed there
+     - +19.5 (routed); -785.4 after the ECO stage's second round
+     -
+     - +6.1 at FF (routed)
+     -
+     - 0
+     - ECO stage stopped: 110 electrical misses, H-tree end copies at up to 64 ps of clock slew
+     - :doc:`r15_release_1_2`
+   * - n02
+     - 7af40ff
+     - and the read-ahead; flow to the GDS, then a whole sign-off stopped before its end
+     - +28.2 (routed)
+     - 0
+     - +6.9 at FF (routed)
+     -
+     - 0
+     - 16,695 um2, 260.43 mW; structure and rtl failed, mended by two configuration entries
+     - :doc:`r15_release_1_2`
+   * - n03
+     - cd8822b
+     - and the pairing of segments; flow to the GDS, views and their checks
+     - +21.8 (routed)
+     - 0
+     - +7.2 at FF (routed)
+     -
+     - 0
+     - 16,682 um2, 260.54 mW; final DEF 8f8edbda, as in r15
+     - :doc:`r15_release_1_2`
+   * - n04
+     - scratch (n02's routed block)
+     - seven trials of a recovery of area and power at the start of the ECO stage
+     - +28.2 kept
+     -
+     -
+     -
+     -
+     - each recovery saved about 1% and was taken back by the router
+     - :doc:`r15_release_1_2`
    * - r15
      - 25127d1
      - release 1.2 laid out from its RTL; whole sign-off from a clean checkout, with ``--record``
