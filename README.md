@@ -47,7 +47,7 @@ release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did 
 | cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,682, missed, listed open |
 | power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 260.54, missed, listed open |
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.3% |
-| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 70.0%; 90.0% / 75.0% with the added coarse tiles (CI on d41d8c7) |
+| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 70.0%; 90.0% / 75.0% with the added coarse tiles (CI on d41d8c7 and fde99dc) |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
 | equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` on the same DEF, 8f8edbda); sign-off equiv, and rtl with 264 of 71,030 points on random runs |
 | hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, 8f8edbda) |
@@ -198,12 +198,12 @@ hold, route and ECO stages.
 
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
-PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean clone of d41d8c7 with an empty HOME passed 28 steps with
-no failure in 969 s, among them the layout of release 1.2, its equivalence proof and the
-hand-off views with their checks, and reported the listed placed-cell target as open. The
-commits after 25127d1, on which run r15 was made, change seven tiles of the coarse run, the
-test of the hand-off SDC check, documents, run records and `runs/signoff.csv`; the layout and
-its DEF are the same.
+PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean clone of fde99dc with an empty HOME passed 28 steps with
+no failure in 1,001 s, among them the layout of release 1.2 (final DEF 8f8edbda, as in r15),
+its equivalence proof and the hand-off views with their checks, and reported the listed
+placed-cell target as open. The commits after 25127d1, on which run r15 was made, change seven
+tiles of the coarse run, the test of the hand-off SDC check, the structure of
+`scripts/cell_report.py` with the same output, documents, run records and `runs/signoff.csv`.
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
