@@ -1,11 +1,12 @@
 // Warp compactor: sorted quads in, warps of up to eight slots of one draw out.
 // Each gather group is cut into segments of one draw, sent one a cycle, except that a
-// head segment which fills its warp exactly goes on together with the next segment,
-// so a draw change costs no cycle in that common case. The table entry of each new draw
-// is read while its group still waits in the gather, and stage 2 takes it from a queue
-// when the draw's first segment arrives. Stage 2 ORs the slot images into rank order,
-// so the fully covered quads of a coarse block share one slot, and stage 3 rotates them
-// into the warp register behind the slots already there.
+// head segment which goes on with its draw is sent together with the next segment, which
+// starts a new draw. So a draw change inside a group costs no cycle. The table entry of
+// each new draw is read while its group still waits in the gather, and stage 2 takes it
+// from a queue when the draw's first segment arrives. Stage 2 ORs the slot images into
+// rank order, so the fully covered quads of a coarse block share one slot, and stage 3
+// rotates them into the warp register behind the slots already there. Of a pair, the head
+// segment's slots close the warp of its draw and the second segment's start the next.
 // A quad whose covered pixels carry more than one draw (record bit 124) never merges,
 // and its fine slot carries the flag in bit 94.
 module vbs_compactor #(
@@ -93,13 +94,9 @@ module vbs_compactor #(
 
   // First two segments of the incoming group, for pairing at the group register
   logic [LANES-1:0] incoming_second;
-  logic [3:0]       incoming_first_count;
-  logic [3:0]       incoming_second_count;
   logic             incoming_two_segments;
   logic [9:0]       incoming_second_draw;
   logic [LANES-1:0] group_second;
-  logic [3:0]       group_room;
-  logic [3:0]       group_second_count;
   logic             group_two_segments;
   logic             group_has_second;
   logic [9:0]       group_second_draw;
@@ -109,8 +106,6 @@ module vbs_compactor #(
 
     cuts = '0;
     incoming_second = '0;
-    incoming_first_count = '0;
-    incoming_second_count = '0;
     incoming_second_draw = '0;
     for (int i = 0; i < LANES; i++) begin
       if (sorted_lane_valid[i] && incoming_boundary[i] && cuts != 2'd2) begin
@@ -119,12 +114,8 @@ module vbs_compactor #(
           incoming_second_draw = sorted_draw[10*i +: 10];
         end
       end
-      if (sorted_lane_valid[i] && cuts == 2'd0) begin
-        incoming_first_count = incoming_first_count + 4'd1;
-      end
       if (sorted_lane_valid[i] && cuts == 2'd1) begin
         incoming_second[i] = 1'b1;
-        incoming_second_count = incoming_second_count + 4'd1;
       end
     end
     incoming_two_segments = cuts == 2'd1;
@@ -133,8 +124,6 @@ module vbs_compactor #(
   always_ff @(posedge clk) begin
     if (group_load) begin
       group_second <= incoming_second;
-      group_room <= 4'd8 - incoming_first_count;
-      group_second_count <= incoming_second_count;
       group_two_segments <= incoming_two_segments;
       group_has_second <= incoming_second != '0;
       group_second_draw <= incoming_second_draw;
@@ -177,8 +166,6 @@ module vbs_compactor #(
   logic             send_final;
   logic             send_new_draw;
   logic [5:0]       send_tail_block;
-  logic [3:0]       segment_count;
-  logic [3:0]       fill;
 
   always_comb begin
     segment_draw = '0;
@@ -203,11 +190,9 @@ module vbs_compactor #(
 
     segment_tail_block = '0;
     send_tail_block = '0;
-    segment_count = '0;
     for (int i = 0; i < LANES; i++) begin
       if (segment_mask[i]) begin
         segment_tail_block = group_lanes[QUAD*i + 86 +: 6];
-        segment_count = segment_count + 4'd1;
       end
       if (group_second[i]) begin
         send_tail_block = group_lanes[QUAD*i + 86 +: 6];
@@ -239,10 +224,8 @@ module vbs_compactor #(
   assign send_final = pair ? group_two_segments : segment_final;
   assign send_new_draw = needs_read || pair;
 
-  // The head segment continues its draw and fills the warp exactly, if that draw is
-  // fine, and the next segment starts a new draw. Stage 2 checks both coarse bits and
-  // splits the pair again when either draw is coarse.
-  assign pair = group_fresh && group_has_second && !needs_read && fill == group_room;
+  // The head segment continues its draw and the next segment starts a new draw.
+  assign pair = group_fresh && group_has_second && !needs_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,7 +238,6 @@ module vbs_compactor #(
       tail_valid <= 1'b0;
       tail_draw <= '0;
       tail_block <= '0;
-      fill <= '0;
     end else begin
       if (advance) begin
         pending <= pending & ~send_mask;
@@ -269,17 +251,6 @@ module vbs_compactor #(
           tail_valid <= !group_last;
           tail_draw <= send_draw;
           tail_block <= send_tail_block;
-        end
-
-        // fill of the warp once this segment is placed, if its draw is fine
-        if (send_final && group_last) begin
-          fill <= '0;
-        end else if (pair) begin
-          fill <= group_second_count;
-        end else if (needs_read) begin
-          fill <= segment_count;
-        end else if (!segment_empty) begin
-          fill <= 4'(3'(fill + segment_count - 4'd1)) + 4'd1;
         end
       end
 
@@ -366,9 +337,11 @@ module vbs_compactor #(
   logic [8:0]       onehot_a [LANES+1];
   logic [8:0]       onehot_b [LANES+1];
   logic [8:0]       onehot_f [LANES+1];
+  logic [8:0]       onehot_s [LANES+1];
   logic [7:0]       place_a [LANES];
   logic [7:0]       place_b [LANES];
   logic [7:0]       place_f [LANES];
+  logic [7:0]       place_s [LANES];
   logic [3:0]       count_a;
   logic [3:0]       count_b;
   logic [3:0]       count_f;
@@ -383,7 +356,6 @@ module vbs_compactor #(
   logic [2:0]       trailing_rank_b;
   logic             all_cont;
   logic             cont_index3;
-  logic             head_all_cont;
   logic [8:0]       head_onehot_a;
   logic [8:0]       head_onehot_b;
   logic [8:0]       head_onehot_f;
@@ -423,16 +395,19 @@ module vbs_compactor #(
     onehot_a[0] = 9'd1;
     onehot_b[0] = 9'd1;
     onehot_f[0] = 9'd1;
+    onehot_s[0] = 9'd1;
     for (int i = 0; i < LANES; i++) begin
       onehot_a[i+1] = make_a[i] ? onehot_a[i] << 1 : onehot_a[i];
       onehot_b[i+1] = make_b[i] ? onehot_b[i] << 1 : onehot_b[i];
       onehot_f[i+1] = stage1_mask[i] ? onehot_f[i] << 1 : onehot_f[i];
+      onehot_s[i+1] = (stage1_second[i] ? make_a[i] : stage1_mask[i]) ? onehot_s[i] << 1 : onehot_s[i];
     end
 
     for (int i = 0; i < LANES; i++) begin
       place_a[i] = onehot_a[first_lane[i]][7:0];
       place_b[i] = onehot_b[first_lane[i]][7:0];
       place_f[i] = onehot_f[i][7:0];
+      place_s[i] = onehot_s[first_lane[i]][7:0];
     end
 
     count_a = rank_of(onehot_a[LANES]);
@@ -456,7 +431,7 @@ module vbs_compactor #(
     for (int i = LANES - 1; i >= 0; i--) begin
       if (coarse_full[i] && block[i] == trailing_block && (stage1_second[i] || !stage1_pair)) begin
         trailing_full = 1'b1;
-        trailing_onehot_a = onehot_a[i];
+        trailing_onehot_a = stage1_pair ? onehot_s[i] : onehot_a[i];
         trailing_onehot_b = onehot_b[i];
       end
     end
@@ -464,8 +439,6 @@ module vbs_compactor #(
     trailing_rank_b = rank_of(trailing_onehot_b)[2:0];
 
     all_cont = stage1_mask != '0 && (stage1_mask & ~stage1_cont) == '0;
-    head_all_cont = (stage1_mask & ~stage1_second) != '0
-                    && (stage1_mask & ~stage1_second & ~stage1_cont) == '0;
 
     // slots made by the head segment of a pair
     head_onehot_a = onehot_a[LANES];
@@ -495,12 +468,9 @@ module vbs_compactor #(
   logic                  stage2_new_draw;
   logic                  stage2_pair;
   logic [LANES-1:0]      stage2_second;
-  logic [3:0]            stage2_head_count_a;
-  logic [3:0]            stage2_head_count_b;
-  logic [3:0]            stage2_head_count_f;
-  logic                  stage2_head_all_cont;
-  logic                  split;
-  logic                  stage2_second_pass;
+  logic [2:0]            stage2_second_start;
+  logic [3:0]            stage2_second_count_a;
+  logic [3:0]            stage2_second_count_f;
   logic                  stage2_trailing;
   logic                  stage2_tile_end;
   logic [LANES*QUAD-1:0] stage2_lanes;
@@ -522,7 +492,7 @@ module vbs_compactor #(
   logic                  stage2_move;
   logic                  stage3_accept;
 
-  assign stage2_accept = !stage2_valid || (stage2_move && !split);
+  assign stage2_accept = !stage2_valid || stage2_move;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -532,21 +502,12 @@ module vbs_compactor #(
     end
   end
 
+  // Of a pair, the head segment keeps its ranks from 0 and its counts. The second
+  // segment's ranks start at the head segment's lane count (its start), which no head
+  // rank reaches, and its lanes carry their coarse ranks in the places of kind A. Its
+  // counts and trailing block count from its start.
   always_ff @(posedge clk) begin
-    if (stage2_move && split) begin
-      // the second segment of a split pair stays for the next cycle
-      stage2_mask <= stage2_second;
-      stage2_cont <= '0;
-      stage2_pair <= 1'b0;
-      stage2_second <= '0;
-      stage2_second_pass <= 1'b1;
-      stage2_count_a <= stage2_count_a - stage2_head_count_a;
-      stage2_count_f <= stage2_count_f - stage2_head_count_f;
-      stage2_trailing_rank_a <= stage2_trailing_rank_a - stage2_head_count_a[2:0];
-      stage2_has_cont <= 1'b0;
-      stage2_all_cont <= 1'b0;
-      stage2_cont_index3 <= 1'b0;
-    end else if (stage2_accept && stage1_valid) begin
+    if (stage2_accept && stage1_valid) begin
       stage2_mask <= stage1_mask;
       stage2_cont <= stage1_cont;
       stage2_full <= full;
@@ -554,26 +515,24 @@ module vbs_compactor #(
       stage2_new_draw <= stage1_new_draw;
       stage2_pair <= stage1_pair;
       stage2_second <= stage1_second;
-      stage2_second_pass <= 1'b0;
-      stage2_head_count_a <= rank_of(head_onehot_a);
-      stage2_head_count_b <= rank_of(head_onehot_b);
-      stage2_head_count_f <= rank_of(head_onehot_f);
-      stage2_head_all_cont <= head_all_cont;
       stage2_trailing <= stage1_trailing;
       stage2_tile_end <= stage1_tile_end;
       for (int i = 0; i < LANES; i++) begin
-        stage2_place_a[i] <= place_a[i];
+        stage2_place_a[i] <= stage1_second[i] ? place_s[i] : place_a[i];
         stage2_place_b[i] <= place_b[i];
         stage2_place_f[i] <= place_f[i];
       end
-      stage2_count_a <= count_a;
-      stage2_count_b <= count_b;
-      stage2_count_f <= count_f;
+      stage2_count_a <= stage1_pair ? rank_of(head_onehot_a) : count_a;
+      stage2_count_b <= stage1_pair ? rank_of(head_onehot_b) : count_b;
+      stage2_count_f <= stage1_pair ? rank_of(head_onehot_f) : count_f;
+      stage2_second_start <= rank_of(head_onehot_f)[2:0];
+      stage2_second_count_a <= rank_of(onehot_s[LANES]) - rank_of(head_onehot_f);
+      stage2_second_count_f <= count_f - rank_of(head_onehot_f);
       stage2_trailing_full <= trailing_full;
       stage2_trailing_index3 <= trailing_index3;
       stage2_trailing_cont <= trailing_cont;
-      stage2_trailing_rank_a <= trailing_rank_a;
-      stage2_trailing_rank_b <= trailing_rank_b;
+      stage2_trailing_rank_a <= stage1_pair ? trailing_rank_a - rank_of(head_onehot_f)[2:0] : trailing_rank_a;
+      stage2_trailing_rank_b <= stage1_pair ? trailing_rank_a - rank_of(head_onehot_f)[2:0] : trailing_rank_b;
       stage2_has_cont <= stage1_cont != '0;
       stage2_all_cont <= all_cont;
       stage2_cont_index3 <= cont_index3;
@@ -620,16 +579,14 @@ module vbs_compactor #(
   logic        entry_pop;
 
   // The entry is always taken from the queue, one cycle after it arrives, so that the
-  // coarse bit, which selects every slot image, starts from a register.
+  // coarse bit, which selects every slot image, starts from a register. Of a pair, the
+  // head segment goes on with the entry of the draw being placed, and the second
+  // segment takes the next entry from the queue.
   assign entry_ready = !stage2_new_draw || entry_count != 4'd0;
   assign entry = entry_queue[entry_head];
-  // A pair goes on whole only when both draws are fine, since its slots were ranked
-  // as one fine segment. Otherwise the head segment goes first on the entry of the
-  // draw being placed, and the second segment follows from stage 2 in the next cycle.
-  assign split = stage2_pair && (draw_entry[0] || entry[0]);
-  assign segment_entry = (stage2_new_draw && !split) ? entry : draw_entry;
+  assign segment_entry = stage2_new_draw ? entry : draw_entry;
   assign stage2_move = stage2_valid && entry_ready && stage3_accept;
-  assign take_entry = stage2_move && stage2_new_draw && !split;
+  assign take_entry = stage2_move && stage2_new_draw;
   assign entry_pop = take_entry;
   assign entry_push = table_read_done;
 
@@ -787,6 +744,8 @@ module vbs_compactor #(
   // images is the coarse slot. Lanes that merge into the open coarse slot of the
   // previous group are ORed into a slot of their own instead.
   logic                  coarse;
+  logic                  second_coarse;
+  logic [3:0]            second_count_in;
   logic                  open_ahead;
   logic                  use_b;
   logic [SLOT-1:0]       image [LANES];
@@ -795,10 +754,11 @@ module vbs_compactor #(
   logic [8*SLOT-1:0]     ranked;
   logic [SLOT-1:0]       open_image;
   logic [3:0]            count_in;
-  logic [2:0]            offset_in;
   logic [2:0]            trailing_rank_in;
 
+  // coarse bits of the head segment's draw and of a pair's second draw
   assign coarse = (stage2_new_draw && !stage2_pair) ? entry[0] : draw_entry[0];
+  assign second_coarse = entry[0];
   assign use_b = coarse && stage2_has_cont && open_ahead;
 
   always_comb begin
@@ -819,9 +779,11 @@ module vbs_compactor #(
         coarse_image[10 + j] = (quad == 2'(j));
         coarse_image[14 + 20*j +: 20] = (quad == 2'(j)) ? lane[19:0] : 20'd0;
       end
-      image[i] = (coarse && stage2_full[i]) ? coarse_image : fine_image;
+      image[i] = ((stage2_second[i] ? second_coarse : coarse) && stage2_full[i]) ? coarse_image : fine_image;
       to_open[i] = use_b && stage2_cont[i] && stage2_full[i];
-      if (!coarse) begin
+      if (stage2_second[i]) begin
+        place[i] = second_coarse ? stage2_place_a[i] : stage2_place_f[i];
+      end else if (!coarse) begin
         place[i] = stage2_place_f[i];
       end else if (use_b) begin
         place[i] = stage2_place_b[i];
@@ -850,19 +812,17 @@ module vbs_compactor #(
     end
 
     if (!coarse) begin
-      count_in = split ? stage2_head_count_f : stage2_count_f;
+      count_in = stage2_count_f;
     end else if (use_b) begin
-      count_in = split ? stage2_head_count_b : stage2_count_b;
+      count_in = stage2_count_b;
     end else begin
-      count_in = split ? stage2_head_count_a : stage2_count_a;
+      count_in = stage2_count_a;
+    end
+    second_count_in = '0;
+    if (stage2_pair) begin
+      second_count_in = second_coarse ? stage2_second_count_a : stage2_second_count_f;
     end
     trailing_rank_in = use_b ? stage2_trailing_rank_b : stage2_trailing_rank_a;
-
-    // The second segment of a split pair keeps the ranks it had behind the head segment.
-    offset_in = '0;
-    if (stage2_second_pass) begin
-      offset_in = coarse ? stage2_head_count_a[2:0] : stage2_head_count_f[2:0];
-    end
   end
 
   // stage 3: slot placer
@@ -876,7 +836,9 @@ module vbs_compactor #(
   logic                  stage3_trailing;
   logic                  stage3_tile_end;
   logic [3:0]            stage3_count;
-  logic [2:0]            stage3_offset;
+  logic                  stage3_pair;
+  logic [3:0]            stage3_second_count;
+  logic [2:0]            stage3_second_start;
   logic                  stage3_trailing_full;
   logic                  stage3_trailing_index3;
   logic                  stage3_trailing_cont;
@@ -888,6 +850,7 @@ module vbs_compactor #(
   logic                  stage3_merged;
   logic                  proceed;
   logic                  absorb;
+  logic                  head_over;
 
   assign stage3_accept = !stage3_valid || proceed;
 
@@ -899,24 +862,31 @@ module vbs_compactor #(
     end
   end
 
+  // A pair's coarse bit and trailing block are those of its second draw, whose slots
+  // start the next warp. The count is that of the head segment, and drops to 0 once the
+  // head segment has gone on alone (head_over).
   always_ff @(posedge clk) begin
     if (stage2_move) begin
       stage3_draw <= stage2_draw;
       stage3_entry <= segment_entry;
-      stage3_coarse <= coarse;
+      stage3_coarse <= stage2_pair ? second_coarse : coarse;
       stage3_use_b <= use_b;
-      stage3_new_draw <= stage2_new_draw && !split;
+      stage3_new_draw <= stage2_new_draw;
       stage3_new_warp <= stage2_new_draw && !stage2_pair;
-      stage3_trailing <= stage2_trailing && !split;
-      stage3_tile_end <= stage2_tile_end && !split;
+      stage3_trailing <= stage2_trailing;
+      stage3_tile_end <= stage2_tile_end;
       stage3_count <= count_in;
-      stage3_offset <= offset_in;
+      stage3_pair <= stage2_pair;
+      stage3_second_count <= second_count_in;
+      stage3_second_start <= stage2_second_start;
       stage3_trailing_full <= stage2_trailing_full;
       stage3_trailing_index3 <= stage2_trailing_index3;
       stage3_trailing_cont <= stage2_trailing_cont;
       stage3_trailing_rank <= trailing_rank_in;
-      stage3_all_cont <= split ? stage2_head_all_cont : stage2_all_cont;
+      stage3_all_cont <= stage2_all_cont;
       stage3_cont_index3 <= stage2_cont_index3;
+    end else if (head_over) begin
+      stage3_count <= '0;
     end
   end
 
@@ -983,22 +953,35 @@ module vbs_compactor #(
   logic [4:0]      open_target;
   logic            keep_open;
 
-  // A pair fills the warp exactly, so its second draw starts the next warp by overflow.
+  // Of a pair, the head segment's slots close the warp of its draw, which leaves unless
+  // it is empty, and the second segment's slots start the next warp. Both go in one cycle
+  // when the head segment's slots fit behind the warp and the second segment's fit below
+  // them. Otherwise the head segment goes first (head_over): it sends its warp, keeps any
+  // slots beyond a full warp for the next, and the second segment follows a cycle later.
+  logic pair_two;
+
   assign base = (stage3_new_warp && warp_count != 4'd0) ? 4'd8 : warp_count;
   assign total = 5'(base) + 5'(stage3_count);
   assign overflow = total > 5'd8;
-  assign close_now = stage3_tile_end && !overflow;
-  assign emit = overflow || close_now;
-  assign proceed = stage3_valid && !close_pending && (!emit || final_free);
+  assign pair_two = stage3_pair && stage3_count != 4'd0 && (overflow || stage3_second_count > base);
+  assign close_now = stage3_tile_end && !overflow && !stage3_pair;
+  assign emit = overflow || close_now || (stage3_pair && total != 5'd0);
+  assign head_over = stage3_valid && pair_two && !close_pending && final_free;
+  assign proceed = stage3_valid && !close_pending && !pair_two && (!emit || final_free);
 
   // Position s takes rank (s - base) mod 8, and belongs to the next warp below base.
+  // Of a pair, the positions that the head segment leaves free below its slots take the
+  // second segment's ranks, from its start up, and belong to the next warp.
   // The selects are registered one cycle ahead from the next fill count, because each
   // one fans out to a whole slot.
   logic [3:0] warp_count_next;
   logic       next_new_warp;
   logic [3:0] next_count;
-  logic [2:0] next_offset;
   logic [3:0] next_base;
+  logic       next_pair;
+  logic [3:0] next_second_count;
+  logic [2:0] next_start;
+  logic       next_second;
   logic [7:0] select_next [8];
   logic [7:0] select [8];
   logic [7:0] next_placed_next;
@@ -1009,8 +992,12 @@ module vbs_compactor #(
       warp_count_next = '0;
     end else if (close_pending && final_free) begin
       warp_count_next = '0;
+    end else if (head_over) begin
+      warp_count_next = overflow ? 4'(total - 5'd8) : 4'd0;
     end else if (proceed) begin
-      if (close_now) begin
+      if (stage3_pair) begin
+        warp_count_next = stage3_second_count;
+      end else if (close_now) begin
         warp_count_next = '0;
       end else if (overflow) begin
         warp_count_next = 4'(total - 5'd8);
@@ -1020,18 +1007,26 @@ module vbs_compactor #(
     end
 
     next_new_warp = stage2_move ? stage2_new_draw && !stage2_pair : stage3_new_warp;
-    next_count = stage2_move ? count_in : stage3_count;
-    next_offset = stage2_move ? offset_in : stage3_offset;
+    next_count = stage2_move ? count_in : (head_over ? 4'd0 : stage3_count);
     next_base = (next_new_warp && warp_count_next != 4'd0) ? 4'd8 : warp_count_next;
+    next_pair = stage2_move ? stage2_pair : stage3_pair;
+    next_second_count = stage2_move ? second_count_in : stage3_second_count;
+    next_start = stage2_move ? stage2_second_start : stage3_second_start;
+    next_second = next_pair && (next_count == 4'd0
+                                || (5'(next_base) + 5'(next_count) <= 5'd8 && next_second_count <= next_base));
     for (int p = 0; p < 8; p++) begin
       logic [2:0] rank;
+      logic       head;
 
       rank = 3'(p) - next_base[2:0];
+      head = 4'(rank) < next_count;
       select_next[p] = '0;
-      if (4'(rank) < next_count) begin
-        select_next[p][rank + next_offset] = 1'b1;
+      if (head) begin
+        select_next[p][rank] = 1'b1;
+      end else if (next_second && 4'(p) < next_second_count) begin
+        select_next[p][3'(p) + next_start] = 1'b1;
       end
-      next_placed_next[p] = 4'(p) < next_base;
+      next_placed_next[p] = next_pair ? !(head && 4'(p) >= next_base) : 4'(p) < next_base;
     end
   end
 
@@ -1061,7 +1056,7 @@ module vbs_compactor #(
       emitted[SLOT*s +: SLOT] = warp_merged[s] | (placed_next[s] ? '0 : placed[s]);
       if (close_pending) begin
         warp_next[SLOT*s +: SLOT] = '0;
-      end else if (proceed && emit) begin
+      end else if ((proceed || head_over) && emit) begin
         warp_next[SLOT*s +: SLOT] = placed_next[s] ? placed[s] : '0;
       end else if (proceed) begin
         warp_next[SLOT*s +: SLOT] = warp_merged[s] | placed[s];
@@ -1083,7 +1078,7 @@ module vbs_compactor #(
 
   // A new open coarse slot: the segment ends its group, the tile goes on, and the
   // trailing block has a fully covered quad but not yet its last quad.
-  assign open_target = 5'(base) + 5'(stage3_trailing_rank);
+  assign open_target = (stage3_pair ? 5'd8 : 5'(base)) + 5'(stage3_trailing_rank);
   assign create_open = stage3_coarse && stage3_trailing && !stage3_tile_end && stage3_trailing_full
                        && !stage3_trailing_index3 && !(stage3_use_b && stage3_trailing_cont);
   assign keep_open = stage3_use_b && stage3_trailing_cont && open_stays;
@@ -1097,10 +1092,11 @@ module vbs_compactor #(
   logic [9:0]  emitted_draw;
   logic [15:0] emitted_state;
 
-  assign load_final = (proceed && emit) || (close_pending && final_free);
+  assign load_final = (proceed && emit) || head_over || (close_pending && final_free);
 
+  // A pair's head segment belongs to the draw of the warp register.
   always_comb begin
-    if (warp_count != 4'd0) begin
+    if (warp_count != 4'd0 || stage3_pair) begin
       emitted_draw = warp_draw_id;
       emitted_state = warp_entry;
     end else if (stage3_count != 4'd0) begin
@@ -1127,7 +1123,7 @@ module vbs_compactor #(
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
-    .enable   (proceed || absorb || (close_pending && final_free)),
+    .enable   (proceed || absorb || head_over || (close_pending && final_free)),
     .data_in  (warp_next),
     .data_out (warp)
   );
@@ -1162,7 +1158,7 @@ module vbs_compactor #(
       if (close_pending && final_free) begin
         close_pending <= 1'b0;
       end else if (proceed) begin
-        close_pending <= stage3_tile_end && overflow;
+        close_pending <= stage3_tile_end && (overflow || stage3_pair);
         if (stage3_new_draw) begin
           warp_draw_id <= stage3_draw;
           warp_entry <= stage3_entry;
