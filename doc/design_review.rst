@@ -393,12 +393,15 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        cycles at the group register, so tiles of 32 draws ran at 129 cycles against 108 for one
        draw.
      - minor
-     - A group whose head segment fills the current fine warp exactly sends its two segments in
-       one cycle. Pairs with a coarse draw, and groups whose first segment leaves the warp part
-       full, still take a cycle for each segment: at six lanes, 32 coarse draws a tile give 123
-       cycles and a first warp after 175. Eight lanes with draws on group boundaries, which the
-       latency limit assumes, are not affected.
-     - Run b02.
+     - A group whose head segment goes on with its draw sends it and the next segment in one
+       cycle, fine or coarse: the head segment closes its draw's warp and the second segment
+       starts the next. The head segment goes first only when its slots overflow the warp, or
+       when it makes slots and the second segment's slots outnumber those already in the warp.
+       Tiles of 1, 16 and 32 draws on aligned groups now run alike at four to eight lanes (at
+       six lanes 108 cycles and a first warp after 156 to 160). With a fifth of the quads partly
+       covered and fine and coarse draws mixed, about one pair in ten still takes two cycles:
+       112 cycles a tile at six lanes and 105 at seven, against 108 and 99 for one draw.
+     - Runs b02 and b03.
    * - H3
      - ``check-cells`` judged the SLVT share, the scan flops, the macros and the placed-cell target
        under one exit status, and the listed miss of the target hid the other three. A netlist of

@@ -43,13 +43,16 @@ queue must hold ``SORT_LANES`` entries for that, since a group can start a draw 
 A segment of the draw that is already being placed needs no read and no entry. A draw change
 at a group boundary costs no cycle.
 
-A group that holds two draws is sent on one segment a cycle, which holds the gather for a
-cycle. The common case is cheaper: when a group continues a fine draw and its head segment fills
-that draw's warp exactly, the head segment and the next one go on together as one fine segment,
-and the first draw's warp leaves as the second draw opens the next one. The group register
-tracks how full the current warp will be, so the choice is one compare. If either draw turns
-out to be coarse, stage 2 splits the pair again and the second segment follows a cycle later.
-Other groups of two or more draws still take a cycle for each segment.
+A group whose head segment goes on with the draw being placed and whose next segment starts a
+new draw sends both segments in one cycle, as a pair. The head segment's slots close its draw's
+warp, which leaves unless it is empty, and the second segment's slots start the next warp. Stage 1
+counts the second segment's ranks from the head segment's lane count, which no head rank reaches,
+so every lane's rank stays at or below its lane number and the crossbar is no larger than for one
+segment. Stage 3 places the head ranks behind the warp's fill and the second segment's ranks at
+positions 0 up in the next warp. Two cases take two cycles, the head segment going first: its
+slots overflow the warp, or it makes slots and the second segment's slots outnumber those already
+in the warp, since both would then need one position. A group that starts with a new draw, and a
+third segment, go on one a cycle.
 
 With eight lanes of fine quads of one draw, eight slots are placed each cycle, so from the
 first warp of a tile on, one warp leaves per cycle. A warp that is exactly full waits in the
@@ -83,7 +86,9 @@ gives a coarse slot at quad 4 (coverage 1011) followed by a fine slot for quad 6
 mixed as well, the coarse slot has coverage 1001 and fine slots for quads 5 and 6 follow it.
 
 Stage 3 places rank r at position (fill + r) mod 8. Positions that wrap belong to the next
-warp, and the current warp moves to the final register in the same cycle. The 64 rotation
+warp, and the current warp moves to the final register in the same cycle. Of a pair, position p
+below the fill takes the second segment's rank p plus its start instead, and belongs to the next
+warp. The 64 rotation
 selects are registered one cycle ahead from the next fill count, because each of them drives a
 whole slot. A warp that is exactly full stays in the warp register until the next slot or the
 end of the draw, because a later lane could still merge into it. A segment of a new draw starts

@@ -100,15 +100,22 @@ estimate left out: the two-slot key buffer (5,120 flops), the writer's input ski
 the group registers of the gather and compactor.
 
 The RTL gives these figures for full tiles sent back to back without bank conflicts, with
-``out_ready`` high and 1 to 32 draws a tile, fine or coarse (run b02).
+``out_ready`` high and 1, 16 or 32 draws a tile on aligned groups of eight fully covered quads,
+fine or coarse (run b03).
 
 =====  ============================  ==========================================
 lanes  tile rate, cycles             first warp after the last beat, cycles
 =====  ============================  ==========================================
 8      91                            112 to 115
-6      108, 123 for 32 coarse draws  156 to 160, 175 for 32 coarse draws
+7      99                            132 to 135
+6      108                           156 to 160
+5      122                           192 to 197
 4      141                           241 to 247
 =====  ============================  ==========================================
+
+With a fifth of the quads partly covered and fine and coarse draws mixed, 32 draws a tile run
+at 112 cycles at six lanes and 105 at seven (run b03), because some groups then send their two
+draws in two cycles (see :doc:`output`, Compactor pipeline).
 
 Memories
 --------

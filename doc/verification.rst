@@ -372,14 +372,6 @@ no reset on the gather's ``group_complete``    ``output_valid`` and the tag pipe
                                                nine quads in it. The last lane of a pair is in
                                                its second segment, which never continues a
                                                block
-``(stage1_mask & ~stage1_second``              ``head_all_cont`` reaches the outputs only
-``& ~stage1_cont) == '0`` inverted, in the     through ``open_stays``, as ``stage3_all_cont``
-logic of ``head_all_cont``                     on the head pass of a split pair. That pass
-                                               never ends its group, so ``stage3_trailing`` is
-                                               low and ``open_stays`` with it, whatever
-                                               ``head_all_cont`` holds. The head pass closes
-                                               any open slot, as it must, because the second
-                                               draw follows
 ``stage1_second[1]`` at 0 in                   The change drops lane 1 from a pair's trailing
 ``stage1_second[i] || !stage1_pair``, in the   block when lane 1 is in the second segment. The
 logic of ``trailing_full``                     trailing block matters only when the pair ends

@@ -531,6 +531,16 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      -
      - tile rate 91, 108 to 123 and 141 cycles; first warp 112 to 115, 156 to 175 and 241 to 247
      - :doc:`b02_lanes`
+   * - b03
+     - f50eebe and d0d0097
+     - RTL in the simulator at four to eight lanes, before and after every pair goes in one cycle
+     -
+     -
+     -
+     -
+     -
+     - 32 coarse draws a tile: 146.0, 122.7 and 113.3 cycles at five, six and seven lanes before, 122.2, 108.2 and 98.9 after, as for one draw
+     - :doc:`b03_lanes`
    * - n01
      - b54757e
      - release 1.1 RTL with the mixed flag, flow through the ECO stage; failed there
