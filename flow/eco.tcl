@@ -122,7 +122,151 @@ while {1} {
 }
 file copy -force $spef $layout_dir/eco.spef
 report_corners eco
-puts "eco electrical misses: [electrical_misses]"
+
+# Leakage recovery
+# The setup repairs pick SLVT cells wherever a path needs speed at that moment,
+# and keep them when later repairs leave the path slack. Off the clock tree, a
+# cell whose worst path keeps more than a round's slack goes one flavour slower
+# in that round (SLVT to LVT, LVT to RVT), while its output slew stays under the
+# round's limit. The flavours share the footprint and the pin shapes, so no wire
+# changes. Paths that end under the margins then get their cells back one
+# flavour at a time, worst path first.
+proc vt_flavour {master} {
+    regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
+    return $flavour
+}
+
+proc vt_other {master step} {
+    set order {SL L R}
+    set index [expr {[lsearch $order [vt_flavour $master]] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return [regsub {_(R|L|SL)$} $master _[lindex $order $index]]
+}
+
+# Cells that the recovery may change: logic and buffers off the clock tree
+proc vt_candidate {inst} {
+    set master [[$inst getMaster] getName]
+    if {[$inst isFixed] || ![regexp {_ASAP7_75t_(L|SL)$} $master]
+        || [regexp {^(ICG|SDF|DFF|DHL|DLL|TAP|FILL|DECAP)} $master]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc vt_output_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Cells on the paths under a margin that the recovery made slower go one
+# flavour back. Returns how many did.
+proc vt_restore_paths {kind corner margin_ps} {
+    global vt_original
+    set restored 0
+    set ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack \
+        -group_path_count 500 -endpoint_path_count 1 -slack_max $margin_ps]
+    foreach path_end $ends {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name [$pin instance]]
+            if {![dict exists $vt_original $name]} {
+                continue
+            }
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            if {$master eq [dict get $vt_original $name]} {
+                continue
+            }
+            replace_cell $name [vt_other $master -1]
+            incr restored
+        }
+    }
+    return $restored
+}
+
+set vt_original [dict create]
+set hold_before [worst_slack -min -corner $hold_corner]
+set vt_candidates [lmap inst [$block getInsts] {expr {[vt_candidate $inst] ? $inst : [continue]}}]
+foreach {slack_ps slew_ps} $vt_recover_rounds {
+    set changed 0
+    foreach inst $vt_candidates {
+        set master [[$inst getMaster] getName]
+        if {[vt_flavour $master] eq "R"} {
+            continue
+        }
+        set keep 0
+        foreach pin [vt_output_pins $inst] {
+            set slack [get_property $pin slack_max]
+            if {$slack eq "INF" || $slack eq "" || $slack <= $slack_ps || [get_property $pin slew_max] >= $slew_ps} {
+                set keep 1
+            }
+        }
+        if {$keep} {
+            continue
+        }
+        if {![dict exists $vt_original [$inst getName]]} {
+            dict set vt_original [$inst getName] $master
+        }
+        replace_cell [$inst getName] [vt_other $master 1]
+        incr changed
+    }
+    puts "leakage recovery above $slack_ps ps of slack and under $slew_ps ps of slew: $changed cells one flavour slower"
+}
+set restored 0
+for {set round 0} {$round < $vt_restore_rounds} {incr round} {
+    set count [expr {[vt_restore_paths max $setup_corner $vt_setup_margin_ps]
+                     + [vt_restore_paths min $hold_corner [expr {min($hold_before, $vt_hold_margin_ps)}]]}]
+    if {$count == 0} {
+        break
+    }
+    incr restored $count
+}
+# Outputs over the slew limit, scan_en's tree included, get their cells back too
+for {set round 0} {$round < $vt_restore_rounds && [electrical_misses] > 0} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    dict for {name master} $vt_original {
+        set inst [$block findInst $name]
+        set now [[$inst getMaster] getName]
+        if {$now eq $master} {
+            continue
+        }
+        foreach pin [vt_output_pins $inst] {
+            if {[get_property $pin slew_max] > $vt_slew_limit_ps} {
+                replace_cell $name [vt_other $now -1]
+                incr restored
+                break
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+set flavours [dict create SL 0 L 0 R 0]
+dict for {name master} $vt_original {
+    dict incr flavours [vt_flavour [[[$block findInst $name] getMaster] getName]]
+}
+puts "leakage recovery: [dict size $vt_original] cells changed, $restored steps taken back, now [dict get $flavours SL] SLVT, [dict get $flavours L] LVT, [dict get $flavours R] RVT"
+report_corners vt
+if {[worst_slack -max -corner $setup_corner] < $vt_setup_margin_ps
+    || [worst_slack -min -corner $hold_corner] < min($hold_before, $vt_hold_margin_ps)} {
+    error "leakage recovery: slack left under the margins after $vt_restore_rounds rounds"
+}
+set electrical [electrical_misses]
+puts "eco electrical misses: $electrical"
+if {$electrical > 0} {
+    error "leakage recovery: $electrical electrical misses left"
+}
 
 write_db $layout_dir/eco.odb
 write_def $layout_dir/eco.def

@@ -14,3 +14,12 @@ set eco_rounds 2
 
 # Detailed routing of the changed nets
 set eco_drc_iterations 64
+
+# Leakage recovery on the routed block: rounds of slack over which a cell goes
+# one flavour slower, each with the output slew under which it may (the limit
+# is 80 ps), and the margins to which paths are then restored
+set vt_recover_rounds {120 50 90 50 70 45 55 45 45 40}
+set vt_setup_margin_ps 15
+set vt_hold_margin_ps 6
+set vt_restore_rounds 20
+set vt_slew_limit_ps 72
