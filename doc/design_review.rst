@@ -412,3 +412,12 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
      - ``make check-cells-test`` runs ``own-check`` on the spoiled netlist, which must fail on its
        SLVT share while ``placed_cells`` is listed. The README gives the SLVT share of each
        release (run b01 and the sign-off run of release 1.2).
+   * - H4
+     - Release 1.2 missed the power goal that release 1.1 set (260.54 mW against 258.9, run r15).
+       The setup repairs leave SLVT cells on paths that later repairs gave slack: 15.8% of the
+       cells of the new layout were SLVT, most with over 45 ps in hand.
+     - minor
+     - The ECO stage moves cells off the clock tree one Vt flavour slower where their paths keep
+       over 45 ps and their output slew stays low, and takes steps back on paths that end under
+       15 ps of setup or under their hold slack. Cell area is not changed by it and stays listed.
+     - Run r16: power and slack of the routed block before and after, and the whole sign-off.

@@ -64,7 +64,7 @@ again, and the check must reject both.
 In shift mode OpenSTA passes only the falling edge of ``scan_clk`` through a clock gate once
 ``scan_en`` is held high, because the gate's Liberty arcs for that state are fall arcs alone. On
 the 1.2 layout the 19,877 registers behind clock gates then see no rising edge, so the mean of the
-shift copies counts the 2,294 others, and those registers' endpoints are unconstrained in that
+shift copies counts the 2,283 others, and those registers' endpoints are unconstrained in that
 mode. Whether the sign-off's shift figures below are limited in the same way has not been
 checked.
 
@@ -138,7 +138,7 @@ M2 rails carry the supply down. Signals use M2 to M7 only, so M8 and M9 belong t
 
 The static IR-drop limit of 2.5% applies to the block from its M9 pins inwards, with an ideal
 supply on every one of the 15 shapes of each net, so the GPU's grid must feed all of them. The
-block's own drop is in the port table (run r15). The GPU's drop down to our pins comes on top of
+block's own drop is in the port table (run r16). The GPU's drop down to our pins comes on top of
 it, so the GPU's own share plus the block's figure must stay within the GPU's total limit. If that
 total is also 2.5%, the GPU's grid has only the difference left, which the port table gives. The
 block's figure rests on an assumed 1.5 mW in each of the 25 SRAMs,
@@ -162,7 +162,7 @@ reset directly, timed against ``scan_clk``. ``rst_n`` must be held high during s
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is a scan flop, 22,169 in all, on 16 chains from
+Every flop but the two of the reset synchronizer is a scan flop, 22,158 in all, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs with ``test_mode`` and ``scan_en`` high on
 ``scan_clk`` at up to 100 MHz. The tester drives ``scan_in`` and samples ``scan_out`` half a
 period from the edge, as the shift constraints assume. ``scan_en`` also forces every clock gate
@@ -178,27 +178,27 @@ layout puts inverters on some links between flops. Synthesis keeps every registe
 polarity, so the bit a flop holds is the value of its register in the RTL, and the tester must
 count the inversions along each chain. ``make scan-shift`` traces every chain of the final
 netlist and writes its length and its polarity at ``scan_out`` to ``build/sim/scan/chains.txt``.
-For the layout of release 1.2 (run r15) they are:
+For the layout of release 1.2 (run r16) they are:
 
 =====  ======  ==========================
 chain  flops   at ``scan_out``
 =====  ======  ==========================
-0      1,385   the pattern inverted
-1      1,386   the pattern as shifted in
+0      1,384   the pattern as shifted in
+1      1,385   the pattern inverted
 2      1,385   the pattern inverted
-3      1,386   the pattern inverted
+3      1,385   the pattern inverted
 4      1,385   the pattern as shifted in
-5      1,386   the pattern as shifted in
+5      1,385   the pattern as shifted in
 6      1,385   the pattern inverted
-7      1,386   the pattern as shifted in
-8      1,386   the pattern as shifted in
+7      1,385   the pattern inverted
+8      1,384   the pattern as shifted in
 9      1,385   the pattern as shifted in
-10     1,386   the pattern inverted
+10     1,385   the pattern as shifted in
 11     1,385   the pattern as shifted in
-12     1,386   the pattern as shifted in
+12     1,385   the pattern inverted
 13     1,385   the pattern inverted
-14     1,386   the pattern as shifted in
-15     1,386   the pattern as shifted in
+14     1,385   the pattern inverted
+15     1,385   the pattern inverted
 =====  ======  ==========================
 
 Quads and draws
@@ -229,9 +229,9 @@ Figures by corner
 -----------------
 
 The tables hold every figure of this page that depends on the corner, all from the layout of
-release 1.2 (commit 25127d1, run r15, final DEF 8f8edbda). The port groups and the latency come
+release 1.2 (commit ee55cb8, run r16, final DEF a9ea3eb2). The port groups and the latency come
 from the flat sessions of ``make check-models`` on that layout (OpenSTA, the functional
-constraints, the final SPEF), the rest from run r15's sign-off. Slacks are in ps, with the
+constraints, the final SPEF), the rest from run r16's sign-off. Slacks are in ps, with the
 derates and the constraints of the functional mode.
 
 Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
@@ -241,14 +241,15 @@ budget shrinks, and the check that sets each limit.
 =============================================  =====  =====  =====  ================================
 figure (ps)                                    SS     TT     FF     set by
 =============================================  =====  =====  =====  ================================
-``gpu_clk`` latency                            299.3  234.2  199.9
-largest offset of a port register from it      16.0   13.8   12.9   sign-off limit 35.7
-HSR unit clocked late, at most                 40.3   148.5  110.0  ``in_*`` setup at SS,
+``gpu_clk`` latency                            299.0  234.0  199.8
+largest offset of a port register from it      15.1   13.7   13.5   sign-off limit 35.7
+HSR unit clocked late, at most                 40.1   133.7  92.5   ``in_*`` setup at SS,
                                                                     ``in_ready`` hold at TT and FF
-HSR unit clocked early, at most                62.9   41.5   22.1   ``in_*`` hold
-dispatch clocked late, at most                 33.9   61.3   42.5   ``out_ready`` setup at SS,
+HSR unit clocked early, at most                52.0   38.4   19.5   ``in_ready`` setup at SS,
+                                                                    ``in_*`` hold at TT and FF
+dispatch clocked late, at most                 44.6   70.4   44.1   ``out_ready`` setup at SS,
                                                                     ``out_*`` hold at TT and FF
-dispatch clocked early, at most                58.2   48.3   35.0   ``out_*`` setup at SS,
+dispatch clocked early, at most                45.8   32.3   27.1   ``out_*`` setup at SS,
                                                                     ``out_ready`` hold at TT and FF
 =============================================  =====  =====  =====  ================================
 
@@ -257,25 +258,25 @@ Port table. Each row gives the worst slack of its group of paths.
 =============================================  ========  ========  ========  =====================
 paths                                          SS        TT        FF        budget outside
 =============================================  ========  ========  ========  =====================
-``in_*`` to the input flops, setup             40.3      158.6     224.8     290 ps
-``in_*`` to the input flops, hold              62.9      41.5      22.1      0 ps
-``in_ready`` from its flop, setup              82.7      177.4     230.7     290 ps
-``in_ready`` from its flop, hold               222.0     148.5     110.0     0 ps
-``out_ready`` to the output register, setup    33.9      112.0     155.7     360 ps
-``out_ready`` to the output register, hold     66.5      48.3      35.0      0 ps
-``out_*`` from the output register, setup      58.2      134.1     175.3     360 ps
-``out_*`` from the output register, hold       98.3      61.3      42.5      0 ps
-``rst_n`` to ``out_valid`` and ``in_ready``    56.5      132.0     173.0
-``rst_n`` recovery at the synchronizer         600.9     629.9     644.9
-scan shift, every path, setup                  4,575.2   4,708.0   4,782.4   5 ns
-scan shift, every path, hold                   20.9      11.3      6.9       0 ns
-power on the workload (mW, estimate)           260.5                         with the SRAMs
+``in_*`` to the input flops, setup             40.1      161.7     219.5     290 ps
+``in_*`` to the input flops, hold              71.0      38.4      19.5      0 ps
+``in_ready`` from its flop, setup              52.0      158.0     213.8     290 ps
+``in_ready`` from its flop, hold               196.2     133.7     92.5      0 ps
+``out_ready`` to the output register, setup    44.6      123.3     157.1     360 ps
+``out_ready`` to the output register, hold     50.1      32.3      27.1      0 ps
+``out_*`` from the output register, setup      45.8      129.3     172.4     360 ps
+``out_*`` from the output register, hold       106.6     70.4      44.1      0 ps
+``rst_n`` to ``out_valid`` and ``in_ready``    45.8      129.3     175.2
+``rst_n`` recovery at the synchronizer         623.4     653.5     668.8
+scan shift, every path, setup                  4,544.4   4,676.0   4,750.4   5 ns
+scan shift, every path, hold                   23.0      13.2      7.2       0 ns
+power on the workload (mW, estimate)           258.7                         with the SRAMs
 static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
-                                               1.15%                         script at the clock
-                                                                             tree stage 1.18% /
-                                                                             1.23%
+                                               1.12%                         script at the clock
+                                                                             tree stage 1.08% /
+                                                                             1.02%
 left of 2.5% for the GPU's grid, VDD / VSS     1.28% /
-                                               1.35%
+                                               1.38%
 =============================================  ========  ========  ========  =====================
 
 The reserved inputs ``in_data[124+128j]`` drive nothing. The hand-off SDC check prints a port
@@ -290,9 +291,9 @@ of commit a04f990, ended in SIGNOFF PASS, and its views are those of that commit
 Release 1.1 is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
 of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
 
-Release 1.2, whose layout the figures above describe, is not signed off. Run r15 ended in
-SIGNOFF OPEN: its cell area (16,682 um2) and its power on the workload (260.54 mW) miss the goals
-that release 1.1 set, and both are listed as open with their causes. Every other check passed.
-``make handoff`` builds the views of this layout, and they pass ``check-abstract``,
+Release 1.2, whose layout the figures above describe, is not signed off. Run r16 ended in
+SIGNOFF OPEN: its cell area (16,741 um2) misses the goal of 16,500 that release 1.1 set, and is
+listed as open with its cause. Every other check passed, power on the workload (258.7 mW)
+among them. ``make handoff`` builds the views of this layout, and they pass ``check-abstract``,
 ``check-models`` and ``check-handoff-sdc`` at both operating points. Outline, pins, pin order and
 macros are those of release 1.1, since the floorplan scripts did not change.

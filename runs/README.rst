@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r15 on 25127d1), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r16 on ee55cb8), and is
 written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1`` are those of run e1.
 
 .. list-table::
@@ -591,3 +591,43 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF OPEN, 27 checks passed, goals cell_area_um2 (16,682 um2) and power_mw (260.54 mW) listed; 125,748 placed cells
      - :doc:`r15_release_1_2`
+   * - n05
+     - d0d0097
+     - release 1.2 RTL with every pair in one cycle, flow of r15, to the GDS; placement and power checks
+     - +22.3 (routed and ECO)
+     - 0
+     - +7.6 at FF (ECO)
+     -
+     - 0
+     - 16,741 um2, 259.34 mW
+     - :doc:`r16_release_1_2`
+   * - n06
+     - 6c38ee9
+     - and the ECO stage's leakage recovery, rounds down to 45 ps of slack
+     - +19.8 (after the recovery)
+     - 0
+     - +7.3 at FF
+     -
+     - 0
+     - 16,741 um2, 258.71 mW; 19,242 cells one or two flavours slower
+     - :doc:`r16_release_1_2`
+   * - n07
+     - scratch (6c38ee9 with more rounds)
+     - the recovery down to 27 ps of slack, and a run with a 30 ps margin that must fail
+     - +15.1
+     - 0
+     - +7.3 at FF
+     -
+     - 0
+     - 258.63 mW, not kept; the 30 ps run took 222 steps back and failed the stage
+     - :doc:`r16_release_1_2`
+   * - r16
+     - ee55cb8
+     - release 1.2 with the pairing and the recovery; whole sign-off from a clean checkout, with ``--record``
+     - +27.0 (sign-off)
+     - 0
+     - +7.2 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF OPEN, 27 checks passed, goal cell_area_um2 (16,741 um2) listed; power 258.71 mW met; 126,555 placed cells
+     - :doc:`r16_release_1_2`

@@ -1,20 +1,20 @@
 name,figure,value
-busselton_vbs,bench_conflict_tile_cycles,200
+busselton_vbs,bench_conflict_tile_cycles,199
 busselton_vbs,bench_first_warp_cycles,112
 busselton_vbs,bench_tile_cycles,94
-busselton_vbs,cell_area_um2,16681.9
+busselton_vbs,cell_area_um2,16740.6
 busselton_vbs,core_area_um2,31933.1
 busselton_vbs,die_area_um2,32757.8
 busselton_vbs,excepted_endpoints,54
 busselton_vbs,exceptions,10
-busselton_vbs,hold_slack_ns,0.00692
+busselton_vbs,hold_slack_ns,0.007171
 busselton_vbs,max_delays_ns,10.714
 busselton_vbs,period_ns,0.714
-busselton_vbs,power_mw,260.539
-busselton_vbs,setup_slack_ns,0.029279
-busselton_vbs,synth_cells,76803
-busselton_vbs,timed_endpoints,98261
-busselton_vbs,wire_length_um,842244
+busselton_vbs,power_mw,258.706
+busselton_vbs,setup_slack_ns,0.026995
+busselton_vbs,synth_cells,76679
+busselton_vbs,timed_endpoints,97499
+busselton_vbs,wire_length_um,812503
 busselton_vbs_eco1,bench_conflict_tile_cycles,206
 busselton_vbs_eco1,bench_first_warp_cycles,108
 busselton_vbs_eco1,bench_mixed_tile_cycles,92

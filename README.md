@@ -8,12 +8,12 @@ four times in the GPU.
 
 ![placed block](doc/images/busselton_vbs_placed.png)
 
-The placed block without wires (`make picture-small`, the 1.2 layout of run r15): SRAM macros in
+The placed block without wires (`make picture-small`, the 1.2 layout of run r16): SRAM macros in
 green in two rows of record storage with the descriptor storage and the draw-state table at the
 east end, the channels between them in black, the logic in grey, the input stream's pins on the
 west edge, the warp output on the east edge and clock, reset, test and scan pins on the south
 edge. The tie trees of the constant macro pins are too small to show at this scale. The routed
-layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r15's layout,
+layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r16's layout,
 `scripts/layout_picture.tcl` on its final DEF), `busselton_vbs_routed_1_1.png` (run r13) and
 `busselton_vbs_routed.png` (release 1.0, run r08).
 
@@ -21,67 +21,69 @@ layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r15's layout,
 
 Release 1.0 was measured by run r11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
 of a04f990, release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of 210057f, and release 1.2 by run r15, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 25127d1, except where a row names another run. Flow slacks are from the stage logs
+of 210057f, and release 1.2 by run r16, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of ee55cb8, except where a row names another run. Flow slacks are from the stage logs
 of the same build. Slacks are at SS with the derates unless a corner is named. Figures that rest
 on an SRAM path are estimates, because the macro views are typical-only. The workload of
 release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did not hold.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r15, 25127d1) |
+| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r16, ee55cb8) |
 |---|---|---|---|---|
 | tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 94 (the RTL of 1.1 gives 107 on this workload) |
 | first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 112 (the RTL of 1.1 gives 141 on this workload) |
-| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | +13.5 placed, +15.9 clock tree, +21.8 routed; +29.3 sign-off |
-| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.2 routed; +6.9 sign-off |
-| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,575.2 sign-off |
+| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | +22.3 routed, +19.8 after the leakage recovery; +27.0 sign-off |
+| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.6 routed, +7.3 after the leakage recovery; +7.2 sign-off |
+| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,544.4 sign-off |
 | max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 39.8 ps |
 | design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) |
-| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 353.4 ps (own script) |
-| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 45.7 ps (own script) |
-| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 41.7 ps clock pins, 38.1 ps tree cells (own script) |
-| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,479.1 um |
-| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.15% VSS (sign-off); 1.18% and 1.23% own script at the clock tree stage |
+| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 352.4 ps (own script) |
+| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 44.7 ps (own script) |
+| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 40.1 ps clock pins, 40.6 ps tree cells (own script) |
+| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,375.2 um |
+| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.12% VSS (sign-off); 1.08% and 1.02% own script at the clock tree stage |
 | die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 | 32,757.8 |
-| SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 12.23% (`check-cells`, r15) |
-| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 125,748, missed, listed open (`placed_cells`) |
-| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,682, missed, listed open |
-| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 260.54, missed, listed open |
-| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.3% |
-| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 70.0%; 90.0% / 75.0% with the added coarse tiles (CI on d41d8c7 and fde99dc) |
+| SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 8.9% (`check-cells`, r16; 15.8% before the leakage recovery) |
+| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 126,555, missed, listed open (`placed_cells`) |
+| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,741, missed, listed open |
+| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 258.71 (logic 33.0; SRAMs 225.7) |
+| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.6% |
+| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 75.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` on the same DEF, 8f8edbda); sign-off equiv, and rtl with 264 of 71,030 points on random runs |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, 8f8edbda) |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 276 of 22,317 registers' next states on random runs |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a9ea3eb2) |
 
 ## Status
 
-Release 1.2 is laid out from its RTL and is not signed off. Run r15
-(`runs/r15_release_1_2.rst`), `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-25127d1 with `build/` empty, ended in SIGNOFF OPEN with 27 checks passed and only `goals` open:
-the goals `cell_area_um2` and `power_mw` miss and are listed. Every other check passed (frozen,
-antenna, rebuilt, levels, faults and record not applicable), with setup at +29.3 ps at SS, hold
-at +6.9 ps at FF, a tile rate of 94 and a first-warp latency of 112 cycles, and an SLVT share of
-12.23%. `runs/signoff.csv` was committed from it. `--release` was not run, because it accepts no
-open item.
+Release 1.2 is laid out from its RTL and is not signed off. Run r16
+(`runs/r16_release_1_2.rst`), `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+ee55cb8 with `build/` empty, ended in SIGNOFF OPEN with 27 checks passed and only `goals` open:
+the goal `cell_area_um2` misses and is listed. Every other check passed (frozen, antenna,
+rebuilt, levels, faults and record not applicable), with setup at +27.0 ps at SS, hold at
++7.2 ps at FF, power on the workload at 258.71 mW under its goal of 258.9, a tile rate of 94
+and a first-warp latency of 112 cycles, and an SLVT share of 8.9%. `runs/signoff.csv` was
+committed from it. `--release` was not run, because it accepts no open item.
 
 Closed for release 1.2: the specification, interface and integration notes, the reference model
-and bench cases, the RTL with the mixed flag and the compactor's read-ahead, synthesis, the
-layout through routing, the ECO stage and the GDS, setup and hold in both modes at every corner,
-electrical limits, drc, lvs, IR drop, the equivalence of the routed netlist, the hand-off views
-and their checks, and every sign-off check but the two goals below.
+and bench cases, the RTL with the mixed flag, the compactor's read-ahead of table entries and its
+pairing of a group's two segments in one cycle at every lane count, synthesis, the layout through
+routing, the ECO stage with its leakage recovery and the GDS, setup and hold in both modes at
+every corner, electrical limits, drc, lvs, IR drop, power, the equivalence of the routed netlist,
+the hand-off views and their checks, and every sign-off check but the goal below.
 
 Open, in `signoff/pending` with their causes:
 
-- `busselton_vbs:goals:cell_area_um2`: 16,682 um2 against the goal of 16,500 that release 1.1
-  set. The mixed flag and the compactor's read-ahead and pairing add about 300 um2 in synthesis.
-- `busselton_vbs:goals:power_mw`: 260.54 mW against 258.9. The workload now ends with 16 full
-  tiles of 32 draws, on which releases 1.0 and 1.1 themselves read 261.16 and 259.03 mW (run b01).
-- `placed_cells`: 125,748 placed cells against the target of 90,000 (own check `check-placed`).
+- `busselton_vbs:goals:cell_area_um2`: 16,741 um2 against the goal of 16,500 that release 1.1
+  set. The mixed flag and the compactor's read-ahead and pairing add about 320 um2 in synthesis,
+  which the layout's buffering and repairs grow. Downsizing every cell off the clock tree with
+  over 40 ps of slack to its smallest equivalent would save 59 um2 (run r16), and a recovery of
+  area and power on the routed block was taken back (run r15).
+- `placed_cells`: 126,555 placed cells against the target of 90,000 (own check `check-placed`).
   The xp cells that took the area of release 1.1 under its goal map the same logic in more,
   smaller cells.
 
-The project's own checks all passed on the layout of r15, but `check-placed`, which is listed.
+The project's own checks all passed on the layout of r16, but `check-placed`, which is listed.
 The hand-off views of that layout pass `check-abstract`, `check-models` and `check-handoff-sdc`
-at both operating points (one build of the same DEF, 8f8edbda).
+at both operating points (another build of the same DEF, a9ea3eb2).
 
 Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
@@ -91,10 +93,12 @@ and nothing open. Run records are in `runs/`, with the table in `runs/README.rst
 
 Known weaknesses are listed in `doc/design_review.rst` and in the run records: an H-tree end copy
 far from its level-2 buffer can break the 45 ps clock slew limit once routed, which no stage
-repairs, and nothing holds the key buffer to the placement that avoids it (C8; run r15); at six
-lanes, a group whose two draws include a coarse one still takes a cycle for each segment (H2);
-hold at FF stands at +6.9 ps in sign-off, on a scan link; and the control draw of the mutant check stands at
-75% against a bar of 70%, with its survivors reasoned in `doc/verification.rst`.
+repairs, and nothing holds the key buffer to the placement that avoids it (C8; run r15); with a
+fifth of the quads partly covered and fine and coarse draws mixed, about one pair of segments in
+ten still takes two cycles at five to seven lanes, so such tiles run at 112 cycles against 108 at
+six lanes (H2; run b03); hold at FF stands at +7.2 ps in sign-off; and the control draw of the
+mutant check stands at 75% against a bar of 70%, with its survivors reasoned in
+`doc/verification.rst`.
 
 ## Release 1.0
 
@@ -148,18 +152,27 @@ went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recover
 ## Release 1.2
 
 Release 1.2 has no release commit, since its sign-off has not passed; its figures are those of
-run r15 on 25127d1. Against release 1.1 it changes:
+run r16 on ee55cb8. Against release 1.1 it changes:
 
 - A fine slot whose quad's covered pixels carry more than one draw ID sets slot bit 94, and such
   a quad never merges into a coarse slot (`doc/interface.rst`, section Mixed quads). The writer
   keeps the flag in record bit 124 in place of the reserved input bit.
 - The compactor reads the table entries of new draws one a cycle ahead of its group register,
-  from an eight-entry queue, and sends a group's two segments in one cycle when the first fills
-  its warp. Tiles of 32 draws then run at the rate of tiles of one draw at eight lanes (run b02).
+  from an eight-entry queue, and sends a group's two segments in one cycle, fine or coarse: the
+  head segment closes its draw's warp and the second starts the next. Tiles of 16 and 32 draws on
+  aligned groups then run at the rate of tiles of one draw at four to eight lanes (runs b02 and
+  b03).
 - The workload ends with 8 fine and 8 coarse tiles of 32 draws, so the throughput goals cover
   tiles with many draws.
+- The ECO stage moves cells off the clock tree one Vt flavour slower where their paths keep over
+  45 ps of setup, and takes steps back on paths that end under its margins: 19,242 cells, and
+  258.71 mW against 259.34 before (run r16).
 - The placed-cell target is an own check of its own (`check-placed`), so that its listed miss
   hides no fault of `check-cells`.
+
+Run r15 (`runs/r15_release_1_2.rst`) signed off the first layout of the 1.2 RTL on 25127d1, in
+which a group's segments went on together only when the first filled its warp exactly: SIGNOFF
+OPEN with the area and power goals listed (16,682 um2, 260.54 mW).
 
 The mixed flag was first made as a functional ECO on the routed block of release 1.1: the patch
 `eco/mixed_quads.patch`, the ECO stage `eco/eco1.tcl` with its settings, register list and make
