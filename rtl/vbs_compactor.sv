@@ -327,10 +327,7 @@ module vbs_compactor #(
   // Slot ranks for a fine draw (F), a coarse draw (A), and a coarse draw whose first
   // block goes on from an open coarse slot of the previous group (B). A rank is kept
   // one-hot and moves up one place past each lane that makes a slot, which is one
-  // AND-OR level a lane instead of an adder chain. Of a pair, the second segment's
-  // coarse ranks are counted twice: from the head segment's lane count, for its places
-  // (S), and from 0, for its trailing block and its count (T), so that neither needs a
-  // subtraction.
+  // AND-OR level a lane instead of an adder chain.
   logic [LANES-1:0] full;
   logic [LANES-1:0] coarse_full;
   logic [LANES-1:0] merge;
@@ -341,7 +338,6 @@ module vbs_compactor #(
   logic [8:0]       onehot_b [LANES+1];
   logic [8:0]       onehot_f [LANES+1];
   logic [8:0]       onehot_s [LANES+1];
-  logic [8:0]       onehot_t [LANES+1];
   logic [7:0]       place_a [LANES];
   logic [7:0]       place_b [LANES];
   logic [7:0]       place_f [LANES];
@@ -400,14 +396,11 @@ module vbs_compactor #(
     onehot_b[0] = 9'd1;
     onehot_f[0] = 9'd1;
     onehot_s[0] = 9'd1;
-    onehot_t[0] = 9'd1;
     for (int i = 0; i < LANES; i++) begin
       onehot_a[i+1] = make_a[i] ? onehot_a[i] << 1 : onehot_a[i];
       onehot_b[i+1] = make_b[i] ? onehot_b[i] << 1 : onehot_b[i];
       onehot_f[i+1] = stage1_mask[i] ? onehot_f[i] << 1 : onehot_f[i];
       onehot_s[i+1] = (stage1_second[i] ? make_a[i] : stage1_mask[i]) ? onehot_s[i] << 1 : onehot_s[i];
-      onehot_t[i+1] = (stage1_mask[i] && !stage1_second[i]) ? 9'd1
-                      : (stage1_second[i] && make_a[i]) ? onehot_t[i] << 1 : onehot_t[i];
     end
 
     for (int i = 0; i < LANES; i++) begin
@@ -438,7 +431,7 @@ module vbs_compactor #(
     for (int i = LANES - 1; i >= 0; i--) begin
       if (coarse_full[i] && block[i] == trailing_block && (stage1_second[i] || !stage1_pair)) begin
         trailing_full = 1'b1;
-        trailing_onehot_a = stage1_pair ? onehot_t[i] : onehot_a[i];
+        trailing_onehot_a = stage1_pair ? onehot_s[i] : onehot_a[i];
         trailing_onehot_b = onehot_b[i];
       end
     end
@@ -533,13 +526,13 @@ module vbs_compactor #(
       stage2_count_b <= stage1_pair ? rank_of(head_onehot_b) : count_b;
       stage2_count_f <= stage1_pair ? rank_of(head_onehot_f) : count_f;
       stage2_second_start <= rank_of(head_onehot_f)[2:0];
-      stage2_second_count_a <= rank_of(onehot_t[LANES]);
-      stage2_second_count_f <= 4'($countones(stage1_second));
+      stage2_second_count_a <= rank_of(onehot_s[LANES]) - rank_of(head_onehot_f);
+      stage2_second_count_f <= count_f - rank_of(head_onehot_f);
       stage2_trailing_full <= trailing_full;
       stage2_trailing_index3 <= trailing_index3;
       stage2_trailing_cont <= trailing_cont;
-      stage2_trailing_rank_a <= trailing_rank_a;
-      stage2_trailing_rank_b <= stage1_pair ? trailing_rank_a : trailing_rank_b;
+      stage2_trailing_rank_a <= stage1_pair ? trailing_rank_a - rank_of(head_onehot_f)[2:0] : trailing_rank_a;
+      stage2_trailing_rank_b <= stage1_pair ? trailing_rank_a - rank_of(head_onehot_f)[2:0] : trailing_rank_b;
       stage2_has_cont <= stage1_cont != '0;
       stage2_all_cont <= all_cont;
       stage2_cont_index3 <= cont_index3;
