@@ -421,3 +421,13 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        over 45 ps and their output slew stays low, and takes steps back on paths that end under
        15 ps of setup or under their hold slack. Cell area is not changed by it and stays listed.
      - Run r16: power and slack of the routed block before and after, and the whole sign-off.
+   * - H5
+     - The pairing reads the trailing block's rank of a pair's second segment on a chain that
+       counts from the head segment's lane count, and then takes that count off. The placed block
+       misses setup by 29.2 ps on that path.
+     - minor
+     - Left as it is and listed for CI's slack gate (``place_setup_slack``): the clock tree stage's
+       repair takes the block to +7.7 ps, and sign-off reads +27.0 ps. A chain of its own for the
+       rank met placement at +13.7 ps, but its layout missed the power goal through more
+       clock-gate copies, and was taken back.
+     - Runs r16 and n08.

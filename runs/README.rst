@@ -621,6 +621,16 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - 258.63 mW, not kept; the 30 ps run took 222 steps back and failed the stage
      - :doc:`r16_release_1_2`
+   * - n08
+     - 0f2103d (taken back in 4469258)
+     - the second segment's trailing rank and coarse count from a chain of their own
+     - +13.7 placed, +16.4 clock tree, +19.2 routed
+     - 0
+     - +6.7 at FF
+     -
+     - 0
+     - 16,734 um2, 260.28 mW with 2,384 clock gates; taken back
+     - :doc:`r16_release_1_2`
    * - r16
      - ee55cb8
      - release 1.2 with the pairing and the recovery; whole sign-off from a clean checkout, with ``--record``

@@ -48,6 +48,26 @@ smallest size already, so downsizing cannot bring the block from 16,741 to 16,50
 recovery of area and power at the start of the ECO stage that run r15 tried saved about 1% and
 was taken back. The miss stays listed with its causes.
 
+The place stage of n05 and n06 ends 29.2 ps short of setup, on the path from stage 1 of the
+compactor to ``stage2_trailing_rank_a``: for a pair, the trailing block's rank is read on the S
+chain, which counts from the head segment's lane count, and that count is then taken off. The
+clock tree stage's repair takes the block to +7.7 ps, routing to +22.3 ps, and sign-off reads
++27.0 ps. CI's slack gate failed on it in the first CI run of these commits (8cacf2e, 27 passed,
+1 failed), and the miss is now listed as ``place_setup_slack``.
+
+n08 (0f2103d, taken back in 4469258) counted the second segment's coarse ranks on a chain of its
+own from 0, which gives the trailing rank and the segment's count with no subtraction. A first
+version of it restarted that chain behind the second segment too and lost the count; the bench's
+``conflicts``, ``ready_random`` and ``random`` seed 1 runs failed on it. The mended version passed
+the bench and gave the lane figures of run b03 unchanged. It synthesized to 76,383 cells and
+17,148.4 um2, and placed at +13.7 ps, with +16.4 ps after the tree and +19.2 ps routed. But its
+placement drew 2,384 clock gates against n06's 2,055, 204 more of them copies of the key
+buffer's gates, whose registers it spread wider in their western strip, and sign-off's power
+check read 260.28 mW (clock power 16.07 against 14.54 mW) at 16,734 um2. That misses the power
+goal, so the RTL went back to that of n06, whose layout r16 signs off. The power goal's margin
+(0.19 mW) is therefore smaller than the spread of clock-gate copies between placements of one
+netlist.
+
 Sign-off
 --------
 

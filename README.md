@@ -31,7 +31,7 @@ release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did 
 |---|---|---|---|---|
 | tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 94 (the RTL of 1.1 gives 107 on this workload) |
 | first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 112 (the RTL of 1.1 gives 141 on this workload) |
-| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | +22.3 routed, +19.8 after the leakage recovery; +27.0 sign-off |
+| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | -29.2 placed (listed, `place_setup_slack`), +7.7 clock tree, +22.3 routed, +19.8 after the leakage recovery; +27.0 sign-off |
 | hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.6 routed, +7.3 after the leakage recovery; +7.2 sign-off |
 | setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,544.4 sign-off |
 | max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 39.8 ps |
@@ -77,11 +77,17 @@ Open, in `signoff/pending` with their causes:
   which the layout's buffering and repairs grow. Downsizing every cell off the clock tree with
   over 40 ps of slack to its smallest equivalent would save 59 um2 (run r16), and a recovery of
   area and power on the routed block was taken back (run r15).
+- `place_setup_slack`: the place stage ends 29.2 ps short of setup, on the path that gives the
+  trailing block's rank of a pair's second segment. The clock tree stage's repair takes the block
+  to +7.7 ps and sign-off reads +27.0. A version that counted that rank on a chain of its own met
+  +13.7 ps at placement, but its layout drew 329 more clock-gate copies and missed the power goal
+  at 260.28 mW, so it was taken back (run n08 in `runs/r16_release_1_2.rst`).
 - `placed_cells`: 126,555 placed cells against the target of 90,000 (own check `check-placed`).
   The xp cells that took the area of release 1.1 under its goal map the same logic in more,
   smaller cells.
 
-The project's own checks all passed on the layout of r16, but `check-placed`, which is listed.
+The project's own checks all passed on the layout of r16, but `check-placed`, which is listed,
+and CI's slack gate passes the place stage's listed miss.
 The hand-off views of that layout pass `check-abstract`, `check-models` and `check-handoff-sdc`
 at both operating points (another build of the same DEF, a9ea3eb2).
 
