@@ -197,7 +197,8 @@ proc vt_restore_paths {kind corner margin_ps} {
 }
 
 set vt_original [dict create]
-set hold_before [worst_slack -min -corner $hold_corner]
+# Hold may end no lower than it was, or than the margin where it was above that
+set vt_hold_floor_ps [expr {min([worst_slack -min -corner $hold_corner], $vt_hold_margin_ps)}]
 set vt_candidates [lmap inst [$block getInsts] {expr {[vt_candidate $inst] ? $inst : [continue]}}]
 foreach {slack_ps slew_ps} $vt_recover_rounds {
     set changed 0
@@ -227,7 +228,7 @@ foreach {slack_ps slew_ps} $vt_recover_rounds {
 set restored 0
 for {set round 0} {$round < $vt_restore_rounds} {incr round} {
     set count [expr {[vt_restore_paths max $setup_corner $vt_setup_margin_ps]
-                     + [vt_restore_paths min $hold_corner [expr {min($hold_before, $vt_hold_margin_ps)}]]}]
+                     + [vt_restore_paths min $hold_corner $vt_hold_floor_ps]}]
     if {$count == 0} {
         break
     }
@@ -259,7 +260,7 @@ dict for {name master} $vt_original {
 puts "leakage recovery: [dict size $vt_original] cells changed, $restored steps taken back, now [dict get $flavours SL] SLVT, [dict get $flavours L] LVT, [dict get $flavours R] RVT"
 report_corners vt
 if {[worst_slack -max -corner $setup_corner] < $vt_setup_margin_ps
-    || [worst_slack -min -corner $hold_corner] < min($hold_before, $vt_hold_margin_ps)} {
+    || [worst_slack -min -corner $hold_corner] < $vt_hold_floor_ps} {
     error "leakage recovery: slack left under the margins after $vt_restore_rounds rounds"
 }
 set electrical [electrical_misses]
