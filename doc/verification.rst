@@ -161,7 +161,11 @@ test=workload          26 tiles with draw-state and ``draw_base``      the tile 
                        coarse and blending draws, empty, nearly        conflict by construction
                        empty and fully covered tiles. Then 8 fine
                        and 8 coarse tiles of 32 draws, each draw one
-                       aligned group of eight full quads. Input
+                       aligned group of eight full quads. Then, fine
+                       and then coarse, 8 tiles whose aligned groups
+                       each hold two new draws and 8 whose even
+                       groups hold the draw before and two new ones,
+                       a fifth of their quads partly covered. Input
                        offered every cycle, ``out_ready`` high
 test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
                        mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
@@ -266,6 +270,13 @@ Pass 1 then reads eight quads of one key, which go to eight consecutive places o
 to eight different banks. Every bucket holds a multiple of eight items, so each bucket starts on a
 group boundary and pass 2 and the gather again see groups of one key, in order. The gather reads
 eight consecutive quad indices, one in each record bank.
+
+The last 32 tiles hold two or three draws in an aligned group, and their ranks rise with the quad
+index, so the sorted order is the quad order. In the tiles of two draws a group, group g holds
+ranks 33g and 33g+32, which share the low digit g: pass 1 again reads one key digit a cycle, and
+pass 2 writes four quads at the end of one bucket and four at the start of the next. In the tiles
+of three draws every rank has the low digit 0, so pass 1 keeps the quad order and pass 2 writes
+eight consecutive places.
 
 The model counts conflicts with a simple model of the three phases: destination bank (position mod
 8) for each lane of a pass, record bank (quad index mod 8) for each lane of the gather, and one

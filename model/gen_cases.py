@@ -248,11 +248,54 @@ def workload():
             source.tile(source.aligned([(draw, 1) for draw in draws]))
     assert newest - source.draw_base < m.EMPTY_RANK
 
+    # Sorted groups of two and three draws, fine and then coarse, the three-draw tiles with a
+    # fifth of their quads partly covered
+    for coarse in (False, True):
+        ranks = sorted(set(two_draw_ranks()))
+        source.set_states({source.rank_draw(r): source.random_state(coarse=coarse) for r in ranks})
+        for _ in range(8):
+            source.tile([source.quad(source.rank_draw(r)) for r in two_draw_ranks()])
+        ranks = sorted(set(three_draw_ranks()))
+        source.set_states({source.rank_draw(r): source.random_state(coarse=coarse) for r in ranks})
+        for _ in range(8):
+            source.tile([source.quad(source.rank_draw(r), partial_coverage(rng))
+                         for r in three_draw_ranks()])
+
     conflicts = m.stream_conflicts(source.events)
     assert all(c == (0, 0, 0) for c in conflicts), conflicts
-    assert len(conflicts) >= 42
+    assert len(conflicts) >= 74
     return source.events, ("sustained workload without bank conflicts, then 8 fine and 8 coarse tiles "
-                           "of 32 draws, one aligned group of eight quads each")
+                           "of 32 draws, one aligned group of eight quads each, then fine and coarse "
+                           "tiles whose sorted groups hold two or three draws")
+
+
+def two_draw_ranks():
+    """Draw ranks of a tile whose aligned groups each hold two new draws, four quads each.
+
+    Group g holds ranks 33g and 33g+32, whose low digit is g, so every phase reads eight
+    consecutive positions and no bank conflict arises; the last group is rank 1022.
+    """
+    ranks = []
+    for g in range(31):
+        ranks += [33 * g] * 4 + [33 * g + 32] * 4
+    return ranks + [1022] * 8
+
+
+def three_draw_ranks():
+    """Draw ranks of a tile whose even groups hold three draws, the first going on from before.
+
+    Every rank has low digit 0 and the ranks rise with the quad index, so the sorted order is
+    the quad order and no phase has a bank conflict. Group 2k holds 2 quads of the draw before,
+    3 of a new draw and 3 of the next, which fills group 2k+1 too.
+    """
+    ranks = []
+    for k in range(15):
+        ranks += [64 * k] * 2 + [64 * k + 32] * 3 + [64 * k + 64] * 11
+    return ranks + [960] * 2 + [992] * 14
+
+
+def partial_coverage(rng):
+    return rng.randint(1, 14) if rng.random() < 0.2 else FULL
 
 
 def conflicts():
