@@ -101,15 +101,15 @@ the group registers of the gather and compactor.
 
 The RTL gives these figures for full tiles sent back to back without bank conflicts, with
 ``out_ready`` high and 1, 16 or 32 draws a tile on aligned groups of eight fully covered quads,
-fine or coarse (run b03).
+fine or coarse (run b04).
 
 =====  ============================  ==========================================
 lanes  tile rate, cycles             first warp after the last beat, cycles
 =====  ============================  ==========================================
-8      91                            112 to 115
-7      99                            132 to 135
-6      108                           156 to 160
-5      122                           192 to 197
+8      93                            112 to 115
+7      100.5                         132 to 135
+6      109.5                         156 to 160
+5      123                           192 to 197
 4      141                           241 to 247
 =====  ============================  ==========================================
 

@@ -541,6 +541,16 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      -
      - 32 coarse draws a tile: 146.0, 122.7 and 113.3 cycles at five, six and seven lanes before, 122.2, 108.2 and 98.9 after, as for one draw
      - :doc:`b03_lanes`
+   * - b04
+     - ee55cb8
+     - RTL in the simulator at four to eight lanes, 30 tiles a case, tile rate over whole alternations
+     -
+     -
+     -
+     -
+     -
+     - tile rate 93, 100.5, 109.5, 123 and 141 cycles at eight to four lanes; first warp as in b03
+     - :doc:`b04_tile_rates`
    * - n01
      - b54757e
      - release 1.1 RTL with the mixed flag, flow through the ECO stage; failed there
