@@ -386,8 +386,8 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        gather's offered group and the complete group behind it, into an eight-entry queue.
        ``read_tile`` counts a tile once its starts are all read, so ``table_hold`` keeps the
        ordering rule.
-     - The workload ends with 8 fine and 8 coarse tiles of 32 draws, whose figures the goals read
-       (112 and 94 cycles, from 141 and 107). Run b02 at four, six and eight lanes.
+     - The workload holds 8 fine and 8 coarse tiles of 32 draws, whose figures the goals read
+       (112 and 94 cycles in run r16, from 141 and 107). Run b02 at four, six and eight lanes.
    * - H2
      - At six lanes, groups straddle the eight-quad draws, and a group of two draws took two
        cycles at the group register, so tiles of 32 draws ran at 129 cycles against 108 for one
@@ -431,3 +431,15 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        rank met placement at +13.7 ps, but its layout missed the power goal through more
        clock-gate copies, and was taken back.
      - Runs r16 and n08.
+   * - H6
+     - Tiles whose groups of eight quads, in sorted order, start two new draws (two draws a group,
+       or the draw before and two new ones) run at 118 and 128 cycles alternately, and the first
+       warp of the second such tile leaves 155 to 157 cycles after its last beat, against limits
+       of 106 and 128.
+     - serious
+     - Not mended. Such a group makes two warps, which leave one a cycle, so the compactor takes
+       two cycles a group, and the gather then holds half B and the record slot for the next tile.
+       In the simulator the goals come within reach only with table reads that never wait and
+       about four more groups of records between the gather and the compactor, which the
+       cell-area goal, already missed, leaves no room for. Both goals are listed open.
+     - The workload ends with 32 such tiles, fine and coarse (116 and 157 cycles). Run b05.

@@ -57,8 +57,9 @@ third segment, go on one a cycle.
 With eight lanes of fine quads of one draw, eight slots are placed each cycle, so from the
 first warp of a tile on, one warp leaves per cycle. A warp that is exactly full waits in the
 warp register for the next segment, so the first warp of a tile reaches ``out_valid`` about nine
-cycles after the gather offers the tile's first group. The workload gives 112 cycles from the
-last input beat to the first warp, against the specification's 128.
+cycles after the gather offers the tile's first group. The workload gives at most 112 cycles from
+the last input beat to the first warp, against the specification's 128, on tiles in which no
+sorted group starts two new draws, and up to 157 on its tiles made of such groups (run b05).
 
 Forming slots
 ~~~~~~~~~~~~~

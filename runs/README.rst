@@ -551,6 +551,16 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      -
      - tile rate 93, 100.5, 109.5, 123 and 141 cycles at eight to four lanes; first warp as in b03
      - :doc:`b04_tile_rates`
+   * - b05
+     - ee55cb8 and scratch trials
+     - RTL in the simulator at eight lanes: tiles whose sorted groups start two new draws, and trials of the gather and compactor
+     -
+     -
+     -
+     -
+     -
+     - 118 and 128 cycles a tile, first warp 155; the goals come within reach only with table reads that never wait and four more groups of records (104.4 and 127)
+     - :doc:`b05_draw_groups`
    * - n01
      - b54757e
      - release 1.1 RTL with the mixed flag, flow through the ECO stage; failed there
