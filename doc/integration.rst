@@ -231,8 +231,9 @@ Figures by corner
 The tables hold every figure of this page that depends on the corner, all from the layout of
 release 1.2 (commit ee55cb8, run r16, final DEF a9ea3eb2). The port groups and the latency come
 from the flat sessions of ``make check-models`` on that layout (OpenSTA, the functional
-constraints, the final SPEF), the rest from run r16's sign-off. Slacks are in ps, with the
-derates and the constraints of the functional mode.
+constraints, the final SPEF), the rest from run r16's sign-off, but power, which is run r17's on
+the same layout and the workload of commit 5e490b0. Slacks are in ps, with the derates and the
+constraints of the functional mode.
 
 Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
 give how far a neighbour's registers may be clocked from that latency before the neighbour's
@@ -270,7 +271,7 @@ paths                                          SS        TT        FF        bud
 ``rst_n`` recovery at the synchronizer         623.4     653.5     668.8
 scan shift, every path, setup                  4,544.4   4,676.0   4,750.4   5 ns
 scan shift, every path, hold                   23.0      13.2      7.2       0 ns
-power on the workload (mW, estimate)           258.7                         with the SRAMs
+power on the workload (mW, estimate)           260.7                         with the SRAMs
 static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
                                                1.12%                         script at the clock
                                                                              tree stage 1.08% /
@@ -291,9 +292,11 @@ of commit a04f990, ended in SIGNOFF PASS, and its views are those of that commit
 Release 1.1 is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
 of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
 
-Release 1.2, whose layout the figures above describe, is not signed off. Run r16 ended in
-SIGNOFF OPEN: its cell area (16,741 um2) misses the goal of 16,500 that release 1.1 set, and is
-listed as open with its cause. Every other check passed, power on the workload (258.7 mW)
-among them. ``make handoff`` builds the views of this layout, and they pass ``check-abstract``,
+Release 1.2, whose layout the figures above describe, is not signed off. Run r17, on the same
+layout and the workload that ends with tiles whose sorted groups start two new draws, ended in
+SIGNOFF OPEN: the cell area (16,741 um2) misses the goal of 16,500 that release 1.1 set, the tile
+rate (116 cycles) and the first-warp latency (157 cycles) miss their limits of 106 and 128 on
+those tiles, and power on the workload (260.7 mW) misses the goal of 258.9. All four are listed
+as open with their causes, and every other check passed. ``make handoff`` builds the views of this layout, and they pass ``check-abstract``,
 ``check-models`` and ``check-handoff-sdc`` at both operating points. Outline, pins, pin order and
 macros are those of release 1.1, since the floorplan scripts did not change.

@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r16 on ee55cb8), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r17 on 5e490b0), and is
 written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1`` are those of run e1.
 
 .. list-table::
@@ -661,3 +661,13 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF OPEN, 27 checks passed, goal cell_area_um2 (16,741 um2) listed; power 258.71 mW met; 126,555 placed cells
      - :doc:`r16_release_1_2`
+   * - r17
+     - 5e490b0
+     - r16's layout on the workload with two- and three-draw groups; whole sign-off from a clean checkout, with ``--record``
+     - +27.0 (sign-off)
+     - 0
+     - +7.2 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF OPEN, 27 checks passed, goals bench_tile_cycles (116), bench_first_warp_cycles (157), cell_area_um2 (16,741 um2) and power_mw (260.70 mW) listed
+     - :doc:`r17_workload`

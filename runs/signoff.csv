@@ -1,7 +1,7 @@
 name,figure,value
 busselton_vbs,bench_conflict_tile_cycles,199
-busselton_vbs,bench_first_warp_cycles,112
-busselton_vbs,bench_tile_cycles,94
+busselton_vbs,bench_first_warp_cycles,157
+busselton_vbs,bench_tile_cycles,116
 busselton_vbs,cell_area_um2,16740.6
 busselton_vbs,core_area_um2,31933.1
 busselton_vbs,die_area_um2,32757.8
@@ -10,7 +10,7 @@ busselton_vbs,exceptions,10
 busselton_vbs,hold_slack_ns,0.007171
 busselton_vbs,max_delays_ns,10.714
 busselton_vbs,period_ns,0.714
-busselton_vbs,power_mw,258.706
+busselton_vbs,power_mw,260.702
 busselton_vbs,setup_slack_ns,0.026995
 busselton_vbs,synth_cells,76679
 busselton_vbs,timed_endpoints,97499

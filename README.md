@@ -22,15 +22,18 @@ layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r16's layout,
 Release 1.0 was measured by run r11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
 of a04f990, release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
 of 210057f, and release 1.2 by run r16, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of ee55cb8, except where a row names another run. Flow slacks are from the stage logs
-of the same build. Slacks are at SS with the derates unless a corner is named. Figures that rest
-on an SRAM path are estimates, because the macro views are typical-only. The workload of
-release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did not hold.
+checkout of ee55cb8, except where a row names another run. Run r17, the same command on
+5e490b0, signed off the same layout on the workload as it now stands, and gives the rows of
+tile rate, first-warp latency and power. Flow slacks are from the stage logs of the same build.
+Slacks are at SS with the derates unless a corner is named. Figures that rest on an SRAM path
+are estimates, because the macro views are typical-only. The workload of release 1.2 holds 16
+full tiles of 32 draws, which the earlier workload did not hold, and ends with 32 tiles whose
+sorted groups start two new draws (from 5e490b0).
 
 | target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r16, ee55cb8) |
 |---|---|---|---|---|
-| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 94 (the RTL of 1.1 gives 107 on this workload) |
-| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 112 (the RTL of 1.1 gives 141 on this workload) |
+| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 116, missed, listed open (r17); 94 on the workload of r16, where the RTL of 1.1 gives 107 |
+| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 157, missed, listed open (r17); 112 on the workload of r16, where the RTL of 1.1 gives 141 |
 | setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | -29.2 placed (listed, `place_setup_slack`), +7.7 clock tree, +22.3 routed, +19.8 after the leakage recovery; +27.0 sign-off |
 | hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.6 routed, +7.3 after the leakage recovery; +7.2 sign-off |
 | setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,544.4 sign-off |
@@ -45,7 +48,7 @@ release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did 
 | SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 8.9% (`check-cells`, r16; 15.8% before the leakage recovery) |
 | placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 126,555, missed, listed open (`placed_cells`) |
 | cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,741, missed, listed open |
-| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 258.71 (logic 33.0; SRAMs 225.7) |
+| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 260.70 (logic 34.8; SRAMs 225.9), missed, listed open (r17); 258.71 (logic 33.0) on the workload of r16 |
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.6% |
 | mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 75.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
@@ -54,24 +57,40 @@ release 1.2 ends with 16 full tiles of 32 draws, which the earlier workload did 
 
 ## Status
 
-Release 1.2 is laid out from its RTL and is not signed off. Run r16
-(`runs/r16_release_1_2.rst`), `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-ee55cb8 with `build/` empty, ended in SIGNOFF OPEN with 27 checks passed and only `goals` open:
-the goal `cell_area_um2` misses and is listed. Every other check passed (frozen, antenna,
-rebuilt, levels, faults and record not applicable), with setup at +27.0 ps at SS, hold at
-+7.2 ps at FF, power on the workload at 258.71 mW under its goal of 258.9, a tile rate of 94
-and a first-warp latency of 112 cycles, and an SLVT share of 8.9%. `runs/signoff.csv` was
-committed from it. `--release` was not run, because it accepts no open item.
+Release 1.2 is laid out from its RTL and is not signed off. Run r17
+(`runs/r17_workload.rst`), `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+5e490b0 with `build/` and `HOME` empty, rebuilt the layout of run r16 (final DEF a9ea3eb2) and
+ended in SIGNOFF OPEN with 27 checks passed and only `goals` open, with four listed goals: the
+tile rate (116 cycles), the first-warp latency (157 cycles), the cell area (16,741 um2) and power
+on the workload (260.70 mW). Every other check passed (frozen, antenna, rebuilt, levels, faults
+and record not applicable), with setup at +27.0 ps at SS, hold at +7.2 ps at FF and an SLVT
+share of 8.9%. `runs/signoff.csv` was committed from it. `--release` was not run, because it
+accepts no open item. Run r16 (`runs/r16_release_1_2.rst`), on ee55cb8 and the workload before
+its last 32 tiles, had only the cell area open, with a tile rate of 94, a first-warp latency of
+112 and power at 258.71 mW.
 
 Closed for release 1.2: the specification, interface and integration notes, the reference model
 and bench cases, the RTL with the mixed flag, the compactor's read-ahead of table entries and its
 pairing of a group's two segments in one cycle at every lane count, synthesis, the layout through
 routing, the ECO stage with its leakage recovery and the GDS, setup and hold in both modes at
-every corner, electrical limits, drc, lvs, IR drop, power, the equivalence of the routed netlist,
-the hand-off views and their checks, and every sign-off check but the goal below.
+every corner, electrical limits, drc, lvs, IR drop, the equivalence of the routed netlist, the
+hand-off views and their checks, the specification's Sizing table (run b04), and every sign-off
+check but the goals below.
 
 Open, in `signoff/pending` with their causes:
 
+- `busselton_vbs:goals:bench_tile_cycles` and `busselton_vbs:goals:bench_first_warp_cycles`:
+  116 and 157 cycles against 106 and 128. The workload's last 32 tiles have sorted groups that
+  start two new draws, fine and coarse, and run at 118 and 128 cycles a tile, and the second
+  tile of each set sends its first warp 155 or 157 cycles after its last beat. Such a group makes
+  two warps, which leave one a cycle, so the compactor takes two cycles a group, and the gather
+  holds half B and the record slot longer for the next tile. In the simulator only table reads
+  that never wait and about four more groups of records between the gather and the compactor,
+  some 3,300 flops, bring the figures within the goals (run b05), which the cell-area goal
+  leaves no room for, so the RTL is not changed (review row H6).
+- `busselton_vbs:goals:power_mw`: 260.70 mW against 258.9 on the workload with those tiles,
+  which keep the compactor and the output register busy: the logic draws 34.8 mW against 33.0
+  on the workload of r16, where the same layout read 258.71 mW.
 - `busselton_vbs:goals:cell_area_um2`: 16,741 um2 against the goal of 16,500 that release 1.1
   set. The mixed flag and the compactor's read-ahead and pairing add about 320 um2 in synthesis,
   which the layout's buffering and repairs grow. Downsizing every cell off the clock tree with
@@ -86,7 +105,7 @@ Open, in `signoff/pending` with their causes:
   The xp cells that took the area of release 1.1 under its goal map the same logic in more,
   smaller cells.
 
-The project's own checks all passed on the layout of r16, but `check-placed`, which is listed,
+The project's own checks all passed on the layout of r16 and again in r17, but `check-placed`, which is listed,
 and CI's slack gate passes the place stage's listed miss.
 The hand-off views of that layout pass `check-abstract`, `check-models` and `check-handoff-sdc`
 at both operating points (another build of the same DEF, a9ea3eb2).
@@ -102,7 +121,8 @@ far from its level-2 buffer can break the 45 ps clock slew limit once routed, wh
 repairs, and nothing holds the key buffer to the placement that avoids it (C8; run r15); with a
 fifth of the quads partly covered and fine and coarse draws mixed, about one pair of segments in
 ten still takes two cycles at five to seven lanes, so such tiles run at 112 cycles against 108 at
-six lanes (H2; run b03); hold at FF stands at +7.2 ps in sign-off; and the control draw of the
+six lanes (H2; run b03); tiles whose sorted groups start two new draws miss the rate and latency
+limits (H6; run b05, listed above); hold at FF stands at +7.2 ps in sign-off; and the control draw of the
 mutant check stands at 75% against a bar of 70%, with its survivors reasoned in
 `doc/verification.rst`.
 
@@ -158,7 +178,8 @@ went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recover
 ## Release 1.2
 
 Release 1.2 has no release commit, since its sign-off has not passed; its figures are those of
-run r16 on ee55cb8. Against release 1.1 it changes:
+run r16 on ee55cb8 and, for the workload's figures, of run r17 on 5e490b0. Against release 1.1
+it changes:
 
 - A fine slot whose quad's covered pixels carry more than one draw ID sets slot bit 94, and such
   a quad never merges into a coarse slot (`doc/interface.rst`, section Mixed quads). The writer
@@ -168,8 +189,9 @@ run r16 on ee55cb8. Against release 1.1 it changes:
   head segment closes its draw's warp and the second starts the next. Tiles of 16 and 32 draws on
   aligned groups then run at the rate of tiles of one draw at four to eight lanes (runs b02 and
   b03).
-- The workload ends with 8 fine and 8 coarse tiles of 32 draws, so the throughput goals cover
-  tiles with many draws.
+- The workload holds 8 fine and 8 coarse tiles of 32 draws, and ends with 32 tiles whose sorted
+  groups start two new draws, so the throughput goals cover tiles with many draws; the latter
+  miss them (run b05).
 - The ECO stage moves cells off the clock tree one Vt flavour slower where their paths keep over
   45 ps of setup, and takes steps back on paths that end under its margins: 19,242 cells, and
   258.71 mW against 259.34 before (run r16).
