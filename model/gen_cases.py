@@ -159,8 +159,7 @@ class Source:
                 if draw is None:
                     records.append(0)
                 else:
-                    coverage = rng.randint(1, 14) if rng.random() < partial else FULL
-                    records.append(self.quad(draw, coverage))
+                    records.append(self.quad(draw, partial_coverage(rng, partial)))
         assert len(records) <= m.QUADS
         return records + [0] * (m.QUADS - len(records))
 
@@ -250,16 +249,16 @@ def workload():
 
     # Sorted groups of two and three draws, fine and then coarse, the three-draw tiles with a
     # fifth of their quads partly covered
+    two, three = two_draw_ranks(), three_draw_ranks()
     for coarse in (False, True):
-        ranks = sorted(set(two_draw_ranks()))
-        source.set_states({source.rank_draw(r): source.random_state(coarse=coarse) for r in ranks})
+        source.set_states({source.rank_draw(r): source.random_state(coarse=coarse)
+                           for r in sorted(set(two))})
         for _ in range(8):
-            source.tile([source.quad(source.rank_draw(r)) for r in two_draw_ranks()])
-        ranks = sorted(set(three_draw_ranks()))
-        source.set_states({source.rank_draw(r): source.random_state(coarse=coarse) for r in ranks})
+            source.tile([source.quad(source.rank_draw(r)) for r in two])
+        source.set_states({source.rank_draw(r): source.random_state(coarse=coarse)
+                           for r in sorted(set(three))})
         for _ in range(8):
-            source.tile([source.quad(source.rank_draw(r), partial_coverage(rng))
-                         for r in three_draw_ranks()])
+            source.tile([source.quad(source.rank_draw(r), partial_coverage(rng, 0.2)) for r in three])
 
     conflicts = m.stream_conflicts(source.events)
     assert all(c == (0, 0, 0) for c in conflicts), conflicts
@@ -286,7 +285,8 @@ def three_draw_ranks():
 
     Every rank has low digit 0 and the ranks rise with the quad index, so the sorted order is
     the quad order and no phase has a bank conflict. Group 2k holds 2 quads of the draw before,
-    3 of a new draw and 3 of the next, which fills group 2k+1 too.
+    3 of a new draw and 3 of the next, which fills group 2k+1 too. Groups 30 and 31 close the tile
+    with two quads of the draw before and 14 of rank 992.
     """
     ranks = []
     for k in range(15):
@@ -294,8 +294,9 @@ def three_draw_ranks():
     return ranks + [960] * 2 + [992] * 14
 
 
-def partial_coverage(rng):
-    return rng.randint(1, 14) if rng.random() < 0.2 else FULL
+def partial_coverage(rng, share):
+    """Full coverage, or with probability share a random partial one."""
+    return rng.randint(1, 14) if rng.random() < share else FULL
 
 
 def conflicts():
