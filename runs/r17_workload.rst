@@ -7,6 +7,11 @@ b05). The RTL, constraints and flow are those of run r16, so the layout is the s
 and an empty ``HOME``, alone on the machine, from 15:59 to 16:48 UTC. It built the block in
 5 minutes, and its final DEF (md5 a9ea3eb2) was that of r16.
 
+Before it, ``signoff run --only bench,placement,power,goals`` ran twice in another checkout of
+19d0232. The first read a stale cached layout (cell area 16,152 um2, power 260.55 mW) and was
+discarded. After ``make`` had rebuilt that cache to the DEF above, the second read 260.70 mW
+against the goal of 258.9, so ``power_mw`` was listed before this run (5e490b0).
+
 Result
 ------
 

@@ -240,12 +240,12 @@ hold, route and ECO stages.
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
 PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean
-clone of 6227df2 with an empty HOME passed 27 steps with no failure in 850 s, among them the
+clone of 1624590 with an empty HOME passed 27 steps with no failure in 801 s, among them the
 layout of release 1.2 (final DEF a9ea3eb2, as in r16 and r17), its equivalence proof and the
 hand-off views with their checks, and reported the two listed items `place_setup_slack` (its
 place-stage slack gate) and `placed_cells` as open. The commits after ee55cb8, on which run r16
-was made, change documents, run records, pictures, `runs/signoff.csv`, `signoff/pending` and the
-workload (19d0232), carry a change of the compactor (0f2103d) and its reversal (4469258), which
+was made, change documents, run records, pictures, `runs/signoff.csv`, `signoff/pending`, the
+workload (19d0232) and the case generator's code with every case unchanged (1624590), carry a change of the compactor (0f2103d) and its reversal (4469258), which
 leave the RTL as it was, and name the leakage recovery's hold floor once in `flow/eco.tcl`
 (ac47c2c), which leaves the final DEF as it was.
 
