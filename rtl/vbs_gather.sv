@@ -250,10 +250,8 @@ module vbs_gather #(
 
   logic [TAG-1:0] wave_tag;
   logic           tag_a_valid;
-  logic           tag_m_valid;
   logic           tag_w_valid;
   logic [TAG-1:0] tag_a;
-  logic [TAG-1:0] tag_m;
   logic [TAG-1:0] tag_w;
 
   always_comb begin
@@ -267,12 +265,10 @@ module vbs_gather #(
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_a_valid <= 1'b0;
-      tag_m_valid <= 1'b0;
       tag_w_valid <= 1'b0;
     end else begin
       tag_a_valid <= issue_wave;
-      tag_m_valid <= tag_a_valid && !reject;
-      tag_w_valid <= tag_m_valid && !reject;
+      tag_w_valid <= tag_a_valid && !reject;
     end
   end
 
@@ -289,23 +285,12 @@ module vbs_gather #(
 
   vbs_gated_register #(
     .WIDTH (TAG)
-  ) u_tag_m (
+  ) u_tag_w (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
     .enable   (tag_a_valid),
     .data_in  (tag_a),
-    .data_out (tag_m)
-  );
-
-  vbs_gated_register #(
-    .WIDTH (TAG)
-  ) u_tag_w (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .enable   (tag_m_valid),
-    .data_in  (tag_m),
     .data_out (tag_w)
   );
 
@@ -383,23 +368,12 @@ module vbs_gather #(
     end
   end
 
-  // output register: draw of each quad is that of its lowest covered pixel
+  // output register: the writer stored each quad's draw in record bits 29:20
   logic [LANES*10-1:0] group_draw;
 
   always_comb begin
-    logic [127:0] record;
-
     for (int lane = 0; lane < LANES; lane++) begin
-      record = group_record[lane*128 +: 128];
-      if (record[120]) begin
-        group_draw[lane*10 +: 10] = record[29:20];
-      end else if (record[121]) begin
-        group_draw[lane*10 +: 10] = record[59:50];
-      end else if (record[122]) begin
-        group_draw[lane*10 +: 10] = record[89:80];
-      end else begin
-        group_draw[lane*10 +: 10] = record[119:110];
-      end
+      group_draw[lane*10 +: 10] = group_record[lane*128 + 20 +: 10];
     end
   end
 

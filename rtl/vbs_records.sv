@@ -1,4 +1,5 @@
-// Record storage: eight banks of 128-bit quad records, each a lo and a hi macro
+// Record storage: eight banks of 128-bit quad records, each a lo and a hi macro. The
+// read data goes straight from the macros to the gather's crossbar.
 module vbs_records (
   input  logic          clk,
 
@@ -12,7 +13,7 @@ module vbs_records (
 );
 
   for (genvar b = 0; b < 8; b++) begin : bank
-    vbs_sram_1r1w_64x64 u_lo (
+    vbs_sram_1r1w_64x64 #(.CAPTURE(1'b0)) u_lo (
       .clk           (clk),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b*6 +: 6]),
@@ -22,7 +23,7 @@ module vbs_records (
       .write_data    (write_data[b*128 +: 64])
     );
 
-    vbs_sram_1r1w_64x64 u_hi (
+    vbs_sram_1r1w_64x64 #(.CAPTURE(1'b0)) u_hi (
       .clk           (clk),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b*6 +: 6]),

@@ -1,5 +1,9 @@
-// One fakeregfile_64x64 with its read data registered beside it
-module vbs_sram_1r1w_64x64 (
+// One fakeregfile_64x64, with its read data registered beside it when CAPTURE is 1.
+// With CAPTURE 0 the read data comes straight from the macro, which holds it until
+// its next read.
+module vbs_sram_1r1w_64x64 #(
+  parameter bit CAPTURE = 1'b1
+) (
   input  logic        clk,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
@@ -24,15 +28,19 @@ module vbs_sram_1r1w_64x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Capture
-  always_ff @(posedge clk) begin
-    read_done <= read_enable;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      read_data <= macro_data;
+  if (CAPTURE) begin : capture
+    always_ff @(posedge clk) begin
+      read_done <= read_enable;
     end
+
+    always_ff @(posedge clk) begin
+      if (read_done) begin
+        read_data <= macro_data;
+      end
+    end
+  end else begin : direct
+    assign read_done = 1'b0;
+    assign read_data = macro_data;
   end
 
   no_read_write_collision: assert property (@(posedge clk)

@@ -225,6 +225,7 @@ module vbs_writer (
   // rank keys: draw of the lowest covered pixel, 1023 for empty quads and padding
   logic [39:0] keys;
   logic [3:0]  key_valid;
+  logic [39:0] quad_draws;
 
   always_comb begin
     logic [127:0] record;
@@ -243,6 +244,7 @@ module vbs_writer (
       end else begin
         draw = record[119:110];
       end
+      quad_draws[quad*10 +: 10] = draw;
       keys[quad*10 +: 10] = (coverage == 4'd0 || pad_row) ? 10'd1023 : draw - draw_base;
       key_valid[quad] = keys[quad*10 +: 10] != 10'd1023;
     end
@@ -342,18 +344,29 @@ module vbs_writer (
     end
   end
 
+  // A stored record keeps the triangles, the coverage and the mixed flag in their input
+  // places, and the quad's draw in bits 29:20. Bits 59:50, 89:80, 119:110 and 127:125 are 0.
   for (genvar b = 0; b < 8; b++) begin : bank
+    logic [5:0]  address;
+    logic [94:0] fields;
+
     vbs_gated_register #(
-      .WIDTH (134)
+      .WIDTH (101)
     ) u_write (
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
       .enable   (bank_write[b]),
-      .data_in  ({write_slot, beat[5:1], head_data[(b % 4)*128 + 125 +: 3], mixed[b % 4],
-                  head_data[(b % 4)*128 +: 124]}),
-      .data_out ({record_write_address[b*6 +: 6], record_write_data[b*128 +: 128]})
+      .data_in  ({write_slot, beat[5:1], mixed[b % 4], head_data[(b % 4)*128 + 120 +: 4],
+                  head_data[(b % 4)*128 + 90 +: 20], head_data[(b % 4)*128 + 60 +: 20],
+                  head_data[(b % 4)*128 + 30 +: 20], quad_draws[(b % 4)*10 +: 10],
+                  head_data[(b % 4)*128 +: 20]}),
+      .data_out ({address, fields})
     );
+
+    assign record_write_address[b*6 +: 6] = address;
+    assign record_write_data[b*128 +: 128] = {3'd0, fields[94:90], 10'd0, fields[89:70], 10'd0,
+                                              fields[69:50], 10'd0, fields[49:0]};
   end
 
   // the skid holds two beats at most
