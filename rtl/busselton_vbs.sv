@@ -66,6 +66,10 @@ module busselton_vbs #(
   logic [255:0]  histogram_counts;
   logic          slot_release;
   logic          slot_release_slot;
+  logic          lower_release;
+  logic          lower_release_slot;
+  logic [7:0]    lower_covered_0;
+  logic [7:0]    lower_covered_1;
 
   vbs_writer u_writer (
     .clk                  (clk),
@@ -96,7 +100,11 @@ module busselton_vbs #(
     .histogram_digit      (histogram_digit),
     .histogram_counts     (histogram_counts),
     .slot_release         (slot_release),
-    .slot_release_slot    (slot_release_slot)
+    .slot_release_slot    (slot_release_slot),
+    .lower_release        (lower_release),
+    .lower_release_slot   (lower_release_slot),
+    .lower_covered_0      (lower_covered_0),
+    .lower_covered_1      (lower_covered_1)
   );
 
   // No port takes a transfer while the logic behind it is in reset.
@@ -179,6 +187,10 @@ module busselton_vbs #(
     .record_read_data        (record_read_data),
     .slot_release            (slot_release),
     .slot_release_slot       (slot_release_slot),
+    .lower_release           (lower_release),
+    .lower_release_slot      (lower_release_slot),
+    .lower_covered_0         (lower_covered_0),
+    .lower_covered_1         (lower_covered_1),
     .sorted_valid            (sorted_valid),
     .sorted_ready            (sorted_ready),
     .sorted_lane_valid       (sorted_lane_valid),

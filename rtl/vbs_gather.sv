@@ -27,6 +27,10 @@ module vbs_gather #(
 
   output logic                 slot_release,
   output logic                 slot_release_slot,
+  output logic                 lower_release,
+  output logic                 lower_release_slot,
+  input  logic [7:0]           lower_covered_0,
+  input  logic [7:0]           lower_covered_1,
 
   output logic                 gathered_valid,
   output logic                 gathered_move,
@@ -365,6 +369,38 @@ module vbs_gather #(
   always_ff @(posedge clk) begin
     if (group_free) begin
       slot_release_slot <= free_entry[LANES*9 + 1];
+    end
+  end
+
+  // lower half of the slot (quads 0 to 127): released once every covered quad of it is read
+  logic [7:0] lower_read;
+  logic [7:0] lower_read_next;
+  logic [3:0] lower_lanes;
+
+  always_comb begin
+    lower_lanes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lower_lanes = lower_lanes + 4'(free_entry[LANES*8 + lane] && !free_entry[lane*8 + 7]);
+    end
+  end
+
+  assign lower_read_next = lower_read + 8'(lower_lanes);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lower_read <= '0;
+      lower_release <= 1'b0;
+    end else begin
+      lower_release <= group_free && lower_read_next == (free_entry[LANES*9 + 1] ? lower_covered_1 : lower_covered_0);
+      if (group_free) begin
+        lower_read <= free_entry[LANES*9] ? 8'd0 : lower_read_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_free) begin
+      lower_release_slot <= free_entry[LANES*9 + 1];
     end
   end
 

@@ -40,7 +40,11 @@ module vbs_writer (
   output logic [255:0]  histogram_counts,
 
   input  logic          slot_release,
-  input  logic          slot_release_slot
+  input  logic          slot_release_slot,
+  input  logic          lower_release,
+  input  logic          lower_release_slot,
+  output logic [7:0]    lower_covered_0,
+  output logic [7:0]    lower_covered_1
 );
 
   // input register, nothing but the gate clock ahead of the data flops
@@ -90,6 +94,8 @@ module vbs_writer (
   logic       write_slot;
   logic       padding;
   logic [1:0] slot_free;
+  logic [1:0] lower_free;
+  logic       row_allowed;
   logic [9:0] draw_base;
 
   logic       config_free;
@@ -104,9 +110,10 @@ module vbs_writer (
   // A tile may start only once the previous configuration word has gone to the
   // fence, so that tile_start follows it in stream order.
   assign config_free = !config_valid || config_ready;
-  assign start_tile = head_valid && !padding && !head_cfg && !tile_open && slot_free[write_slot] && config_free;
-  assign write_beat = head_valid && !padding && !head_cfg && (tile_open || start_tile);
-  assign pad_row = padding || (head_valid && head_cfg && tile_open);
+  assign row_allowed = !beat[5] || slot_free[write_slot];
+  assign start_tile = head_valid && !padding && !head_cfg && !tile_open && lower_free[write_slot] && config_free;
+  assign write_beat = head_valid && !padding && !head_cfg && (tile_open || start_tile) && row_allowed;
+  assign pad_row = (padding || (head_valid && head_cfg && tile_open)) && row_allowed;
   assign config_take = head_valid && !padding && head_cfg && !tile_open && (head_data[7:0] != 8'h01 || config_free);
   assign consume = write_beat || config_take;
   assign row_written = write_beat || pad_row;
@@ -119,6 +126,7 @@ module vbs_writer (
       write_slot <= 1'b0;
       padding <= 1'b0;
       slot_free <= 2'b11;
+      lower_free <= 2'b11;
       draw_base <= '0;
       tile_start <= 1'b0;
     end else begin
@@ -142,10 +150,16 @@ module vbs_writer (
       end
 
       for (int s = 0; s < 2; s++) begin
-        if (start_tile && write_slot == s) begin
+        if (close_tile && write_slot == s) begin
           slot_free[s] <= 1'b0;
-        end else if (slot_release && slot_release_slot == s) begin
-          slot_free[s] <= 1'b1;
+          lower_free[s] <= 1'b0;
+        end else begin
+          if (slot_release && slot_release_slot == s) begin
+            slot_free[s] <= 1'b1;
+          end
+          if (lower_release && lower_release_slot == s) begin
+            lower_free[s] <= 1'b1;
+          end
         end
       end
 
@@ -280,6 +294,8 @@ module vbs_writer (
   logic       key_close;
   logic [3:0] key_write_valid;
   logic [8:0] covered;
+  logic [7:0] covered_lower;
+  logic [7:0] lower_covered [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -305,6 +321,12 @@ module vbs_writer (
   always_ff @(posedge clk) begin
     if (key_write) begin
       covered <= (key_first ? 9'd0 : covered) + 9'(key_write_valid[0]) + 9'(key_write_valid[1]) + 9'(key_write_valid[2]) + 9'(key_write_valid[3]);
+      if (key_write_row == 6'd32) begin
+        covered_lower <= covered[7:0];
+      end
+    end
+    if (tile_done) begin
+      lower_covered[tile_done_slot] <= covered_lower;
     end
     if (key_write && key_close) begin
       tile_done_slot <= key_write_slot;
@@ -312,6 +334,8 @@ module vbs_writer (
   end
 
   assign tile_done_covered = covered;
+  assign lower_covered_0 = lower_covered[0];
+  assign lower_covered_1 = lower_covered[1];
 
   vbs_histogram u_histogram (
     .clk          (clk),
@@ -372,9 +396,13 @@ module vbs_writer (
   // the skid holds two beats at most
   assert property (@(posedge clk) disable iff (reset) skid_count_next <= 2'd2 && !(skid_count == 2'd2 && input_stays && !skid_take));
 
-  // R2: records go only into a slot that the gather has released, and the gather never releases the slot being written
-  assert property (@(posedge clk) disable iff (reset) write_beat |-> !slot_free[write_slot] || start_tile);
+  // R2: records go only into a half slot that the gather has released, and the gather
+  // never releases a half that is being written
+  assert property (@(posedge clk) disable iff (reset) write_beat |-> lower_free[write_slot] && (!beat[5] || slot_free[write_slot]));
   assert property (@(posedge clk) disable iff (reset) slot_release |-> !slot_free[slot_release_slot]);
-  assert property (@(posedge clk) disable iff (reset) slot_release |-> !(tile_open && slot_release_slot == write_slot));
+  assert property (@(posedge clk) disable iff (reset)
+    slot_release && tile_open && slot_release_slot == write_slot |-> beat <= 6'd32 && !(beat == 6'd32 && row_written));
+  assert property (@(posedge clk) disable iff (reset)
+    lower_release && !lower_free[lower_release_slot] |-> !(tile_open && lower_release_slot == write_slot));
 
 endmodule
