@@ -117,6 +117,7 @@ module busselton_vbs #(
   logic [7:0]            sorter_read_enable;
   logic [47:0]           sorter_read_address;
   logic [8*18-1:0]       descriptor_read_data;
+  logic [8*18-1:0]       descriptor_macro_data;
   logic                  sorted_tile;
   logic                  sorted_tile_slot;
   logic [8:0]            sorted_tile_covered;
@@ -181,7 +182,7 @@ module busselton_vbs #(
     .descriptors_released    (descriptors_released),
     .descriptor_read_enable  (gather_descriptor_read_enable),
     .descriptor_read_address (gather_descriptor_read_address),
-    .descriptor_read_data    (descriptor_read_data),
+    .descriptor_read_data    (descriptor_macro_data),
     .record_read_enable      (record_read_enable),
     .record_read_address     (record_read_address),
     .record_read_data        (record_read_data),
@@ -227,7 +228,8 @@ module busselton_vbs #(
     .sorter_read_address (sorter_read_address),
     .gather_read_enable  (gather_descriptor_read_enable),
     .gather_read_address (gather_descriptor_read_address),
-    .read_data           (descriptor_read_data)
+    .read_data           (descriptor_read_data),
+    .macro_read_data     (descriptor_macro_data)
   );
 
   // compactor

@@ -154,6 +154,7 @@ module vbs_compactor #(
   logic             tile_first;
   logic             needs_read;
   logic             offered_read;
+  logic             offered_ready;
   logic             advance;
   logic             stage1_accept;
   logic [9:0]       tail_draw;
@@ -216,7 +217,7 @@ module vbs_compactor #(
   // Every draw start of a group is read before the group is taken, so the segments
   // here never wait for the table.
   assign advance = group_valid && stage1_accept;
-  assign sorted_ready = (!group_valid || (advance && send_final)) && offered_read;
+  assign sorted_ready = (!group_valid || (advance && send_final)) && offered_ready;
 
   // A pair is the head segment and the next one, sent as one segment
   assign send_mask = pair ? segment_mask | group_second : segment_mask;
@@ -643,6 +644,8 @@ module vbs_compactor #(
   logic                look_step;
   logic [LANES-1:0]    look_after;
   logic                tile_passed;
+  logic                offered_first_read;
+  logic                gathered_first_read;
 
   always_comb begin
     gathered_boundary[0] = 1'b0;
@@ -697,6 +700,12 @@ module vbs_compactor #(
   end
 
   assign offered_read = !sorted_valid || offered_unread == '0;
+  // A group whose first start has been read may be taken in the cycle in which its
+  // last start is read. Only the group's first segment, alone or as a pair, leaves in
+  // the cycle after the group is taken; a later start is needed a cycle or more after
+  // that, and its entry reaches the queue by the time its segment reaches stage 2.
+  assign offered_ready = offered_read
+                         || (offered_first_read && look_step && !on_gathered && unread_after[0] == '0);
   assign on_gathered = offered_read && gathered_valid && gathered_unread != '0;
   assign look_start = on_gathered ? starts[1] != '0 : starts[0] != '0;
   assign look_last = on_gathered ? gathered_last : sorted_last;
@@ -711,6 +720,8 @@ module vbs_compactor #(
     if (reset) begin
       offered_unread <= '0;
       gathered_unread <= '0;
+      offered_first_read <= 1'b0;
+      gathered_first_read <= 1'b0;
       read_first <= 1'b1;
       last_read_draw <= '0;
       read_tile <= '0;
@@ -718,14 +729,22 @@ module vbs_compactor #(
     end else begin
       if (gathered_move) begin
         offered_unread <= (look_step && on_gathered) ? unread_after[1] : gathered_unread;
+        offered_first_read <= gathered_first_read || (table_read && on_gathered);
       end else if (look_step && !on_gathered) begin
         offered_unread <= unread_after[0];
+        if (table_read) begin
+          offered_first_read <= 1'b1;
+        end
       end
 
       if (gathered_move || !gathered_valid) begin
         gathered_unread <= '1;
+        gathered_first_read <= 1'b0;
       end else if (look_step && on_gathered) begin
         gathered_unread <= unread_after[1];
+        if (table_read) begin
+          gathered_first_read <= 1'b1;
+        end
       end
 
       if (table_read) begin

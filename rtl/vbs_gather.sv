@@ -102,30 +102,25 @@ module vbs_gather #(
     end
   end
 
-  // reads in flight: request register, macro, wrapper register
+  // reads in flight: request register, then the macro, whose output the queue takes
   logic             read_a_valid;
-  logic             read_m_valid;
   logic             landed_valid;
   logic [LANES+4:0] read_a_info;
-  logic [LANES+4:0] read_m_info;
   logic [LANES+4:0] landed_info;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_a_valid <= 1'b0;
-      read_m_valid <= 1'b0;
       landed_valid <= 1'b0;
     end else begin
       read_a_valid <= reader_issue;
-      read_m_valid <= read_a_valid;
-      landed_valid <= read_m_valid;
+      landed_valid <= read_a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     read_a_info <= {reader_slot, reader_last, reader_low, reader_lanes};
-    read_m_info <= read_a_info;
-    landed_info <= read_m_info;
+    landed_info <= read_a_info;
   end
 
   // landed group: quad indices in lane order

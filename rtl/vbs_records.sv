@@ -18,6 +18,7 @@ module vbs_records (
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b*6 +: 6]),
       .read_data     (read_data[b*128 +: 64]),
+      .macro_read_data (),
       .write_enable  (write_enable[b]),
       .write_address (write_address[b*6 +: 6]),
       .write_data    (write_data[b*128 +: 64])
@@ -28,6 +29,7 @@ module vbs_records (
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b*6 +: 6]),
       .read_data     (read_data[b*128 + 64 +: 64]),
+      .macro_read_data (),
       .write_enable  (write_enable[b]),
       .write_address (write_address[b*6 +: 6]),
       .write_data    (write_data[b*128 + 64 +: 64])

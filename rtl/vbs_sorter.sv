@@ -335,9 +335,15 @@ module vbs_sorter #(
   assign idle_empty = (state == IDLE) && tile_waiting[next_slot] && waiting_covered[next_slot] == 9'd0 && !handoff_pending;
   assign idle_start = (state == IDLE) && tile_waiting[next_slot] && waiting_covered[next_slot] != 9'd0 && !s1_valid && !second_feed_busy;
   assign drain_start = (state == FIRST_DRAIN) && !s1_valid;
-  assign second_start = (state == SECOND_WAIT) && !first_busy && !handoff_pending && !half_b_busy;
+  // The gather's last read of half B was issued in the cycle before descriptors_released,
+  // so pass 2 may read half A from that cycle on; its first write to half B comes later.
+  assign second_start = (state == SECOND_WAIT) && !first_busy && !handoff_pending
+                        && (!half_b_busy || descriptors_released);
   assign prefix_start = idle_start || drain_start;
-  assign handoff = handoff_pending && !second_busy && !half_b_busy;
+  // The last pass-2 writes may still be in the bank registers: they reach the macros at
+  // this edge, and the gather's first read of half B comes three edges later.
+  assign handoff = handoff_pending && !second_feed_busy && !(s1_valid && s1_half) && !(pending_any && pending_half)
+                   && !half_b_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -8,6 +8,7 @@ module vbs_sram_1r1w_64x64 #(
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
+  output logic [63:0] macro_read_data,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data
@@ -27,6 +28,8 @@ module vbs_sram_1r1w_64x64 #(
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}})
   );
+
+  assign macro_read_data = macro_data;
 
   if (CAPTURE) begin : capture
     always_ff @(posedge clk) begin
