@@ -131,6 +131,7 @@ module vbs_fence (
   // output register and skid
   logic                 skid_valid;
   logic                 load;
+  logic                 have_warp;
   logic [WARP_BITS-1:0] incoming;
   logic [WARP_BITS-1:0] skid;
   logic [WARP_BITS-1:0] outgoing;
@@ -140,7 +141,9 @@ module vbs_fence (
 
   // The load enable comes straight from out_ready and reaches only the clock-gate
   // enables of the output register, because out_ready arrives late in the cycle.
+  // Both registers are clocked only when there is a warp to take.
   assign load = out_ready || !out_valid;
+  assign have_warp = skid_valid || warp_valid;
 
   vbs_gated_register #(
     .WIDTH      (WARP_BITS),
@@ -149,7 +152,7 @@ module vbs_fence (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
-    .enable   (!skid_valid),
+    .enable   (!skid_valid && warp_valid),
     .data_in  (incoming),
     .data_out (skid)
   );
@@ -161,7 +164,7 @@ module vbs_fence (
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
-    .enable   (load),
+    .enable   (load && have_warp),
     .data_in  (skid_valid ? skid : incoming),
     .data_out (outgoing)
   );
@@ -172,7 +175,7 @@ module vbs_fence (
       skid_valid <= 1'b0;
     end else begin
       if (load) begin
-        out_valid <= skid_valid || warp_valid;
+        out_valid <= have_warp;
       end
       skid_valid <= !load && (skid_valid || warp_valid);
     end

@@ -284,7 +284,7 @@ module vbs_sorter #(
     .clk      (clk),
     .reset    (reset),
     .scan_en  (scan_en),
-    .enable   (!stall),
+    .enable   (!stall && s1_next_valid),
     .data_in  ({s1_next_half, s1_next_lane_valid, s1_next_digit, s1_next_bucket, s1_next_descriptor}),
     .data_out ({s1_half, s1_lane_valid, s1_digit, s1_bucket, s1_descriptor})
   );
