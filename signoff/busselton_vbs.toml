@@ -60,12 +60,15 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Bits 127:124 of an input quad are reserved and ignored. The writer stores the
-# mixed flag in record bit 124 in place of the input's, so nothing reads
-# in_data[124+128j].
+# mixed flag in record bit 124 in place of the input's and 0 in bits 127:125, so
+# nothing reads in_data[124+128j] to in_data[127+128j].
 [[allow]]
 what = "unread_input"
-names = ["in_data[124]", "in_data[252]", "in_data[380]", "in_data[508]"]
-reason = "reserved input bits, ignored as the interface states; the record keeps the mixed flag in bit 124"
+names = ["in_data[124]", "in_data[125]", "in_data[126]", "in_data[127]",
+         "in_data[252]", "in_data[253]", "in_data[254]", "in_data[255]",
+         "in_data[380]", "in_data[381]", "in_data[382]", "in_data[383]",
+         "in_data[508]", "in_data[509]", "in_data[510]", "in_data[511]"]
+reason = "reserved input bits 127:124 of each quad, ignored as the interface states; the stored record keeps the mixed flag in bit 124 and 0 in bits 127:125"
 
 # The selects of lane 0's first rank are constant from reset on, and synthesis
 # drops their registers. The rtl check then takes them as free and finds the
