@@ -31,11 +31,12 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
      - Two record slots cannot hold three tiles. At 64 cycles a tile, tile 2 writes slot 0 at
        about cycle 130 while gather 0 still reads it.
      - serious
-     - The writer starts a tile only in a slot that the gather has released. Throughput is about
-       90 cycles a tile at eight lanes without conflicts.
+     - The writer starts a tile only in a slot whose lower half (quads 0 to 127) the gather has
+       released, and writes the upper half only once the whole slot is released. Throughput is
+       about 90 cycles a tile at eight lanes without conflicts.
      - ``test=workload`` prints ``FIGURE tile_cycles`` against the limit of 106.
-       ``test=conflicts`` prints its own figure. RTL assertion that no record of an unreleased
-       slot is written.
+       ``test=conflicts`` prints its own figure. RTL assertions that no record goes into a half
+       that is not released and that no half is released while it is being written.
    * - R3
      - Pass 2 of the next tile overwrites descriptor half B during a long gather, for example when
        quad q has draw ``draw_base + (q mod 8)`` so that every gather group hits one bank.
@@ -352,7 +353,8 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        until the 16 chains differ by at most one. For the structure check, the ECO's sign-off
        configuration lists the reserved inputs ``in_data[124+128j]``, which nothing reads any
        more, with the interface's reason (reserved and ignored). The layout of release 1.2
-       stitches all its chains afresh, and its configuration lists the same inputs.
+       stitches all its chains afresh, and its configuration lists the same inputs, and since
+       the stored record keeps 0 in bits 127:125 (run b06), bits 125 to 127 of each quad too.
      - ``make check-final`` and ``make scan-shift`` on the release 1.2 layout (chains of 1,385 and
        1,386 flops), and the sign-off's structure and crossings checks.
    * - E4
@@ -387,7 +389,8 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        ``read_tile`` counts a tile once its starts are all read, so ``table_hold`` keeps the
        ordering rule.
      - The workload holds 8 fine and 8 coarse tiles of 32 draws, whose figures the goals read
-       (112 and 94 cycles in run r16, from 141 and 107). Run b02 at four, six and eight lanes.
+       (112 and 94 cycles in run r16, from 141 and 107; 124 and 100 in run r18, with the tiles of
+       H6). Run b02 at four, six and eight lanes.
    * - H2
      - At six lanes, groups straddle the eight-quad draws, and a group of two draws took two
        cycles at the group register, so tiles of 32 draws ran at 129 cycles against 108 for one
@@ -397,11 +400,11 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        cycle, fine or coarse: the head segment closes its draw's warp and the second segment
        starts the next. The head segment goes first only when its slots overflow the warp, or
        when it makes slots and the second segment's slots outnumber those already in the warp.
-       Tiles of 1, 16 and 32 draws on aligned groups now run alike at four to eight lanes (at
-       six lanes 108 cycles and a first warp after 156 to 160). With a fifth of the quads partly
-       covered and fine and coarse draws mixed, about one pair in ten still takes two cycles:
-       112 cycles a tile at six lanes and 105 at seven, against 108 and 99 for one draw.
-     - Runs b02 and b03.
+       With a fifth of the quads partly covered and fine and coarse draws mixed, about one pair
+       in ten still takes two cycles. On the RTL of run b06, tiles of 16 and 32 draws on aligned
+       groups run at 106.9 to 107.2 cycles at six lanes and the mixed tiles at 109.6, against
+       98.0 for one draw; at seven lanes 98.0 and 102.4 against 89.8.
+     - Runs b02, b03 and b06.
    * - H3
      - ``check-cells`` judged the SLVT share, the scan flops, the macros and the placed-cell target
        under one exit status, and the listed miss of the target hid the other three. A netlist of
@@ -426,20 +429,26 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        counts from the head segment's lane count, and then takes that count off. The placed block
        misses setup by 29.2 ps on that path.
      - minor
-     - Left as it is and listed for CI's slack gate (``place_setup_slack``): the clock tree stage's
-       repair takes the block to +7.7 ps, and sign-off reads +27.0 ps. A chain of its own for the
-       rank met placement at +13.7 ps, but its layout missed the power goal through more
-       clock-gate copies, and was taken back.
-     - Runs r16 and n08.
+     - Left as it is. A chain of its own for the rank met placement at +13.7 ps, but its layout
+       missed the power goal through more clock-gate copies, and was taken back. On the layout of
+       run r18 the place stage's worst path is the sorter's prefix instead (-39.0 ps), and the
+       clock tree stage ends at -4.1 ps on the path from the reset synchronizer to ``out_valid``;
+       both are listed for CI's slack gate (``place_setup_slack``, ``cts_setup_slack``), and
+       routing ends at +24.2 ps.
+     - Runs r16, n08 and r18.
    * - H6
      - Tiles whose groups of eight quads, in sorted order, start two new draws (two draws a group,
-       or the draw before and two new ones) run at 118 and 128 cycles alternately, and the first
-       warp of the second such tile leaves 155 to 157 cycles after its last beat, against limits
+       or the draw before and two new ones) ran at 118 and 128 cycles alternately, and the first
+       warp of the second such tile left 155 to 157 cycles after its last beat, against limits
        of 106 and 128.
      - serious
-     - Not mended. Such a group makes two warps, which leave one a cycle, so the compactor takes
-       two cycles a group, and the gather then holds half B and the record slot for the next tile.
-       In the simulator the goals come within reach only with table reads that never wait and
-       about four more groups of records between the gather and the compactor, which the
-       cell-area goal, already missed, leaves no room for. Both goals are listed open.
-     - The workload ends with 32 such tiles, fine and coarse (116 and 157 cycles). Run b05.
+     - Such a group makes two warps, which leave one a cycle, so the compactor takes two cycles a
+       group. The cycles lost around that are gone: the stored record holds the quad's draw and
+       record reads skip the register beside the macros, so a replayed wave costs a cycle less;
+       a group is taken in the cycle that reads its last draw start; pass 2 and the hand-off to
+       the gather start a cycle earlier and the gather takes descriptors from the macros; and a
+       tile starts in a slot whose lower half the gather has read. The fewer flops and registers
+       that load only with data keep the cell area (15,530 um2) and power (256.67 mW) within
+       their goals.
+     - The workload ends with 32 such tiles, fine and coarse (100 and 124 cycles, from 116 and
+       157). Runs b05, b06 and r18.

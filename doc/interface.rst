@@ -324,11 +324,11 @@ Throughput and latency
 
 With eight sort lanes, no bank conflicts and ``out_ready`` held high, full tiles (64 beats) can be
 sent back to back at one tile in about 90 cycles on average, and the first warp of a full tile
-leaves at most 128 cycles after the tile's last input beat was accepted, as long as no group of
-eight quads in sorted order starts two new draws. Such a group makes two warps, and warps leave
-one a cycle: tiles made of such groups run at about 123 cycles a tile, and the first warp of a
-tile right behind one of them leaves up to 157 cycles after its last beat. This miss is open.
-A shorter tile has no latency limit. It is padded for 64 - n cycles before it is
+leaves at most 128 cycles after the tile's last input beat was accepted. This holds for tiles
+whose groups of eight quads in sorted order start at most two new draws, fine or coarse (the
+workload's tiles: 100 cycles a tile on average over the run and at most 124 to the first warp).
+Warps leave one a cycle, so a tile that makes more than about 90 warps takes at least a cycle
+a warp, and its first warp and the next tile can come later. A shorter tile has no latency limit. It is padded for 64 - n cycles before it is
 sorted and then waits behind the tile before it, so its first warp can leave well over 128
 cycles after its last beat. These figures are for eight lanes. At fewer lanes a
 tile takes about 768/lanes cycles and the first warp has no limit (see Sizing in

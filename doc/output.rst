@@ -38,8 +38,13 @@ The table answers three cycles after the request (a register beside the macro, t
 the wrapper's capture register). Every answer goes into an eight-entry queue, and stage 2 takes
 it from there one cycle later, so the coarse bit, which selects every slot image, starts from a
 register. Because a read takes four cycles to reach stage 2, the reads look about two groups
-ahead, and the gather's group is taken only once every draw start in it has been read. The
-queue must hold ``SORT_LANES`` entries for that, since a group can start a draw in every lane.
+ahead, and the gather's group is taken once every draw start in it has been read, or in the cycle
+that reads its last start if an earlier start of the group was read before. Only the group's
+first segment, alone or as a pair, leaves the group register in the cycle after the take, and its
+start is among those read before; each later start is needed a cycle or more later and is read
+in time for its segment's stage 2. So a group of two new draws is taken while its second start
+is read, and the group register does not stand empty in between. The queue must hold
+``SORT_LANES`` entries, since a group can start a draw in every lane.
 A segment of the draw that is already being placed needs no read and no entry. A draw change
 at a group boundary costs no cycle.
 
@@ -56,10 +61,10 @@ third segment, go on one a cycle.
 
 With eight lanes of fine quads of one draw, eight slots are placed each cycle, so from the
 first warp of a tile on, one warp leaves per cycle. A warp that is exactly full waits in the
-warp register for the next segment, so the first warp of a tile reaches ``out_valid`` about nine
-cycles after the gather offers the tile's first group. The workload gives at most 112 cycles from
-the last input beat to the first warp, against the specification's 128, on tiles in which no
-sorted group starts two new draws, and up to 157 on its tiles made of such groups (run b05).
+warp register for the next segment, so the first warp of a tile reaches ``out_valid`` about seven
+cycles after the gather offers the tile's first group. The workload gives at most 124 cycles from
+the last input beat to the first warp, against the specification's 128, on its tiles whose
+sorted groups start two new draws, and at most 109 on its other tiles (run b06).
 
 Forming slots
 ~~~~~~~~~~~~~
@@ -143,12 +148,15 @@ Output register and skid
 ``out_valid``, ``out_data``, ``out_draw``, ``out_state`` and ``out_last`` come straight from the
 output register at the east edge. Its load enable is ``out_ready | !out_valid``, formed from the
 port in the same cycle, because a warp moves at the edge where valid and ready are both high.
-The enable goes only to the clock-gate enables of the output register (100 gates of 8 flops
-for the 795 bits), not to mux selects, so the late ``out_ready`` drives a shallow buffer tree.
+The enable, ANDed with "a warp to take" (the skid full or the compactor offering a warp), goes
+only to the clock-gate enables of the output register (100 gates of 8 flops for the 795 bits),
+not to mux selects, so the late ``out_ready`` drives a shallow buffer tree. ``out_valid`` takes
+"a warp to take" whenever the load enable is high; the other bits load only with a warp, since
+they are unspecified while ``out_valid`` is low.
 
-The skid register sits behind it and loads whenever it is empty, so its clock gates are
-enabled from a register. The compactor sees ``warp_ready = !skid_valid``, which is also a
-register.
+The skid register sits behind it and loads whenever it is empty and the compactor offers a warp,
+so its clock gates are enabled from registers. The compactor sees ``warp_ready = !skid_valid``,
+which is also a register.
 
 ====================  ================  =================  ======================
 load enable           skid              output register    skid next
@@ -249,8 +257,9 @@ stage 1 and stage 2
 stage 3 rank slots      864     16          stage 2 moves on
 warp register           768     16          stage 2 moves, merges or closes
 final register          795     16          a warp arrives or merges
-skid                    795     16          skid empty
-output register         795     8           ``out_ready | !out_valid``
+skid                    795     16          skid empty and a warp offered
+output register         795     8           ``out_ready | !out_valid``, and a
+                                            warp to take
 configuration queue     4 x 76  16          write into that entry
 ======================  ======  ==========  ===================================
 

@@ -101,21 +101,24 @@ the group registers of the gather and compactor.
 
 The RTL gives these figures for full tiles sent back to back without bank conflicts, with
 ``out_ready`` high and 1, 16 or 32 draws a tile on aligned groups of eight fully covered quads,
-fine or coarse (run b04).
+fine or coarse (run b06). The tile rate is the mean time between the last warps of tiles 4 to 29,
+and each column gives the range over the six cases.
 
 =====  ============================  ==========================================
 lanes  tile rate, cycles             first warp after the last beat, cycles
 =====  ============================  ==========================================
-8      93                            112 to 115
-7      100.5                         132 to 135
-6      109.5                         156 to 160
-5      123                           192 to 197
-4      141                           241 to 247
+8      83.2 to 90.5                  109 to 112
+7      89.8 to 98.0                  129 to 132
+6      98.0 to 107.2                 153 to 157
+5      116.0 to 120.5                189 to 194
+4      140.0                         238 to 244
 =====  ============================  ==========================================
 
-With a fifth of the quads partly covered and fine and coarse draws mixed, 32 draws a tile run
-at 112 cycles at six lanes and 105 at seven (run b03), because some groups then send their two
-draws in two cycles (see :doc:`output`, Compactor pipeline).
+With a fifth of the quads partly covered and fine and coarse draws mixed, 32 draws a tile run at
+90.4, 102.4, 109.6, 121.0 and 140.0 cycles at eight to four lanes, with first warps at most 109,
+129, 153, 189 and 238 cycles after the last beat. Tiles whose sorted groups of eight each start
+two new draws make two warps a group, and warps leave one a cycle: at eight lanes they run at 91
+cycles, with first warps at most 124 cycles after the last beat (run b06, fine or coarse).
 
 Memories
 --------

@@ -341,14 +341,21 @@ time limit. We list them by the change they make, since their numbers depend on 
 change                                         why no output can differ
 =============================================  ================================================
 ``read_enable[5]`` of the descriptors at 1     The bank reads its last address again every
-                                               cycle, and the wrapper reloads the same word.
-                                               The gather copies descriptors into its queue in
-                                               the cycle they land. Pass 2 of the sorter may
+                                               cycle, and the macro and the wrapper reload the
+                                               same word. The gather copies descriptors from the
+                                               macro into its queue in the cycle they land. Pass 2 of the sorter may
                                                leave landed data in the wrapper while its first
                                                stage stalls, but pass 2 writes only half B
                                                while it reads half A, and pass 1 of the next
                                                tile waits until pass 2's reads are consumed. So
                                                the word is never rewritten while it is held
+bit 3 of the gather's ``record_read_enable``   Record bank 3 reads during the reset, and the
+at 1 under the reset                           macro's output then holds a word that nothing
+                                               takes: the group register loads only with a
+                                               landing wave, whose tag pipeline is reset to
+                                               empty, and the first wave after the reset is
+                                               issued by the unchanged logic. No write meets
+                                               the read, since the writer's enables are reset
 ``final_valid`` at 1 in ``final_leaving``      With ``final_valid`` low, the mutant may take
                                                the branch that clears ``final_valid``, which is
                                                already low, in place of the one that clears
