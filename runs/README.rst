@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r17 on 5e490b0), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r18 on d66a716), and is
 written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1`` are those of run e1.
 
 .. list-table::
@@ -561,6 +561,16 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      -
      - 118 and 128 cycles a tile, first warp 155; the goals come within reach only with table reads that never wait and four more groups of records (104.4 and 127)
      - :doc:`b05_draw_groups`
+   * - b06
+     - 178bd89 to 9d9966b and scratch trials
+     - RTL in the simulator: the cycles around groups of two and three draws taken away step by step, tile rates at four to eight lanes, and partial sign-offs of power
+     -
+     -
+     -
+     -
+     -
+     - workload 100 cycles a tile and 124 to the first warp (from 116 and 157); two draws a group 91 and 124; power 256.67 mW, cell area 15,530 um2
+     - :doc:`b06_draw_groups_mended`
    * - n01
      - b54757e
      - release 1.1 RTL with the mixed flag, flow through the ECO stage; failed there
@@ -671,3 +681,13 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF OPEN, 27 checks passed, goals bench_tile_cycles (116), bench_first_warp_cycles (157), cell_area_um2 (16,741 um2) and power_mw (260.70 mW) listed
      - :doc:`r17_workload`
+   * - r18
+     - d66a716
+     - RTL of 9d9966b (run b06), flow of release 1.2; whole sign-off from a clean checkout, with ``--record``
+     - -39.0 placed, -4.1 clock tree, +24.2 routed; +26.5 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 28 checks passed; tile rate 100, first warp 124, cell area 15,530 um2, power 256.67 mW; 116,829 placed cells (listed)
+     - :doc:`r18_draw_groups`
