@@ -63,8 +63,8 @@ again, and the check must reject both.
 
 In shift mode OpenSTA passes only the falling edge of ``scan_clk`` through a clock gate once
 ``scan_en`` is held high, because the gate's Liberty arcs for that state are fall arcs alone. On
-the 1.2 layout the 19,877 registers behind clock gates then see no rising edge, so the mean of the
-shift copies counts the 2,283 others, and those registers' endpoints are unconstrained in that
+the 1.2 layout the 19,304 registers behind clock gates then see no rising edge, so the mean of the
+shift copies counts the 1,300 others, and those registers' endpoints are unconstrained in that
 mode. Whether the sign-off's shift figures below are limited in the same way has not been
 checked.
 
@@ -138,7 +138,7 @@ M2 rails carry the supply down. Signals use M2 to M7 only, so M8 and M9 belong t
 
 The static IR-drop limit of 2.5% applies to the block from its M9 pins inwards, with an ideal
 supply on every one of the 15 shapes of each net, so the GPU's grid must feed all of them. The
-block's own drop is in the port table (run r16). The GPU's drop down to our pins comes on top of
+block's own drop is in the port table (run r18). The GPU's drop down to our pins comes on top of
 it, so the GPU's own share plus the block's figure must stay within the GPU's total limit. If that
 total is also 2.5%, the GPU's grid has only the difference left, which the port table gives. The
 block's figure rests on an assumed 1.5 mW in each of the 25 SRAMs,
@@ -162,7 +162,7 @@ reset directly, timed against ``scan_clk``. ``rst_n`` must be held high during s
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is a scan flop, 22,158 in all, on 16 chains from
+Every flop but the two of the reset synchronizer is a scan flop, 20,602 in all, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs with ``test_mode`` and ``scan_en`` high on
 ``scan_clk`` at up to 100 MHz. The tester drives ``scan_in`` and samples ``scan_out`` half a
 period from the edge, as the shift constraints assume. ``scan_en`` also forces every clock gate
@@ -178,27 +178,27 @@ layout puts inverters on some links between flops. Synthesis keeps every registe
 polarity, so the bit a flop holds is the value of its register in the RTL, and the tester must
 count the inversions along each chain. ``make scan-shift`` traces every chain of the final
 netlist and writes its length and its polarity at ``scan_out`` to ``build/sim/scan/chains.txt``.
-For the layout of release 1.2 (run r16) they are:
+For the layout of release 1.2 (run r18) they are:
 
 =====  ======  ==========================
 chain  flops   at ``scan_out``
 =====  ======  ==========================
-0      1,384   the pattern as shifted in
-1      1,385   the pattern inverted
-2      1,385   the pattern inverted
-3      1,385   the pattern inverted
-4      1,385   the pattern as shifted in
-5      1,385   the pattern as shifted in
-6      1,385   the pattern inverted
-7      1,385   the pattern inverted
-8      1,384   the pattern as shifted in
-9      1,385   the pattern as shifted in
-10     1,385   the pattern as shifted in
-11     1,385   the pattern as shifted in
-12     1,385   the pattern inverted
-13     1,385   the pattern inverted
-14     1,385   the pattern inverted
-15     1,385   the pattern inverted
+0      1,287   the pattern inverted
+1      1,288   the pattern as shifted in
+2      1,287   the pattern inverted
+3      1,288   the pattern as shifted in
+4      1,288   the pattern inverted
+5      1,287   the pattern as shifted in
+6      1,288   the pattern as shifted in
+7      1,288   the pattern inverted
+8      1,287   the pattern as shifted in
+9      1,288   the pattern inverted
+10     1,287   the pattern as shifted in
+11     1,288   the pattern as shifted in
+12     1,288   the pattern as shifted in
+13     1,287   the pattern inverted
+14     1,288   the pattern as shifted in
+15     1,288   the pattern as shifted in
 =====  ======  ==========================
 
 Quads and draws
@@ -229,10 +229,10 @@ Figures by corner
 -----------------
 
 The tables hold every figure of this page that depends on the corner, all from the layout of
-release 1.2 (commit ee55cb8, run r16, final DEF a9ea3eb2). The port groups and the latency come
-from the flat sessions of ``make check-models`` on that layout (OpenSTA, the functional
-constraints, the final SPEF), the rest from run r16's sign-off, but power, which is run r17's on
-the same layout and the workload of commit 5e490b0. Slacks are in ps, with the derates and the
+release 1.2 (commit d66a716, run r18, final DEF a0543c41). The port groups come from the flat
+sessions of ``make check-models`` on that layout (OpenSTA, the functional constraints, the final
+SPEF), the latency from the hand-off SDCs' sessions of ``make handoff``, and the rest from run
+r18's sign-off. Slacks are in ps, with the derates and the
 constraints of the functional mode.
 
 Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
@@ -242,15 +242,15 @@ budget shrinks, and the check that sets each limit.
 =============================================  =====  =====  =====  ================================
 figure (ps)                                    SS     TT     FF     set by
 =============================================  =====  =====  =====  ================================
-``gpu_clk`` latency                            299.0  234.0  199.8
-largest offset of a port register from it      15.1   13.7   13.5   sign-off limit 35.7
-HSR unit clocked late, at most                 40.1   133.7  92.5   ``in_*`` setup at SS,
+``gpu_clk`` latency                            298.4  233.0  198.6
+largest offset of a port register from it      14.7   11.2   10.0   sign-off limit 35.7
+HSR unit clocked late, at most                 39.1   112.1  85.0   ``in_*`` setup at SS,
                                                                     ``in_ready`` hold at TT and FF
-HSR unit clocked early, at most                52.0   38.4   19.5   ``in_ready`` setup at SS,
+HSR unit clocked early, at most                82.9   36.8   14.8   ``in_ready`` setup at SS,
                                                                     ``in_*`` hold at TT and FF
-dispatch clocked late, at most                 44.6   70.4   44.1   ``out_ready`` setup at SS,
+dispatch clocked late, at most                 36.0   67.3   47.2   ``out_ready`` setup at SS,
                                                                     ``out_*`` hold at TT and FF
-dispatch clocked early, at most                45.8   32.3   27.1   ``out_*`` setup at SS,
+dispatch clocked early, at most                78.4   40.1   26.1   ``out_*`` setup at SS,
                                                                     ``out_ready`` hold at TT and FF
 =============================================  =====  =====  =====  ================================
 
@@ -259,28 +259,28 @@ Port table. Each row gives the worst slack of its group of paths.
 =============================================  ========  ========  ========  =====================
 paths                                          SS        TT        FF        budget outside
 =============================================  ========  ========  ========  =====================
-``in_*`` to the input flops, setup             40.1      161.7     219.5     290 ps
-``in_*`` to the input flops, hold              71.0      38.4      19.5      0 ps
-``in_ready`` from its flop, setup              52.0      158.0     213.8     290 ps
-``in_ready`` from its flop, hold               196.2     133.7     92.5      0 ps
-``out_ready`` to the output register, setup    44.6      123.3     157.1     360 ps
-``out_ready`` to the output register, hold     50.1      32.3      27.1      0 ps
-``out_*`` from the output register, setup      45.8      129.3     172.4     360 ps
-``out_*`` from the output register, hold       106.6     70.4      44.1      0 ps
-``rst_n`` to ``out_valid`` and ``in_ready``    45.8      129.3     175.2
-``rst_n`` recovery at the synchronizer         623.4     653.5     668.8
-scan shift, every path, setup                  4,544.4   4,676.0   4,750.4   5 ns
-scan shift, every path, hold                   23.0      13.2      7.2       0 ns
-power on the workload (mW, estimate)           260.7                         with the SRAMs
+``in_*`` to the input flops, setup             39.1      160.2     226.2     290 ps
+``in_*`` to the input flops, hold              67.5      36.8      14.8      0 ps
+``in_ready`` from its flop, setup              82.9      195.8     254.2     290 ps
+``in_ready`` from its flop, hold               164.6     112.1     85.0      0 ps
+``out_ready`` to the output register, setup    36.0      117.9     160.5     360 ps
+``out_ready`` to the output register, hold     64.2      40.1      26.1      0 ps
+``out_*`` from the output register, setup      78.4      142.9     172.3     360 ps
+``out_*`` from the output register, hold       104.1     67.3      47.2      0 ps
+``rst_n`` to ``out_valid`` and ``in_ready``    101.6     165.6     197.8
+``rst_n`` recovery at the synchronizer         680.2     692.5     695.7
+scan shift, every path, setup                  4,598.9   4,728.0   4,795.3   5 ns
+scan shift, every path, hold                   21.4      11.7      6.6       0 ns
+power on the workload (mW, estimate)           256.7                         with the SRAMs
 static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
                                                1.12%                         script at the clock
-                                                                             tree stage 1.08% /
-                                                                             1.02%
+                                                                             tree stage 1.66% /
+                                                                             1.37%
 left of 2.5% for the GPU's grid, VDD / VSS     1.28% /
                                                1.38%
 =============================================  ========  ========  ========  =====================
 
-The reserved inputs ``in_data[124+128j]`` drive nothing. The hand-off SDC check prints a port
+The reserved inputs ``in_data[124+128j]`` to ``in_data[127+128j]`` drive nothing. The hand-off SDC check prints a port
 setup slack for them, which is the timer's port property only, since ``report_checks`` finds no
 path from them.
 
@@ -292,11 +292,9 @@ of commit a04f990, ended in SIGNOFF PASS, and its views are those of that commit
 Release 1.1 is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
 of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
 
-Release 1.2, whose layout the figures above describe, is not signed off. Run r17, on the same
-layout and the workload that ends with tiles whose sorted groups start two new draws, ended in
-SIGNOFF OPEN: the cell area (16,741 um2) misses the goal of 16,500 that release 1.1 set, the tile
-rate (116 cycles) and the first-warp latency (157 cycles) miss their limits of 106 and 128 on
-those tiles, and power on the workload (260.7 mW) misses the goal of 258.9. All four are listed
-as open with their causes, and every other check passed. ``make handoff`` builds the views of this layout, and they pass ``check-abstract``,
-``check-models`` and ``check-handoff-sdc`` at both operating points. Outline, pins, pin order and
-macros are those of release 1.1, since the floorplan scripts did not change.
+Release 1.2, whose layout the figures above describe, is signed off by run r18, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit d66a716, which ended in SIGNOFF PASS on
+the workload that ends with tiles whose sorted groups start two new draws. ``make handoff`` builds
+the views of this layout, and they pass ``check-abstract``, ``check-models`` and
+``check-handoff-sdc`` at both operating points. Outline, pins, pin order and macros are those of
+release 1.1, since the floorplan scripts did not change.

@@ -8,107 +8,87 @@ four times in the GPU.
 
 ![placed block](doc/images/busselton_vbs_placed.png)
 
-The placed block without wires (`make picture-small`, the 1.2 layout of run r16): SRAM macros in
+The placed block without wires (`make picture-small`, the 1.2 layout of run r18): SRAM macros in
 green in two rows of record storage with the descriptor storage and the draw-state table at the
 east end, the channels between them in black, the logic in grey, the input stream's pins on the
 west edge, the warp output on the east edge and clock, reset, test and scan pins on the south
 edge. The tie trees of the constant macro pins are too small to show at this scale. The routed
-layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r16's layout,
-`scripts/layout_picture.tcl` on its final DEF), `busselton_vbs_routed_1_1.png` (run r13) and
+layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r18's layout,
+`scripts/layout_picture.tcl` on its final DEF, scaled by `scripts/scale_picture.py`), `busselton_vbs_routed_1_1.png` (run r13) and
 `busselton_vbs_routed.png` (release 1.0, run r08).
 
 ## Targets
 
 Release 1.0 was measured by run r11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
 of a04f990, release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of 210057f, and release 1.2 by run r16, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of ee55cb8, except where a row names another run. Run r17, the same command on
-5e490b0, signed off the same layout on the workload as it now stands, and gives the rows of
-tile rate, first-warp latency and power. Flow slacks are from the stage logs of the same build.
-Slacks are at SS with the derates unless a corner is named. Figures that rest on an SRAM path
-are estimates, because the macro views are typical-only. The workload of release 1.2 holds 16
-full tiles of 32 draws, which the earlier workload did not hold, and ends with 32 tiles whose
-sorted groups start two new draws (from 5e490b0).
+of 210057f, and release 1.2 by run r18, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of d66a716, except where a row names another run. Flow slacks are from the stage logs
+of the same build. Slacks are at SS with the derates unless a corner is named. Figures that rest
+on an SRAM path are estimates, because the macro views are typical-only. The workload of release
+1.2 holds 16 full tiles of 32 draws, which the earlier workload did not hold, and ends with 32
+tiles whose sorted groups start two new draws.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r16, ee55cb8) |
+| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r18, d66a716) |
 |---|---|---|---|---|
-| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 116, missed, listed open (r17); 94 on the workload of r16, where the RTL of 1.1 gives 107 |
-| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 157, missed, listed open (r17); 112 on the workload of r16, where the RTL of 1.1 gives 141 |
-| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | -29.2 placed (listed, `place_setup_slack`), +7.7 clock tree, +22.3 routed, +19.8 after the leakage recovery; +27.0 sign-off |
-| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +7.6 routed, +7.3 after the leakage recovery; +7.2 sign-off |
-| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,544.4 sign-off |
-| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 39.8 ps |
+| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 100 (116 on the layout of runs r16 and r17) |
+| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 124 (157 on the layout of runs r16 and r17) |
+| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | -39.0 placed (listed, `place_setup_slack`), -4.1 clock tree (listed, `cts_setup_slack`), +24.2 routed, +21.4 after the ECO stage; +26.5 sign-off |
+| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +6.8 routed, +6.6 after the ECO stage; +6.6 sign-off |
+| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,598.9 sign-off |
+| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 41.0 ps |
 | design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) |
-| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 352.4 ps (own script) |
-| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 44.7 ps (own script) |
-| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 40.1 ps clock pins, 40.6 ps tree cells (own script) |
-| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,375.2 um |
-| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.12% VSS (sign-off); 1.08% and 1.02% own script at the clock tree stage |
+| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 345.8 ps (own script) |
+| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 45.6 ps (own script) |
+| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 40.6 ps clock pins, 42.5 ps tree cells (own script) |
+| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,363.5 um |
+| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.12% VSS (sign-off); 1.66% and 1.37% own script at the clock tree stage |
 | die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 | 32,757.8 |
-| SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 8.9% (`check-cells`, r16; 15.8% before the leakage recovery) |
-| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 126,555, missed, listed open (`placed_cells`) |
-| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 16,741, missed, listed open |
-| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 260.70 (logic 34.8; SRAMs 225.9), missed, listed open (r17); 258.71 (logic 33.0) on the workload of r16 |
+| SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 9.19% (`check-cells`) |
+| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 116,829, missed, listed open (`placed_cells`) |
+| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 15,530.5 |
+| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 256.67 (logic 30.5; SRAMs 226.2) |
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.6% |
-| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 75.0% |
+| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 75.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 276 of 22,317 registers' next states on random runs |
+| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 270 of 20,754 registers' next states on random runs |
 | hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a9ea3eb2) |
 
 ## Status
 
-Release 1.2 is laid out from its RTL and is not signed off. Run r17
-(`runs/r17_workload.rst`), `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-5e490b0 with `build/` and `HOME` empty, rebuilt the layout of run r16 (final DEF a9ea3eb2) and
-ended in SIGNOFF OPEN with 27 checks passed and only `goals` open, with four listed goals: the
-tile rate (116 cycles), the first-warp latency (157 cycles), the cell area (16,741 um2) and power
-on the workload (260.70 mW). Every other check passed (frozen, antenna, rebuilt, levels, faults
-and record not applicable), with setup at +27.0 ps at SS, hold at +7.2 ps at FF and an SLVT
-share of 8.9%. `runs/signoff.csv` was committed from it. `--release` was not run, because it
-accepts no open item. Run r16 (`runs/r16_release_1_2.rst`), on ee55cb8 and the workload before
-its last 32 tiles, had only the cell area open, with a tile rate of 94, a first-warp latency of
-112 and power at 258.71 mW.
+Release 1.2 is signed off. Run r18 (`runs/r18_draw_groups.rst`), `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of d66a716 with `build/` and `HOME` empty, built the
+block (final DEF a0543c41) and ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
+rebuilt, levels, faults and record not applicable): tile rate 100 cycles, first-warp latency 124
+cycles, cell area 15,530 um2 and power 256.67 mW on the workload, setup +26.5 ps at SS, hold
++6.6 ps at FF and an SLVT share of 9.19%. `runs/signoff.csv` was committed from it. `--release`
+has not been run on it, and release 1.2 has no release commit yet.
 
 Closed for release 1.2: the specification, interface and integration notes, the reference model
 and bench cases, the RTL with the mixed flag, the compactor's read-ahead of table entries and its
-pairing of a group's two segments in one cycle at every lane count, synthesis, the layout through
-routing, the ECO stage with its leakage recovery and the GDS, setup and hold in both modes at
-every corner, electrical limits, drc, lvs, IR drop, the equivalence of the routed netlist, the
-hand-off views and their checks, the specification's Sizing table (run b04), and every sign-off
-check but the goals below.
+pairing of a group's two segments in one cycle at every lane count, the RTL for tiles whose sorted
+groups start two new draws (run b06: stored records with the quad's draw read straight from the
+macros, a tile starting in a slot whose lower half the gather has read, the compactor's take in
+the cycle that reads a group's last start, pass 2 and the hand-off a cycle earlier, and registers
+that load only with data), synthesis, the layout through routing, the ECO stage with its leakage
+recovery and the GDS, setup and hold in both modes at every corner, electrical limits, drc, lvs,
+IR drop, the equivalence of the routed netlist, the hand-off views and their checks, the
+specification's Sizing table (run b06), and every sign-off check.
 
-Open, in `signoff/pending` with their causes:
+Open, in `signoff/pending` with their causes, all of them the project's own checks:
 
-- `busselton_vbs:goals:bench_tile_cycles` and `busselton_vbs:goals:bench_first_warp_cycles`:
-  116 and 157 cycles against 106 and 128. The workload's last 32 tiles have sorted groups that
-  start two new draws, fine and coarse, and run at 118 and 128 cycles a tile, and the second
-  tile of each set sends its first warp 155 or 157 cycles after its last beat. Such a group makes
-  two warps, which leave one a cycle, so the compactor takes two cycles a group, and the gather
-  holds half B and the record slot longer for the next tile. In the simulator only table reads
-  that never wait and about four more groups of records between the gather and the compactor,
-  some 3,300 flops, bring the figures within the goals (run b05), which the cell-area goal
-  leaves no room for, so the RTL is not changed (review row H6).
-- `busselton_vbs:goals:power_mw`: 260.70 mW against 258.9 on the workload with those tiles,
-  which keep the compactor and the output register busy: the logic draws 34.8 mW against 33.0
-  on the workload of r16, where the same layout read 258.71 mW.
-- `busselton_vbs:goals:cell_area_um2`: 16,741 um2 against the goal of 16,500 that release 1.1
-  set. The mixed flag and the compactor's read-ahead and pairing add about 320 um2 in synthesis,
-  which the layout's buffering and repairs grow. Downsizing every cell off the clock tree with
-  over 40 ps of slack to its smallest equivalent would save 59 um2 (run r16), and a recovery of
-  area and power on the routed block was taken back (run r15).
-- `place_setup_slack`: the place stage ends 29.2 ps short of setup, on the path that gives the
-  trailing block's rank of a pair's second segment. The clock tree stage's repair takes the block
-  to +7.7 ps and sign-off reads +27.0. A version that counted that rank on a chain of its own met
-  +13.7 ps at placement, but its layout drew 329 more clock-gate copies and missed the power goal
-  at 260.28 mW, so it was taken back (run n08 in `runs/r16_release_1_2.rst`).
-- `placed_cells`: 126,555 placed cells against the target of 90,000 (own check `check-placed`).
+- `placed_cells`: 116,829 placed cells against the target of 90,000 (own check `check-placed`).
   The xp cells that took the area of release 1.1 under its goal map the same logic in more,
-  smaller cells.
+  smaller cells, and setup buffering for the 714 ps clock keeps most of the rest.
+- `place_setup_slack`: the place stage ends 39.0 ps short of setup, on the sorter's prefix path
+  (the sum of the totals of the groups of four buckets below each group).
+- `cts_setup_slack`: the clock tree stage ends 4.1 ps short, on the path from the reset
+  synchronizer through the gating of `out_valid` to the port. Routing's repair takes the block to
+  +24.2 ps, and sign-off reads +26.5 ps.
 
-The project's own checks all passed on the layout of r16 and again in r17, but `check-placed`, which is listed,
-and CI's slack gate passes the place stage's listed miss.
-The hand-off views of that layout pass `check-abstract`, `check-models` and `check-handoff-sdc`
-at both operating points (another build of the same DEF, a9ea3eb2).
+The project's own checks passed in r18 but `check-placed`, which is listed, and CI's slack gate
+passes the place and clock tree stages' listed misses. The hand-off views of that layout pass
+`check-abstract`, `check-models` and `check-handoff-sdc` at both operating points (the same
+checkout after the run, final DEF a0543c41).
 
 Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
@@ -120,11 +100,15 @@ Known weaknesses are listed in `doc/design_review.rst` and in the run records: a
 far from its level-2 buffer can break the 45 ps clock slew limit once routed, which no stage
 repairs, and nothing holds the key buffer to the placement that avoids it (C8; run r15); with a
 fifth of the quads partly covered and fine and coarse draws mixed, about one pair of segments in
-ten still takes two cycles at five to seven lanes, so such tiles run at 112 cycles against 108 at
-six lanes (H2; run b03); tiles whose sorted groups start two new draws miss the rate and latency
-limits (H6; run b05, listed above); hold at FF stands at +7.2 ps in sign-off; and the control draw of the
-mutant check stands at 75% against a bar of 70%, with its survivors reasoned in
-`doc/verification.rst`.
+ten still takes two cycles at five to seven lanes, so such tiles run at 109.6 cycles against 98.0
+for one draw at six lanes (H2; run b06); a tile whose sorted groups start more than two new draws
+makes more warps than cycles it has at the tile rate, since warps leave one a cycle, and the
+half-slot release gains only where the sorted order follows the quad order (H6); the bench's
+rate rule fails the runs of long full-warp stretches at four and five lanes (runs b04 and b06);
+hold at FF stands at +6.6 ps in sign-off; the sign-off's power estimate counted the output
+register's and skid's clocks at the full rate until their enables needed a warp (run b06); and
+the control draw of the mutant check stands at 75% against a bar of 70%, with its survivors
+reasoned in `doc/verification.rst`.
 
 ## Release 1.0
 
@@ -177,9 +161,8 @@ went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recover
 
 ## Release 1.2
 
-Release 1.2 has no release commit, since its sign-off has not passed; its figures are those of
-run r16 on ee55cb8 and, for the workload's figures, of run r17 on 5e490b0. Against release 1.1
-it changes:
+Release 1.2 has no release commit yet; its figures are those of run r18 on d66a716. Against
+release 1.1 it changes:
 
 - A fine slot whose quad's covered pixels carry more than one draw ID sets slot bit 94, and such
   a quad never merges into a coarse slot (`doc/interface.rst`, section Mixed quads). The writer
@@ -187,20 +170,31 @@ it changes:
 - The compactor reads the table entries of new draws one a cycle ahead of its group register,
   from an eight-entry queue, and sends a group's two segments in one cycle, fine or coarse: the
   head segment closes its draw's warp and the second starts the next. Tiles of 16 and 32 draws on
-  aligned groups then run at the rate of tiles of one draw at four to eight lanes (runs b02 and
-  b03).
+  aligned groups then ran at the rate of tiles of one draw at four to eight lanes (runs b02 and
+  b03); with the half-slot release below, tiles of one draw now run faster (run b06).
 - The workload holds 8 fine and 8 coarse tiles of 32 draws, and ends with 32 tiles whose sorted
-  groups start two new draws, so the throughput goals cover tiles with many draws; the latter
-  miss them (run b05).
+  groups start two new draws, so the throughput goals cover tiles with many draws (runs b05 and
+  b06).
+- The writer stores each quad's draw in its record, and the gather reads the records and its
+  descriptors straight from the macros' outputs; a tile starts in a slot whose lower half the
+  gather has read; the compactor takes a group in the cycle that reads its last draw start; pass 2
+  and the hand-off to the gather start a cycle earlier; and the output register, the skid and the
+  sorter's first stage load only with data. The workload's tile rate went from 116 to 100 cycles
+  and its first-warp latency from 157 to 124, the cell area from 16,741 to 15,530 um2 and power
+  from 260.70 to 256.67 mW (runs b06 and r18).
 - The ECO stage moves cells off the clock tree one Vt flavour slower where their paths keep over
   45 ps of setup, and takes steps back on paths that end under its margins: 19,242 cells, and
-  258.71 mW against 259.34 before (run r16).
+  258.71 mW against 259.34 before, on the layout of run r16.
 - The placed-cell target is an own check of its own (`check-placed`), so that its listed miss
   hides no fault of `check-cells`.
 
 Run r15 (`runs/r15_release_1_2.rst`) signed off the first layout of the 1.2 RTL on 25127d1, in
 which a group's segments went on together only when the first filled its warp exactly: SIGNOFF
-OPEN with the area and power goals listed (16,682 um2, 260.54 mW).
+OPEN with the area and power goals listed (16,682 um2, 260.54 mW). Runs r16 on ee55cb8 and r17 on
+5e490b0 (`runs/r16_release_1_2.rst`, `runs/r17_workload.rst`) signed off the layout before the
+changes for groups of two new draws: SIGNOFF OPEN, with the cell area (16,741 um2) listed and, on
+the workload that ends with such groups, the tile rate (116), the first-warp latency (157) and
+power (260.70 mW) too.
 
 The mixed flag was first made as a functional ECO on the routed block of release 1.1: the patch
 `eco/mixed_quads.patch`, the ECO stage `eco/eco1.tcl` with its settings, register list and make
