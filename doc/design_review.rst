@@ -316,7 +316,8 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
      - The bound on start utilization of the floorplan check had no spoiled input in CI.
      - minor
      - A floorplan 5,000 flops fuller (64.1% start utilization) is added as a spoiled input, and the
-       check must fail on it.
+       check must fail on it. The netlist of run r18 starts at 56.8%, where 5,000 flops reached
+       only 62.5% and the check passed the copy, so the copy now holds 7,000 flops (64.8%).
      - ``make check-floorplan-test``.
    * - G6
      - ``make picture-small`` needed ImageMagick.

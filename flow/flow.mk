@@ -84,8 +84,8 @@ check-final: $(LAYOUT_DIR)/final.def
 	  || { grep -E "FAIL|Error" $<.check; exit 1; }
 	grep -E "^(PASS|FAIL)|check_floorplan" $<.check
 
-# A copy of the floorplan with 5,000 more flops must fail on its start
-# utilization of about 64.1%.
+# A copy of the floorplan with 7,000 more flops must fail on its start
+# utilization of about 64.8%.
 check-floorplan-test: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def
 	BAD_FROM=$< BAD_TO=$(LAYOUT_DIR)/spoiled.def $(OPENROAD) -no_init -no_splash -exit \
 	  tests/cases/floorplan_bad.tcl > $(LAYOUT_DIR)/spoiled.log 2>&1
