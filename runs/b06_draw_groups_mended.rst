@@ -117,5 +117,7 @@ layout built alone in a scratch checkout) read 259.52 mW on the layout of the RT
 259.24 mW on that of 5e929e8, against the goal of 258.9, with cell areas of 15,555 and
 15,630 um2. Its activity gave the output register, the skid and the sorter's first stage the
 full clock rate: they loaded every cycle, warp or not. With their enables refined (9d9966b) the
-check read 256.67 mW and 15,530 um2. A first partial run on that RTL had started while the same
+check read 256.67 mW and 15,530 um2. The clock tree stage of that layout ended at -4.1 ps, on
+the path from the reset synchronizer to ``out_valid``, where the layout of 5e929e8 had ended it at
++20.8 ps; they routed at +24.2 and +17.1 ps. A first partial run on that RTL had started while the same
 checkout was still building its layout, read a layout of the step before, and was discarded.

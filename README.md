@@ -83,7 +83,10 @@ Open, in `signoff/pending` with their causes, all of them the project's own chec
   (the sum of the totals of the groups of four buckets below each group).
 - `cts_setup_slack`: the clock tree stage ends 4.1 ps short, on the path from the reset
   synchronizer through the gating of `out_valid` to the port. Routing's repair takes the block to
-  +24.2 ps, and sign-off reads +26.5 ps.
+  +24.2 ps, and sign-off reads +26.5 ps. This stage met at +7.7 ps on the layout of run r16, so
+  the miss is a cost of this layout: the same RTL without the load refinement of the output
+  register, skid and first stage met it at +20.8 ps in a scratch layout, but read 259.24 mW,
+  over the power goal (run b06).
 
 The project's own checks passed in r18 but `check-placed`, which is listed, and CI's slack gate
 passes the place and clock tree stages' listed misses. The hand-off views of that layout pass
@@ -234,14 +237,14 @@ hold, route and ECO stages.
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
 PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean
-clone of 1624590 with an empty HOME passed 27 steps with no failure in 801 s, among them the
-layout of release 1.2 (final DEF a9ea3eb2, as in r16 and r17), its equivalence proof and the
-hand-off views with their checks, and reported the two listed items `place_setup_slack` (its
-place-stage slack gate) and `placed_cells` as open. The commits after ee55cb8, on which run r16
-was made, change documents, run records, pictures, `runs/signoff.csv`, `signoff/pending`, the
-workload (19d0232) and the case generator's code with every case unchanged (1624590), carry a change of the compactor (0f2103d) and its reversal (4469258), which
-leave the RTL as it was, and name the leakage recovery's hold floor once in `flow/eco.tcl`
-(ac47c2c), which leaves the final DEF as it was.
+clone of cc40845 with an empty HOME passed 26 steps with no failure in 915 s, among them the
+layout of release 1.2 (final DEF a0543c41, as in run r18), its equivalence proof and the hand-off
+views with their checks, and reported the three listed items `place_setup_slack` and
+`cts_setup_slack` (the place and clock tree stages' slack gates) and `placed_cells` as open. The
+commits after d66a716, on which run r18 was made, change documents, run records, pictures and
+`runs/signoff.csv`, and give the floorplan check's spoiled input 7,000 added flops instead of
+5,000 (cc40845), since the smaller netlist starts the floorplan at 56.8% and 5,000 no longer
+took the copy past the bound: CI on c98213e failed on that test alone, with 25 steps passed.
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
