@@ -294,7 +294,9 @@ of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run
 
 Release 1.2, whose layout the figures above describe, is signed off by run r18, ``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout of commit d66a716, which ended in SIGNOFF PASS on
-the workload that ends with tiles whose sorted groups start two new draws. ``make handoff`` builds
+the workload that ends with tiles whose sorted groups start two new draws, and run r19,
+``signoff run --release`` on CI's build of commit cc40845, the release commit, ended in SIGNOFF
+PASS with nothing open. ``make handoff`` builds
 the views of this layout, and they pass ``check-abstract``, ``check-models`` and
 ``check-handoff-sdc`` at both operating points. Outline, pins, pin order and macros are those of
 release 1.1, since the floorplan scripts did not change.

@@ -691,3 +691,13 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF PASS, 28 checks passed; tile rate 100, first warp 124, cell area 15,530 um2, power 256.67 mW; 116,829 placed cells (listed)
      - :doc:`r18_draw_groups`
+   * - r19
+     - cc40845
+     - r18's layout, rebuilt by CI; ``signoff run --release`` on that build
+     - +26.5 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks passed, nothing open; record 18 of 18
+     - :doc:`r18_draw_groups`

@@ -68,3 +68,19 @@ VSS. The flow's stage logs give -39.0 ps at the place stage (listed, ``place_set
 after the ECO stage at SS, and +6.6 ps of hold at FF.
 
 ``runs/signoff.csv`` was committed from this run.
+
+Run r19: the release run
+------------------------
+
+CI (``.ci/run`` on a clean clone of cc40845 with an empty ``HOME``) rebuilt the same final DEF
+(a0543c41) and passed 26 steps with the three listed items open. Run r19 was ``signoff run
+signoff/busselton_vbs.toml -j 4 --release`` on that CI build, from 20:26 to 21:01 UTC. cc40845
+differs from d66a716 only in documents, run records, pictures, ``runs/signoff.csv`` as r18 wrote
+it, and the floorplan check's spoiled input. It ended in SIGNOFF PASS with 29 checks passed and
+nothing open (frozen, antenna, rebuilt, levels and faults not applicable); its record check found
+all 18 recorded figures as ``runs/signoff.csv`` holds them, and the mutant check drew the same
+eight survivors::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

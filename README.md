@@ -60,8 +60,10 @@ SIGNOFF_ARGS=--record` from a clean checkout of d66a716 with `build/` and `HOME`
 block (final DEF a0543c41) and ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
 rebuilt, levels, faults and record not applicable): tile rate 100 cycles, first-warp latency 124
 cycles, cell area 15,530 um2 and power 256.67 mW on the workload, setup +26.5 ps at SS, hold
-+6.6 ps at FF and an SLVT share of 9.19%. `runs/signoff.csv` was committed from it. `--release`
-has not been run on it, and release 1.2 has no release commit yet.
++6.6 ps at FF and an SLVT share of 9.19%. `runs/signoff.csv` was committed from it. Run r19,
+`signoff run signoff/busselton_vbs.toml -j 4 --release` on CI's build of cc40845 (the same final
+DEF), ended in SIGNOFF PASS with 29 checks passed and nothing open, its record check matching all
+18 figures of `runs/signoff.csv`.
 
 Closed for release 1.2: the specification, interface and integration notes, the reference model
 and bench cases, the RTL with the mixed flag, the compactor's read-ahead of table entries and its
@@ -164,8 +166,13 @@ went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recover
 
 ## Release 1.2
 
-Release 1.2 has no release commit yet; its figures are those of run r18 on d66a716. Against
-release 1.1 it changes:
+Release 1.2 is commit cc40845, on which CI passed and run r19 was made. Its RTL, constraints,
+layout scripts and sign-off configuration are those of d66a716, on which run r18 was made; the
+commits between them change documents, run records, pictures and `runs/signoff.csv`, and the
+floorplan check's spoiled input (cc40845). The commits after cc40845 change only documents and
+run records. Its figures are those of run r18. To rebuild
+release 1.2, check out cc40845 and run `make signoff SIGNOFF_ARGS=--release`, which compares its
+figures with that commit's `runs/signoff.csv`. Against release 1.1 it changes:
 
 - A fine slot whose quad's covered pixels carry more than one draw ID sets slot bit 94, and such
   a quad never merges into a coarse slot (`doc/interface.rst`, section Mixed quads). The writer
