@@ -51,7 +51,7 @@ tiles whose sorted groups start two new draws.
 | mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 75.0% |
 | router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
 | equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 270 of 20,754 registers' next states on random runs |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a9ea3eb2) |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a0543c41) |
 
 ## Status
 
