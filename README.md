@@ -88,7 +88,11 @@ Open, in `signoff/pending` with their causes, all of them the project's own chec
   +24.2 ps, and sign-off reads +26.5 ps. This stage met at +7.7 ps on the layout of run r16, so
   the miss is a cost of this layout: the same RTL without the load refinement of the output
   register, skid and first stage met it at +20.8 ps in a scratch layout, but read 259.24 mW,
-  over the power goal (run b06).
+  over the power goal (run b06). The cause, read in the clock tree stage's report of CI's build
+  of a688f1d (DEF a0543c41): the synchronizer stands beside `rst_n` in the lower left corner, on
+  an ungated clock branch that arrives 60 ps after the output budget's reference (348 against
+  288 ps), and `out_valid` leaves from the right edge, so its gating waits at the end of about
+  270 um of the reset net, through seven buffers and inverters ahead of the port's AND gate.
 
 The project's own checks passed in r18 but `check-placed`, which is listed, and CI's slack gate
 passes the place and clock tree stages' listed misses. The hand-off views of that layout pass
@@ -252,6 +256,7 @@ commits after d66a716, on which run r18 was made, change documents, run records,
 `runs/signoff.csv`, and give the floorplan check's spoiled input 7,000 added flops instead of
 5,000 (cc40845), since the smaller netlist starts the floorplan at 56.8% and 5,000 no longer
 took the copy past the bound: CI on c98213e failed on that test alone, with 25 steps passed.
+`.ci/run` on a clean clone of a688f1d passed the same 26 steps in 990 s, with the same final DEF.
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
