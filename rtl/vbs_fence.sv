@@ -177,7 +177,7 @@ module vbs_fence (
       if (load) begin
         out_valid <= have_warp;
       end
-      skid_valid <= !load && (skid_valid || warp_valid);
+      skid_valid <= !load && have_warp;
     end
   end
 
