@@ -701,3 +701,13 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF PASS, 29 checks passed, nothing open; record 18 of 18
      - :doc:`r18_draw_groups`
+   * - r20
+     - 94bf24c
+     - the fence's skid update written with ``have_warp``; same synthesized netlist, so r18's layout unchanged; ``make signoff``
+     - +26.5 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks passed; record 18 of 18; mutants 90.0% / 75.0%, the same eight survivors
+     - :doc:`r18_draw_groups`

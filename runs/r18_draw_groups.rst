@@ -84,3 +84,21 @@ eight survivors::
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run r20: the fence's tidied skid update
+---------------------------------------
+
+94bf24c writes the fence's ``skid_valid`` update with the ``have_warp`` signal that 9d9966b had
+defined, in place of the same two terms spelt out again. Synthesis of 94bf24c gave a netlist
+byte for byte equal to that of a688f1d, so every layout stage's stamp stood and ``make all``
+reran nothing after synthesis (final DEF a0543c41). Run r20 was ``make signoff`` on 94bf24c, in
+a work tree whose ``build/`` began as a copy of CI's build of a688f1d, from 22:18 to 23:08 UTC.
+It ended in SIGNOFF PASS with 29 checks passed. The record check found all 18 recorded figures as
+``runs/signoff.csv`` holds them, mutants read 90.0% and 75.0% with the same eight survivors, and
+the project's own checks passed but the listed ``check-placed`` (116,829 placed cells); make
+exited 0::
+
+    PASS  mutants      2 of 2 items passed, 2273 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

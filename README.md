@@ -63,7 +63,10 @@ cycles, cell area 15,530 um2 and power 256.67 mW on the workload, setup +26.5 ps
 +6.6 ps at FF and an SLVT share of 9.19%. `runs/signoff.csv` was committed from it. Run r19,
 `signoff run signoff/busselton_vbs.toml -j 4 --release` on CI's build of cc40845 (the same final
 DEF), ended in SIGNOFF PASS with 29 checks passed and nothing open, its record check matching all
-18 figures of `runs/signoff.csv`.
+18 figures of `runs/signoff.csv`. The RTL of 94bf24c differs from that of d66a716 in one line:
+the fence's skid update reads `have_warp` in place of the same two terms. Its synthesized netlist is
+byte for byte the same, so the layout is unchanged. Run r20, `make signoff` on 94bf24c, ended in
+SIGNOFF PASS with 29 checks passed, all 18 recorded figures matched, and the same mutant figures.
 
 Closed for release 1.2: the specification, interface and integration notes, the reference model
 and bench cases, the RTL with the mixed flag, the compactor's read-ahead of table entries and its
@@ -256,7 +259,9 @@ commits after d66a716, on which run r18 was made, change documents, run records,
 `runs/signoff.csv`, and give the floorplan check's spoiled input 7,000 added flops instead of
 5,000 (cc40845), since the smaller netlist starts the floorplan at 56.8% and 5,000 no longer
 took the copy past the bound: CI on c98213e failed on that test alone, with 25 steps passed.
-`.ci/run` on a clean clone of a688f1d passed the same 26 steps in 990 s, with the same final DEF.
+`.ci/run` on a clean clone of a688f1d passed the same 26 steps in 990 s, with the same final DEF,
+and so did a clean clone of 7042244, in 1,059 s. The one later RTL commit, 94bf24c, leaves the
+synthesized netlist byte for byte the same (run r20).
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
