@@ -60,6 +60,8 @@ D       cycles                              Idle cycles.
 Y       mode a b [clock]                    How dispatch drives ``out_ready`` from now on. With
                                             clock 1 the block moves to test-mode capture, with
                                             clock 0 back to functional mode.
+L       first_warp tile_cycles warmup       Starts a stretch of tiles that the bench holds to
+                                            these limits (see Limits of a stretch).
 W       segment tile warp last draw state   One expected warp, with its 768-bit data in hex.
         data
 ======  ==================================  =====================================================
@@ -118,6 +120,9 @@ output rate                                            12 or more warps in a row
                                                        start or its last reset
 watchdog                                               no beat and no warp moves for 4,000 cycles, or
                                                        the run passes 400,000 cycles
+limits of a stretch                                    a stretch that an L record starts misses its
+                                                       first-warp or tile-rate limit, or cannot be
+                                                       measured
 =====================================================  ================================================
 
 The output rate comes from the compactor, which places the eight fine slots of a group in one
@@ -260,6 +265,21 @@ count too. The specification's limit is 128.
 
 ``FIGURE conflict_tile_cycles`` (``test=conflicts``) is measured as ``tile_cycles`` on the run with
 bank conflicts.
+
+Limits of a stretch
+~~~~~~~~~~~~~~~~~~~
+
+A case states the limits that it demands in L records. Each L record starts a stretch, which holds
+every tile whose first quad beat comes after it and before the next L record. For the case to
+measure the block alone, a stretch is offered back to back with ``out_ready`` high and no reset.
+At the end of the run the bench prints a line for each stretch and fails when any of the
+following holds:
+
+* a tile of the stretch, warm-up tiles included, sends its first warp more than first_warp cycles
+  after the transfer of its last quad beat,
+* the tile rate of the stretch exceeds tile_cycles. It is measured as ``tile_cycles`` is, over the
+  stretch's own tiles with the first warmup of them left out, and is not rounded,
+* a tile of the stretch has not finished, or the stretch has fewer than warmup + 2 tiles.
 
 No bank conflicts in the workload
 ---------------------------------
