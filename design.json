@@ -33,6 +33,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
+      "+test=draw_starts",
       "+test=conflicts",
       "+test=back_to_back",
       "+test=one_bank",

@@ -172,6 +172,16 @@ test=workload          26 tiles with draw-state and ``draw_base``      the tile 
                        groups hold the draw before and two new ones,
                        a fifth of their quads partly covered. Input
                        offered every cycle, ``out_ready`` high
+test=draw_starts       four stretches of 16 full tiles back to back,   the first-warp limit of 128 on every tile and   R2, throughput
+                       whose ranks have the low digit 0 and rise with  the tile-rate limit of 106 on every stretch,    and latency
+                       the quad index. Their sorted groups start new   from the case's L records, with no bank
+                       draws: eight in each of groups 0, 8, 16 and     conflict by construction
+                       24, four in every fourth group (both fine, as
+                       after reset), three in two random groups of
+                       every six and five in two of every ten (fine
+                       and coarse draws). Each stretch starts with
+                       the block drained. 42 to 60 warps a tile,
+                       input offered every cycle, ``out_ready`` high
 test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
                        mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
 test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2, output
@@ -281,6 +291,16 @@ following holds:
   stretch's own tiles with the first warmup of them left out, and is not rounded,
 * a tile of the stretch has not finished, or the stretch has fewer than warmup + 2 tiles.
 
+For example, ``test=draw_starts`` starts each stretch with ``L 128 106 4``. A stretch that misses
+both limits prints its figures and then one error for each limit::
+
+    stretch 1, tiles 0 to 15: first warp 154 cycles (tile 1), tile rate 115.0 over tiles 4 to 15
+    BENCH ERROR at cycle 7675: stretch 1: first warp 154 cycles after the last beat of tile 1, over the limit of 128
+    BENCH ERROR at cycle 7675: stretch 1: tile rate 115.0 cycles over tiles 4 to 15, over the limit of 106
+
+Every stretch of ``test=draw_starts`` starts with the block drained, as after reset, because the
+longest first-warp latencies have come from the second tile that an idle block takes.
+
 No bank conflicts in the workload
 ---------------------------------
 
@@ -298,10 +318,18 @@ pass 2 writes four quads at the end of one bucket and four at the start of the n
 of three draws every rank has the low digit 0, so pass 1 keeps the quad order and pass 2 writes
 eight consecutive places.
 
+The tiles of ``test=draw_starts`` are full tiles built the same way. Every rank is a multiple of 32
+and the ranks rise with the quad index, so the sorted order is again the quad order and each phase
+reads and writes eight consecutive places. Only 32 ranks qualify, so the random kinds pick their
+two groups among positions 2 and up of each period of six or ten groups, which leaves at most 31
+draws a tile. The generator also asserts at most 63 warps a tile, the count of the tiles of two
+draws a group.
+
 The model counts conflicts with a simple model of the three phases: destination bank (position mod
 8) for each lane of a pass, record bank (quad index mod 8) for each lane of the gather, and one
 extra cycle for every further lane in a busy bank. The generator asserts zero for every tile of the
-workload, 224 gather cycles for the one-bank tile, and more than 100 for the conflicts run.
+workload and of ``test=draw_starts``, 224 gather cycles for the one-bank tile, and more than 100 for
+the conflicts run.
 
 Netlist checks
 --------------

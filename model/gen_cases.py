@@ -1,5 +1,6 @@
 """Write every bench case into tests/cases/: python3 model/gen_cases.py [OUTDIR]"""
 
+import collections
 import os
 import random
 import sys
@@ -9,6 +10,13 @@ import vbs_model as m
 FULL = 0xF
 COARSE = 1
 BLEND = 2
+
+# the specification's limits at eight lanes without bank conflicts, in cycles
+FIRST_WARP_LIMIT = 128
+TILE_CYCLES_LIMIT = 106
+WARMUP_TILES = 4
+STRETCH_TILES = 16
+MOST_WARPS = 63
 
 
 # pixel geometry: blocks and quads in Morton order, pixels in raster order
@@ -80,6 +88,10 @@ class Source:
 
     def quiesce(self):
         self.events.append(("quiesce",))
+
+    def limits(self, first_warp, tile_cycles, warmup=WARMUP_TILES):
+        """Start a stretch of tiles that the bench holds to these first-warp and tile-rate limits."""
+        self.events.append(("limits", first_warp, tile_cycles, warmup))
 
     # quads and tiles
 
@@ -197,6 +209,61 @@ def shifted(source, rank, offset):
             [source.quad(source.rank_draw(rank - 1)) for _ in range(offset)])
 
 
+def every_eighth_group():
+    """Eight draws start in groups 0, 8, 16 and 24, one a quad, and the last goes on."""
+    return [64 * j + lane for j in range(4) for lane in range(8)]
+
+
+def every_fourth_group():
+    """Four draws start in every fourth group, in lanes 0 to 3."""
+    return [32 * j + lane for j in range(8) for lane in range(4)]
+
+
+def some_groups(rng, count, period):
+    """Quad 0, and count draws starting in random lanes of two random groups out of every period.
+
+    The two groups are picked among the residues 2 and up, so a tile has at most 31 draws and
+    finds a rank for each among the 32 with the low digit 0.
+    """
+    residues = rng.sample(range(2, period), 2)
+    starts = [0]
+    for group in range(m.QUADS // 8):
+        if group % period in residues:
+            starts += [8 * group + lane for lane in sorted(rng.sample(range(8), count))]
+    return starts
+
+
+def start_states(source, coarse):
+    """A state word for the draw of every rank 32k, coarse with probability coarse."""
+    rng = source.rng
+    source.set_states({source.rank_draw(32 * k): source.random_state(coarse=rng.random() < coarse)
+                       for k in range(32)})
+
+
+def start_tiles(source, starts, tiles):
+    """Full tiles whose draws begin at the quads that starts() gives.
+
+    The ranks are multiples of 32 and rise with the quad index, so every rank has the low digit
+    0, the sorted order is the quad order and no phase has a bank conflict.
+    """
+    rng = source.rng
+    for _ in range(tiles):
+        begins = starts()
+        ranks = sorted(rng.sample(range(32), len(begins)))
+        records = []
+        for rank, begin, end in zip(ranks, begins, begins[1:] + [m.QUADS]):
+            records += [source.quad(source.rank_draw(32 * rank)) for _ in range(end - begin)]
+        source.tile(records)
+
+
+def assert_warps(events, tiles):
+    """At most MOST_WARPS warps in each of the last tiles of a stream."""
+    _, warps, numbers = m.run(events)
+    counts = collections.Counter(warp[1] for warp in warps)
+    most = max(counts[number] for number in numbers[-tiles:])
+    assert most <= MOST_WARPS, most
+
+
 def split_groups(rng, parts, total=32):
     """Split total groups into parts positive sizes."""
     cuts = sorted(rng.sample(range(1, total), parts - 1))
@@ -266,6 +333,33 @@ def workload():
     return source.events, ("sustained workload without bank conflicts, then 8 fine and 8 coarse tiles "
                            "of 32 draws, one aligned group of eight quads each, then fine and coarse "
                            "tiles whose sorted groups hold two or three draws")
+
+
+def draw_starts():
+    source = Source(11)
+    rng = source.rng
+    source.ready(1)
+
+    # The first two stretches write no state word, so every draw is fine, as after reset. Each
+    # stretch starts with the block drained, because the worst first warp comes from the second
+    # tile that the block takes when idle.
+    stretches = ((every_eighth_group, None), (every_fourth_group, None),
+                 (lambda: some_groups(rng, 3, 6), 0.5), (lambda: some_groups(rng, 5, 10), 0.5))
+    for starts, coarse in stretches:
+        if coarse is not None:
+            start_states(source, coarse)
+        source.quiesce()
+        source.limits(FIRST_WARP_LIMIT, TILE_CYCLES_LIMIT)
+        start_tiles(source, starts, STRETCH_TILES)
+
+    tiles = len(stretches) * STRETCH_TILES
+    conflicts = m.stream_conflicts(source.events)
+    assert len(conflicts) == tiles and all(c == (0, 0, 0) for c in conflicts), conflicts
+    assert_warps(source.events, tiles)
+    return source.events, (f"stretches of {STRETCH_TILES} full tiles without bank conflicts whose sorted "
+                           "groups start new draws: eight in every eighth group, four in every fourth, "
+                           "three in two groups of six and five in two of ten, the last two with fine "
+                           "and coarse draws")
 
 
 def two_draw_ranks():
@@ -810,6 +904,7 @@ def mixed(seed):
 
 CASES = {
     "workload": workload,
+    "draw_starts": draw_starts,
     "conflicts": conflicts,
     "back_to_back": back_to_back,
     "one_bank": one_bank,
