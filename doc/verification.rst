@@ -170,8 +170,11 @@ test=workload          26 tiles with draw-state and ``draw_base``      the tile 
                        and then coarse, 8 tiles whose aligned groups
                        each hold two new draws and 8 whose even
                        groups hold the draw before and two new ones,
-                       a fifth of their quads partly covered. Input
-                       offered every cycle, ``out_ready`` high
+                       a fifth of their quads partly covered. Last,
+                       20 tiles of the kinds of ``test=draw_starts``,
+                       3 fine and 3 coarse of each of the first two
+                       and 4 of each random kind. Input offered every
+                       cycle, ``out_ready`` high
 test=draw_starts       four stretches of 16 full tiles back to back,   the first-warp limit of 128 on every tile and   R2, throughput
                        whose ranks have the low digit 0 and rise with  the tile-rate limit of 106 on every stretch,    and latency
                        the quad index. Their sorted groups start new   from the case's L records, with no bank
@@ -311,19 +314,19 @@ to eight different banks. Every bucket holds a multiple of eight items, so each 
 group boundary and pass 2 and the gather again see groups of one key, in order. The gather reads
 eight consecutive quad indices, one in each record bank.
 
-The last 32 tiles hold two or three draws in an aligned group, and their ranks rise with the quad
-index, so the sorted order is the quad order. In the tiles of two draws a group, group g holds
+The 32 tiles that follow hold two or three draws in an aligned group, and their ranks rise with the
+quad index, so the sorted order is the quad order. In the tiles of two draws a group, group g holds
 ranks 33g and 33g+32, which share the low digit g: pass 1 again reads one key digit a cycle, and
 pass 2 writes four quads at the end of one bucket and four at the start of the next. In the tiles
 of three draws every rank has the low digit 0, so pass 1 keeps the quad order and pass 2 writes
 eight consecutive places.
 
-The tiles of ``test=draw_starts`` are full tiles built the same way. Every rank is a multiple of 32
-and the ranks rise with the quad index, so the sorted order is again the quad order and each phase
-reads and writes eight consecutive places. Only 32 ranks qualify, so the random kinds pick their
-two groups among positions 2 and up of each period of six or ten groups, which leaves at most 31
-draws a tile. The generator also asserts at most 63 warps a tile, the count of the tiles of two
-draws a group.
+The workload's last 20 tiles and every tile of ``test=draw_starts`` are full tiles built the same
+way. Every rank is a multiple of 32 and the ranks rise with the quad index, so the sorted order is
+again the quad order and each phase reads and writes eight consecutive places. Only 32 ranks
+qualify, so the random kinds pick their two groups among positions 2 and up of each period of six
+or ten groups, which leaves at most 31 draws a tile. The generator also asserts at most 63 warps
+a tile, the count of the tiles of two draws a group.
 
 The model counts conflicts with a simple model of the three phases: destination bank (position mod
 8) for each lane of a pass, record bank (quad index mod 8) for each lane of the gather, and one

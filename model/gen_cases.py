@@ -327,12 +327,24 @@ def workload():
         for _ in range(8):
             source.tile([source.quad(source.rank_draw(r), partial_coverage(rng, 0.2)) for r in three])
 
+    # Sorted groups that start three to eight new draws: eight in every eighth group and four in
+    # every fourth, fine and then coarse, then three in two groups of six and five in two of ten,
+    # with fine and coarse draws mixed
+    kinds = ((every_eighth_group, 0.0, 3), (every_eighth_group, 1.0, 3),
+             (every_fourth_group, 0.0, 3), (every_fourth_group, 1.0, 3),
+             (lambda: some_groups(rng, 3, 6), 0.5, 4), (lambda: some_groups(rng, 5, 10), 0.5, 4))
+    for starts, coarse, tiles in kinds:
+        start_states(source, coarse)
+        start_tiles(source, starts, tiles)
+    assert_warps(source.events, sum(tiles for _, _, tiles in kinds))
+
     conflicts = m.stream_conflicts(source.events)
     assert all(c == (0, 0, 0) for c in conflicts), conflicts
-    assert len(conflicts) >= 74
+    assert len(conflicts) >= 94
     return source.events, ("sustained workload without bank conflicts, then 8 fine and 8 coarse tiles "
                            "of 32 draws, one aligned group of eight quads each, then fine and coarse "
-                           "tiles whose sorted groups hold two or three draws")
+                           "tiles whose sorted groups hold two or three draws, then tiles whose sorted "
+                           "groups start three to eight new draws")
 
 
 def draw_starts():
