@@ -327,16 +327,15 @@ def workload():
         for _ in range(8):
             source.tile([source.quad(source.rank_draw(r), partial_coverage(rng, 0.2)) for r in three])
 
-    # Sorted groups that start three to eight new draws: eight in every eighth group and four in
-    # every fourth, fine and then coarse, then three in two groups of six and five in two of ten,
-    # with fine and coarse draws mixed
-    kinds = ((every_eighth_group, 0.0, 3), (every_eighth_group, 1.0, 3),
-             (every_fourth_group, 0.0, 3), (every_fourth_group, 1.0, 3),
-             (lambda: some_groups(rng, 3, 6), 0.5, 4), (lambda: some_groups(rng, 5, 10), 0.5, 4))
-    for starts, coarse, tiles in kinds:
-        start_states(source, coarse)
+    # Sorted groups that start three to eight new draws: eight in every eighth group, four in
+    # every fourth, three in two groups of six and five in two of ten. One set of state words,
+    # half of them coarse, serves them all, so the block drains once ahead of them.
+    kinds = ((every_eighth_group, 6), (every_fourth_group, 6),
+             (lambda: some_groups(rng, 3, 6), 4), (lambda: some_groups(rng, 5, 10), 4))
+    start_states(source, 0.5)
+    for starts, tiles in kinds:
         start_tiles(source, starts, tiles)
-    assert_warps(source.events, sum(tiles for _, _, tiles in kinds))
+    assert_warps(source.events, sum(tiles for _, tiles in kinds))
 
     conflicts = m.stream_conflicts(source.events)
     assert all(c == (0, 0, 0) for c in conflicts), conflicts
