@@ -159,6 +159,7 @@ module busselton_vbs #(
   logic [1023:0]              record_read_data;
   logic                       sorted_valid;
   logic                       sorted_ready;
+  logic                       take_soon;
   logic [SORT_LANES-1:0]      sorted_lane_valid;
   logic [SORT_LANES*128-1:0]  sorted_record;
   logic [SORT_LANES*8-1:0]    sorted_index;
@@ -194,6 +195,7 @@ module busselton_vbs #(
     .lower_covered_1         (lower_covered_1),
     .sorted_valid            (sorted_valid),
     .sorted_ready            (sorted_ready),
+    .take_soon               (take_soon),
     .sorted_lane_valid       (sorted_lane_valid),
     .sorted_record           (sorted_record),
     .sorted_index            (sorted_index),
@@ -254,6 +256,7 @@ module busselton_vbs #(
     .scan_en             (scan_en),
     .sorted_valid        (sorted_valid),
     .sorted_ready        (sorted_ready),
+    .take_soon           (take_soon),
     .sorted_lane_valid   (sorted_lane_valid),
     .sorted_record       (sorted_record),
     .sorted_index        (sorted_index),

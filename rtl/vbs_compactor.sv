@@ -2,9 +2,9 @@
 // Each gather group is cut into segments of one draw, sent one a cycle, except that a
 // head segment which goes on with its draw is sent together with the next segment, which
 // starts a new draw. So a draw change inside a group costs no cycle. The table entry of
-// each new draw is read while its group still waits in the gather, and stage 2 takes it
-// from a queue when the draw's first segment arrives. Stage 2 ORs the slot images into
-// rank order, so the fully covered quads of a coarse block share one slot, and stage 3
+// each new draw is read ahead of its segment, and stage 2 takes it from a queue when the
+// draw's first segment arrives. Stage 2 ORs the slot images into rank order, so the
+// fully covered quads of a coarse block share one slot, and stage 3
 // rotates them into the warp register behind the slots already there. Of a pair, the head
 // segment's slots close the warp of its draw and the second segment's start the next.
 // A quad whose covered pixels carry more than one draw (record bit 124) never merges,
@@ -18,6 +18,7 @@ module vbs_compactor #(
 
   input  logic                 sorted_valid,
   output logic                 sorted_ready,
+  output logic                 take_soon,
   input  logic [LANES-1:0]     sorted_lane_valid,
   input  logic [LANES*128-1:0] sorted_record,
   input  logic [LANES*8-1:0]   sorted_index,
@@ -155,6 +156,7 @@ module vbs_compactor #(
   logic             needs_read;
   logic             offered_read;
   logic             offered_ready;
+  logic             group_read;
   logic             advance;
   logic             stage1_accept;
   logic [9:0]       tail_draw;
@@ -214,10 +216,10 @@ module vbs_compactor #(
   // Later segments of a group always start a new draw, so only lane 0 is compared.
   assign needs_read = !segment_empty && (!group_fresh || tile_first || group_lanes[92 +: 10] != last_draw);
 
-  // Every draw start of a group is read before the group is taken, so the segments
-  // here never wait for the table.
+  // A group's later starts may still be read while its first segments leave. A segment
+  // whose entry has not arrived waits in stage 2.
   assign advance = group_valid && stage1_accept;
-  assign sorted_ready = (!group_valid || (advance && send_final)) && offered_ready;
+  assign sorted_ready = (!group_valid || (advance && send_final)) && offered_ready && group_read;
 
   // A pair is the head segment and the next one, sent as one segment
   assign send_mask = pair ? segment_mask | group_second : segment_mask;
@@ -618,14 +620,17 @@ module vbs_compactor #(
   end
 
   // table reads ahead of the segments
-  // Draw starts are read in stream order, one a cycle, from the gather's offered group
-  // and then from its group register behind it, about two groups ahead of the segments.
-  // The offered group is taken only once all its starts are read, so ENTRIES must be at
-  // least LANES. Otherwise a group of many draws would wait for entries that only its
-  // own segments can free.
+  // Draw starts are read in stream order, one a cycle: first the starts that the group
+  // register still holds, then those of the gather's offered group, then those of its group
+  // register behind it. The offered group is taken once its first start is read, and its
+  // other starts are then read from the group register, one a cycle, as its segments leave
+  // one a cycle. The group register takes the next group only when all its starts are read.
   logic [LANES-1:0]    offered_unread;
   logic [LANES-1:0]    gathered_unread;
   logic [LANES-1:0]    gathered_boundary;
+  logic [LANES-1:0]    group_starts;
+  logic [LANES-1:0]    group_first;
+  logic [9:0]          group_start_draw;
   logic [3:0]          reserved;
   logic                read_first;
   logic [9:0]          last_read_draw;
@@ -636,8 +641,12 @@ module vbs_compactor #(
   logic [LANES*10-1:0] draws [2];
   logic [1:0]          last;
   logic [LANES-1:0]    starts [2];
+  logic [LANES-1:0]    through [2];
   logic [LANES-1:0]    unread_after [2];
+  logic [LANES-1:0]    offered_after;
   logic [9:0]          start_draw [2];
+  logic                on_group;
+  logic                on_offered;
   logic                on_gathered;
   logic                look_start;
   logic                look_last;
@@ -667,8 +676,7 @@ module vbs_compactor #(
 
   // Both groups are looked at side by side, and the choice between them comes last.
   always_comb begin
-    logic             found;
-    logic [LANES-1:0] through;
+    logic found;
 
     for (int p = 0; p < 2; p++) begin
       // Lane 0 starts a draw at a tile's start or when it differs from the last read.
@@ -684,7 +692,7 @@ module vbs_compactor #(
       found = 1'b0;
       start_draw[p] = '0;
       for (int i = 0; i < LANES; i++) begin
-        through[i] = !found;
+        through[p][i] = !found;
         if (starts[p][i] && !found) begin
           start_draw[p] = draws[p][10*i +: 10];
         end
@@ -692,34 +700,52 @@ module vbs_compactor #(
       end
 
       // The group is done once no start remains behind the one read now.
-      unread_after[p] = unread[p] & ~through;
-      if ((starts[p] & ~through) == '0) begin
+      unread_after[p] = unread[p] & ~through[p];
+      if ((starts[p] & ~through[p]) == '0) begin
         unread_after[p] = '0;
       end
     end
   end
 
+  // first start left in the group register
+  always_comb begin
+    logic found;
+
+    found = 1'b0;
+    group_start_draw = '0;
+    for (int i = 0; i < LANES; i++) begin
+      group_first[i] = group_starts[i] && !found;
+      if (group_starts[i] && !found) begin
+        group_start_draw = group_lanes[QUAD*i + 92 +: 10];
+      end
+      found = found || group_starts[i];
+    end
+  end
+
+  // A group is looked at only after every start ahead of it is read, so its lane 0 is
+  // compared with the right draw, and only a looked-at group is taken.
   assign offered_read = !sorted_valid || offered_unread == '0;
-  // A group whose first start has been read may be taken in the cycle in which its
-  // last start is read. Only the group's first segment, alone or as a pair, leaves in
-  // the cycle after the group is taken; a later start is needed a cycle or more after
-  // that, and its entry reaches the queue by the time its segment reaches stage 2.
-  assign offered_ready = offered_read
-                         || (offered_first_read && look_step && !on_gathered && unread_after[0] == '0);
-  assign on_gathered = offered_read && gathered_valid && gathered_unread != '0;
-  assign look_start = on_gathered ? starts[1] != '0 : starts[0] != '0;
-  assign look_last = on_gathered ? gathered_last : sorted_last;
-  assign look_after = on_gathered ? unread_after[1] : unread_after[0];
+  assign offered_ready = offered_read || offered_first_read;
+  assign on_group = group_starts != '0;
+  assign on_offered = !on_group && !offered_read;
+  assign on_gathered = !on_group && offered_read && gathered_valid && gathered_unread != '0;
+  assign look_start = on_group || (on_gathered ? starts[1] != '0 : starts[0] != '0);
+  assign look_last = on_group ? group_last : (on_gathered ? gathered_last : sorted_last);
+  assign look_after = on_group ? group_starts & ~group_first : (on_gathered ? unread_after[1] : unread_after[0]);
 
   assign table_read = look_start && !table_hold && reserved < 4'(ENTRIES);
-  assign table_read_draw = on_gathered ? start_draw[1] : start_draw[0];
-  assign look_step = (!offered_read || on_gathered) && (!look_start || table_read);
+  assign table_read_draw = on_group ? group_start_draw : (on_gathered ? start_draw[1] : start_draw[0]);
+  assign look_step = (on_group || on_offered || on_gathered) && (!look_start || table_read);
   assign tile_passed = look_step && look_after == '0 && look_last;
+
+  assign group_read = on_group ? look_step && look_after == '0 : 1'b1;
+  assign offered_after = (look_step && on_offered) ? starts[0] & ~through[0] : starts[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       offered_unread <= '0;
       gathered_unread <= '0;
+      group_starts <= '0;
       offered_first_read <= 1'b0;
       gathered_first_read <= 1'b0;
       read_first <= 1'b1;
@@ -730,7 +756,7 @@ module vbs_compactor #(
       if (gathered_move) begin
         offered_unread <= (look_step && on_gathered) ? unread_after[1] : gathered_unread;
         offered_first_read <= gathered_first_read || (table_read && on_gathered);
-      end else if (look_step && !on_gathered) begin
+      end else if (look_step && on_offered) begin
         offered_unread <= unread_after[0];
         if (table_read) begin
           offered_first_read <= 1'b1;
@@ -747,6 +773,12 @@ module vbs_compactor #(
         end
       end
 
+      if (group_load) begin
+        group_starts <= offered_after;
+      end else if (look_step && on_group) begin
+        group_starts <= look_after;
+      end
+
       if (table_read) begin
         read_first <= 1'b0;
         last_read_draw <= table_read_draw;
@@ -757,6 +789,24 @@ module vbs_compactor #(
       end
       reserved <= reserved + 4'(table_read) - 4'(entry_pop);
     end
+  end
+
+  // The gather goes on reading records while its output waits, when the offered group
+  // will be taken within two cycles if nothing stalls, so that the reads land as it leaves.
+  // A group not yet looked at is looked at in the cycle after the group register's last
+  // start is read, and can be taken in the cycle after that.
+  always_comb begin
+    logic [3:0] cuts_left;
+    logic [3:0] starts_left;
+
+    cuts_left = '0;
+    starts_left = '0;
+    for (int i = 0; i < LANES; i++) begin
+      cuts_left = cuts_left + 4'(cut[i]);
+      starts_left = starts_left + 4'(group_starts[i]);
+    end
+    take_soon = (!group_valid || cuts_left <= 4'd2) && (warp_ready || !final_valid)
+                && (offered_ready ? starts_left <= 4'd3 : starts_left <= 4'd1);
   end
 
   // Slots in rank order. Merging lanes share their block's rank, so the OR of their

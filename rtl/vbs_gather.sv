@@ -1,5 +1,5 @@
 // Gather: reads a tile's sorted descriptors from half B and its records in that order.
-// Descriptor groups land in an eight-entry queue. From the queue head, lanes that
+// Descriptor groups land in a 16-entry queue. From the queue head, lanes that
 // meet in one record bank are read in successive waves, and the returning records
 // are assembled into a group register and then moved to the output register. When
 // the output holds, a wave that finds the group register full is dropped and the
@@ -40,6 +40,7 @@ module vbs_gather #(
 
   output logic                 sorted_valid,
   input  logic                 sorted_ready,
+  input  logic                 take_soon,
   output logic [LANES-1:0]     sorted_lane_valid,
   output logic [LANES*128-1:0] sorted_record,
   output logic [LANES*8-1:0]   sorted_index,
@@ -48,22 +49,23 @@ module vbs_gather #(
 );
 
   localparam bit ROTATE = (LANES != 8);
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
+  localparam int POINTER = $clog2(DEPTH) + 1;
   localparam int ENTRY = LANES*9 + 2;
 
   // descriptor reads, one group a cycle while the queue has room
-  logic       reader_active;
-  logic       reader_slot;
-  logic [8:0] reader_covered;
-  logic [5:0] reader_group;
-  logic [3:0] reserved;
-  logic       reader_issue;
-  logic [2:0] reader_low;
-  logic [LANES-1:0] reader_lanes;
-  logic       reader_last;
-  logic       group_free;
+  logic               reader_active;
+  logic               reader_slot;
+  logic [8:0]         reader_covered;
+  logic [5:0]         reader_group;
+  logic [POINTER-1:0] reserved;
+  logic               reader_issue;
+  logic [2:0]         reader_low;
+  logic [LANES-1:0]   reader_lanes;
+  logic               reader_last;
+  logic               group_free;
 
-  assign reader_issue = reader_active && reserved < 4'(DEPTH);
+  assign reader_issue = reader_active && reserved < POINTER'(DEPTH);
 
   vbs_bank_read #(.LANES(LANES), .HALF(1'b1)) u_reader (
     .group(reader_group),
@@ -88,7 +90,7 @@ module vbs_gather #(
       end else if (reader_issue && reader_last) begin
         reader_active <= 1'b0;
       end
-      reserved <= reserved + 4'(reader_issue) - 4'(group_free);
+      reserved <= reserved + POINTER'(reader_issue) - POINTER'(group_free);
     end
   end
 
@@ -139,10 +141,10 @@ module vbs_gather #(
   end
 
   // group queue: written at landing, freed when a group's last wave is in the group register
-  logic [3:0]       write_pointer;
-  logic [3:0]       issue_pointer;
-  logic [3:0]       free_pointer;
-  logic [ENTRY-1:0] queue [DEPTH];
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] issue_pointer;
+  logic [POINTER-1:0] free_pointer;
+  logic [ENTRY-1:0]   queue [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : entry
     vbs_gated_register #(
@@ -151,7 +153,7 @@ module vbs_gather #(
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
-      .enable   (landed_valid && write_pointer[2:0] == e),
+      .enable   (landed_valid && write_pointer[POINTER-2:0] == e),
       .data_in  (landed_entry),
       .data_out (queue[e])
     );
@@ -171,7 +173,7 @@ module vbs_gather #(
   logic [7:0]       bank_read;
   logic [47:0]      bank_address;
 
-  assign issue_entry = queue[issue_pointer[2:0]];
+  assign issue_entry = queue[issue_pointer[POINTER-2:0]];
   assign queue_has = (issue_pointer != write_pointer);
   assign issue_pending = fresh ? issue_entry[LANES*8 +: LANES] : pending;
 
@@ -201,7 +203,9 @@ module vbs_gather #(
     end
   end
 
-  assign issue_wave = queue_has && !hold;
+  // While the output waits, waves go on only when the compactor expects to take the
+  // offered group by the time they land. A wave that lands on a held group is dropped.
+  assign issue_wave = queue_has && !reject && (!hold || take_soon);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -215,7 +219,7 @@ module vbs_gather #(
         fresh <= 1'b1;
       end else if (issue_wave) begin
         if (wave_last) begin
-          issue_pointer <= issue_pointer + 4'd1;
+          issue_pointer <= issue_pointer + 1'b1;
           fresh <= 1'b1;
         end else begin
           fresh <= 1'b0;
@@ -304,7 +308,7 @@ module vbs_gather #(
   logic [LANES*8-1:0]   group_index;
   logic                 group_last;
 
-  assign free_entry = queue[free_pointer[2:0]];
+  assign free_entry = queue[free_pointer[POINTER-2:0]];
   assign group_move = group_complete && (!output_valid || sorted_ready);
   assign hold = group_complete && !group_move;
   assign accept = tag_w_valid && !hold;
@@ -352,10 +356,10 @@ module vbs_gather #(
         group_complete <= 1'b0;
       end
       if (landed_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (group_free) begin
-        free_pointer <= free_pointer + 4'd1;
+        free_pointer <= free_pointer + 1'b1;
       end
       slot_release <= group_free && free_entry[LANES*9];
     end
@@ -439,7 +443,7 @@ module vbs_gather #(
   assign gathered_last = group_last;
 
   assert property (@(posedge clk) disable iff (reset) sorted_tile |-> !reader_active);
-  assert property (@(posedge clk) disable iff (reset) reserved <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset) landed_valid |-> write_pointer - free_pointer < 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset) reserved <= POINTER'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset) landed_valid |-> POINTER'(write_pointer - free_pointer) < POINTER'(DEPTH));
 
 endmodule
