@@ -33,7 +33,6 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=draw_starts",
       "+test=conflicts",
       "+test=back_to_back",
       "+test=one_bank",

@@ -163,18 +163,19 @@ run                    drives                                          checks in
 =====================  ==============================================  ==============================================  ===================
 test=workload          26 tiles with draw-state and ``draw_base``      the tile rate and the largest first-warp        R2, R9, throughput
                        packets between them, 1 to 6 draws a tile,      latency (figures below), with no bank           and latency
-                       coarse and blending draws, empty, nearly        conflict by construction
-                       empty and fully covered tiles. Then 8 fine
-                       and 8 coarse tiles of 32 draws, each draw one
+                       coarse and blending draws, empty, nearly        conflict by construction, and the limits of
+                       empty and fully covered tiles. Then 8 fine      128 and 106 on its last 20 tiles, from an L
+                       and 8 coarse tiles of 32 draws, each draw one   record
                        aligned group of eight full quads. Then, fine
                        and then coarse, 8 tiles whose aligned groups
                        each hold two new draws and 8 whose even
                        groups hold the draw before and two new ones,
                        a fifth of their quads partly covered. Last,
                        20 tiles of the kinds of ``test=draw_starts``,
-                       3 fine and 3 coarse of each of the first two
-                       and 4 of each random kind. Input offered every
-                       cycle, ``out_ready`` high
+                       6 of each of the first two and 4 of each
+                       random kind, on one set of state words that
+                       makes half the draws coarse. Input offered
+                       every cycle, ``out_ready`` high
 test=draw_starts       four stretches of 16 full tiles back to back,   the first-warp limit of 128 on every tile and   R2, throughput
                        whose ranks have the low digit 0 and rise with  the tile-rate limit of 106 on every stretch,    and latency
                        the quad index. Their sorted groups start new   from the case's L records, with no bank
@@ -258,7 +259,9 @@ and +seed=2            the above: random packets, ``draw_base``,       streams d
 =====================  ==============================================  ==============================================  ===================
 
 Together the runs take under 40 seconds in sign-off, because netlist and mutant runs repeat them.
-The same bench runs in the four-state simulator through ``tools/sim.mk``.
+The same bench runs in the four-state simulator through ``tools/sim.mk``. ``test=draw_starts`` runs
+there only, since the sign-off takes at most twelve runs. In sign-off the workload's last 20
+tiles hold the same kinds of tile to the same limits.
 
 Figures
 -------

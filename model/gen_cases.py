@@ -333,6 +333,7 @@ def workload():
     kinds = ((every_eighth_group, 6), (every_fourth_group, 6),
              (lambda: some_groups(rng, 3, 6), 4), (lambda: some_groups(rng, 5, 10), 4))
     start_states(source, 0.5)
+    source.limits(FIRST_WARP_LIMIT, TILE_CYCLES_LIMIT)
     for starts, tiles in kinds:
         start_tiles(source, starts, tiles)
     assert_warps(source.events, sum(tiles for _, tiles in kinds))
