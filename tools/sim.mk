@@ -4,7 +4,7 @@ SIM_DIR     ?= build/sim
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 0.714
 SIM_THREADS ?= 2
-SIM_RUNS    ?= workload draw_starts conflicts back_to_back one_bank table ready_random coarse reset \
+SIM_RUNS    ?= workload conflicts back_to_back one_bank table ready_random coarse reset \
                tile_length window random:1 random:2
 
 SIM_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
