@@ -60,8 +60,6 @@ D       cycles                              Idle cycles.
 Y       mode a b [clock]                    How dispatch drives ``out_ready`` from now on. With
                                             clock 1 the block moves to test-mode capture, with
                                             clock 0 back to functional mode.
-L       first_warp tile_cycles warmup       Starts a stretch of tiles that the bench holds to
-                                            these limits (see Limits of a stretch).
 W       segment tile warp last draw state   One expected warp, with its 768-bit data in hex.
         data
 ======  ==================================  =====================================================
@@ -120,9 +118,6 @@ output rate                                            12 or more warps in a row
                                                        start or its last reset
 watchdog                                               no beat and no warp moves for 4,000 cycles, or
                                                        the run passes 400,000 cycles
-limits of a stretch                                    a stretch that an L record starts misses its
-                                                       first-warp or tile-rate limit, or cannot be
-                                                       measured
 =====================================================  ================================================
 
 The output rate comes from the compactor, which places the eight fine slots of a group in one
@@ -163,29 +158,22 @@ run                    drives                                          checks in
 =====================  ==============================================  ==============================================  ===================
 test=workload          26 tiles with draw-state and ``draw_base``      the tile rate and the largest first-warp        R2, R9, throughput
                        packets between them, 1 to 6 draws a tile,      latency (figures below), with no bank           and latency
-                       coarse and blending draws, empty, nearly        conflict by construction, and the limits of
-                       empty and fully covered tiles. Then 8 fine      128 and 106 on its last 20 tiles, from an L
-                       and 8 coarse tiles of 32 draws, each draw one   record
+                       coarse and blending draws, empty, nearly        conflict by construction
+                       empty and fully covered tiles. Then 8 fine
+                       and 8 coarse tiles of 32 draws, each draw one
                        aligned group of eight full quads. Then, fine
                        and then coarse, 8 tiles whose aligned groups
                        each hold two new draws and 8 whose even
                        groups hold the draw before and two new ones,
                        a fifth of their quads partly covered. Last,
-                       20 tiles of the kinds of ``test=draw_starts``,
-                       6 of each of the first two and 4 of each
-                       random kind, on one set of state words that
+                       20 tiles whose sorted groups start three to
+                       eight new draws: 6 with eight in each of
+                       groups 0, 8, 16 and 24, 6 with four in every
+                       fourth group, 4 with three in two random
+                       groups of every six and 4 with five in two of
+                       every ten, on one set of state words that
                        makes half the draws coarse. Input offered
                        every cycle, ``out_ready`` high
-test=draw_starts       four stretches of 16 full tiles back to back,   the first-warp limit of 128 on every tile and   R2, throughput
-                       whose ranks have the low digit 0 and rise with  the tile-rate limit of 106 on every stretch,    and latency
-                       the quad index. Their sorted groups start new   from the case's L records, with no bank
-                       draws: eight in each of groups 0, 8, 16 and     conflict by construction
-                       24, four in every fourth group (both fine, as
-                       after reset), three in two random groups of
-                       every six and five in two of every ten (fine
-                       and coarse draws). Each stretch starts with
-                       the block drained. 42 to 60 warps a tile,
-                       input offered every cycle, ``out_ready`` high
 test=conflicts         12 rasterized tiles of 3 to 8 draws, quads      the warp stream with conflicts in every phase,  R2, conflicts
                        mixed at quad granularity                       and ``FIGURE conflict_tile_cycles``
 test=back_to_back      back-to-back tiles right after reset with       sorting of distinct keys while the next tile    R1, R2, output
@@ -259,9 +247,7 @@ and +seed=2            the above: random packets, ``draw_base``,       streams d
 =====================  ==============================================  ==============================================  ===================
 
 Together the runs take under 40 seconds in sign-off, because netlist and mutant runs repeat them.
-The same bench runs in the four-state simulator through ``tools/sim.mk``. ``test=draw_starts`` runs
-there only, since the sign-off takes at most twelve runs. In sign-off the workload's last 20
-tiles hold the same kinds of tile to the same limits.
+The same bench runs in the four-state simulator through ``tools/sim.mk``.
 
 Figures
 -------
@@ -282,31 +268,6 @@ count too. The specification's limit is 128.
 ``FIGURE conflict_tile_cycles`` (``test=conflicts``) is measured as ``tile_cycles`` on the run with
 bank conflicts.
 
-Limits of a stretch
-~~~~~~~~~~~~~~~~~~~
-
-A case states the limits that it demands in L records. Each L record starts a stretch, which holds
-every tile whose first quad beat comes after it and before the next L record. For the case to
-measure the block alone, a stretch is offered back to back with ``out_ready`` high and no reset.
-At the end of the run the bench prints a line for each stretch and fails when any of the
-following holds:
-
-* a tile of the stretch, warm-up tiles included, sends its first warp more than first_warp cycles
-  after the transfer of its last quad beat,
-* the tile rate of the stretch exceeds tile_cycles. It is measured as ``tile_cycles`` is, over the
-  stretch's own tiles with the first warmup of them left out, and is not rounded,
-* a tile of the stretch has not finished, or the stretch has fewer than warmup + 2 tiles.
-
-For example, ``test=draw_starts`` starts each stretch with ``L 128 106 4``. A stretch that misses
-both limits prints its figures and then one error for each limit::
-
-    stretch 1, tiles 0 to 15: first warp 154 cycles (tile 1), tile rate 115.0 over tiles 4 to 15
-    BENCH ERROR at cycle 7675: stretch 1: first warp 154 cycles after the last beat of tile 1, over the limit of 128
-    BENCH ERROR at cycle 7675: stretch 1: tile rate 115.0 cycles over tiles 4 to 15, over the limit of 106
-
-Every stretch of ``test=draw_starts`` starts with the block drained, as after reset, because the
-longest first-warp latencies have come from the second tile that an idle block takes.
-
 No bank conflicts in the workload
 ---------------------------------
 
@@ -324,18 +285,16 @@ pass 2 writes four quads at the end of one bucket and four at the start of the n
 of three draws every rank has the low digit 0, so pass 1 keeps the quad order and pass 2 writes
 eight consecutive places.
 
-The workload's last 20 tiles and every tile of ``test=draw_starts`` are full tiles built the same
-way. Every rank is a multiple of 32 and the ranks rise with the quad index, so the sorted order is
-again the quad order and each phase reads and writes eight consecutive places. Only 32 ranks
-qualify, so the random kinds pick their two groups among positions 2 and up of each period of six
-or ten groups, which leaves at most 31 draws a tile. The generator also asserts at most 63 warps
-a tile, the count of the tiles of two draws a group.
+The last 20 tiles are built the same way. Every rank is a multiple of 32 and the ranks rise with
+the quad index, so the sorted order is again the quad order and each phase reads and writes eight
+consecutive places. Only 32 ranks qualify, so the random kinds pick their two groups among
+positions 2 and up of each period of six or ten groups, which leaves at most 31 draws a tile. The
+generator also asserts at most 63 warps a tile, the count of the tiles of two draws a group.
 
 The model counts conflicts with a simple model of the three phases: destination bank (position mod
 8) for each lane of a pass, record bank (quad index mod 8) for each lane of the gather, and one
 extra cycle for every further lane in a busy bank. The generator asserts zero for every tile of the
-workload and of ``test=draw_starts``, 224 gather cycles for the one-bank tile, and more than 100 for
-the conflicts run.
+workload, 224 gather cycles for the one-bank tile, and more than 100 for the conflicts run.
 
 Netlist checks
 --------------

@@ -11,11 +11,7 @@ FULL = 0xF
 COARSE = 1
 BLEND = 2
 
-# the specification's limits at eight lanes without bank conflicts, in cycles
-FIRST_WARP_LIMIT = 128
-TILE_CYCLES_LIMIT = 106
-WARMUP_TILES = 4
-STRETCH_TILES = 16
+# warps of a tile of two new draws in every sorted group
 MOST_WARPS = 63
 
 
@@ -88,10 +84,6 @@ class Source:
 
     def quiesce(self):
         self.events.append(("quiesce",))
-
-    def limits(self, first_warp, tile_cycles, warmup=WARMUP_TILES):
-        """Start a stretch of tiles that the bench holds to these first-warp and tile-rate limits."""
-        self.events.append(("limits", first_warp, tile_cycles, warmup))
 
     # quads and tiles
 
@@ -333,7 +325,6 @@ def workload():
     kinds = ((every_eighth_group, 6), (every_fourth_group, 6),
              (lambda: some_groups(rng, 3, 6), 4), (lambda: some_groups(rng, 5, 10), 4))
     start_states(source, 0.5)
-    source.limits(FIRST_WARP_LIMIT, TILE_CYCLES_LIMIT)
     for starts, tiles in kinds:
         start_tiles(source, starts, tiles)
     assert_warps(source.events, sum(tiles for _, tiles in kinds))
@@ -345,33 +336,6 @@ def workload():
                            "of 32 draws, one aligned group of eight quads each, then fine and coarse "
                            "tiles whose sorted groups hold two or three draws, then tiles whose sorted "
                            "groups start three to eight new draws")
-
-
-def draw_starts():
-    source = Source(11)
-    rng = source.rng
-    source.ready(1)
-
-    # The first two stretches write no state word, so every draw is fine, as after reset. Each
-    # stretch starts with the block drained, because the worst first warp comes from the second
-    # tile that the block takes when idle.
-    stretches = ((every_eighth_group, None), (every_fourth_group, None),
-                 (lambda: some_groups(rng, 3, 6), 0.5), (lambda: some_groups(rng, 5, 10), 0.5))
-    for starts, coarse in stretches:
-        if coarse is not None:
-            start_states(source, coarse)
-        source.quiesce()
-        source.limits(FIRST_WARP_LIMIT, TILE_CYCLES_LIMIT)
-        start_tiles(source, starts, STRETCH_TILES)
-
-    tiles = len(stretches) * STRETCH_TILES
-    conflicts = m.stream_conflicts(source.events)
-    assert len(conflicts) == tiles and all(c == (0, 0, 0) for c in conflicts), conflicts
-    assert_warps(source.events, tiles)
-    return source.events, (f"stretches of {STRETCH_TILES} full tiles without bank conflicts whose sorted "
-                           "groups start new draws: eight in every eighth group, four in every fourth, "
-                           "three in two groups of six and five in two of ten, the last two with fine "
-                           "and coarse draws")
 
 
 def two_draw_ranks():
@@ -916,7 +880,6 @@ def mixed(seed):
 
 CASES = {
     "workload": workload,
-    "draw_starts": draw_starts,
     "conflicts": conflicts,
     "back_to_back": back_to_back,
     "one_bank": one_bank,

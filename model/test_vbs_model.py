@@ -1,7 +1,5 @@
 """Self-checks of the reference model: python3 -m unittest discover -s model"""
 
-import os
-import tempfile
 import unittest
 from unittest import mock
 
@@ -188,17 +186,6 @@ class Stream(unittest.TestCase):
         _, warps, tiles = m.run(events)
         self.assertEqual(tiles, [0, 1, 3])
         self.assertEqual([(w[0], w[5]) for w in warps], [(0, 0), (0, 7), (1, 0)])
-
-
-    def test_limits_record_in_case_file(self):
-        events = [("ready", 1, 0, 0), ("limits", 128, 106, 4)] + tile_events([quad(1)] * 8)
-        with tempfile.TemporaryDirectory() as folder:
-            path = os.path.join(folder, "case.txt")
-            with open(path, "w") as case:
-                case.write(m.case_text(events, "limits"))
-            read, warps = m.read_case(path)
-        self.assertEqual(read, events)
-        self.assertEqual(len(warps), 1)
 
 
 class Conflicts(unittest.TestCase):

@@ -191,8 +191,7 @@ def run(events):
     """Annotate an event stream for the bench and give the expected warps.
 
     Events are tuples: ('beat', gap, cfg, last, data), ('reset', delay, length, offer),
-    ('quiesce',), ('idle', cycles), ('ready', mode, a, b),
-    ('limits', first_warp, tile_cycles, warmup).
+    ('quiesce',), ('idle', cycles), ('ready', mode, a, b).
     Returns (input lines, warp lines, per-tile records of the tiles that finished).
     """
     block = Block()
@@ -232,8 +231,6 @@ def run(events):
             inputs.append(["D", event[1]])
         elif kind == "ready":
             inputs.append(["Y"] + list(event[1:]))
-        elif kind == "limits":
-            inputs.append(["L"] + list(event[1:]))
         else:
             raise ValueError(f"unknown event {kind}")
     if block.records is not None:
@@ -278,8 +275,6 @@ def read_case(path):
                 events.append(("idle", int(values[0])))
             elif tag == "Y":
                 events.append(("ready",) + tuple(int(v) for v in values))
-            elif tag == "L":
-                events.append(("limits",) + tuple(int(v) for v in values))
             elif tag == "W":
                 warps.append([int(v) for v in values[:6]] + [int(values[6], 16)])
             else:
