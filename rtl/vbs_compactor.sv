@@ -1268,4 +1268,9 @@ module vbs_compactor #(
   no_lost_open_slot: assert property (@(posedge clk) disable iff (reset)
     (final_valid && final_wait) |-> (open_valid && open_in_final));
 
+  // A group is taken only once its first start is read, and lane 0 holds that
+  // start if it holds one.
+  no_unread_first_lane: assert property (@(posedge clk) disable iff (reset)
+    !group_starts[0]);
+
 endmodule
