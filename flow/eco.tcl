@@ -21,6 +21,7 @@ foreach corner $timing_corners {
     read_spef -corner $corner $layout_dir/route.spef
 }
 report_corners routed
+set_max_transition $eco_slew_limit_ps [current_design]
 
 # Misses on the extracted wires
 # scan_en is held by case analysis in both modes, which hides its tree from the
@@ -32,6 +33,69 @@ proc electrical_misses {} {
         + [sta::max_fanout_violation_count]}]
     set_case_analysis 0 [get_ports scan_en]
     return $count
+}
+
+# Input ports whose net reaches a cell other than a buffer
+proc bare_ports {} {
+    global eco_ports_held
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [$bterm getName] in $eco_ports_held} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# The other loads of a bare port move behind a buffer that the port already
+# drives, so no cell moves and only the two nets are routed again. A port that
+# drives no buffer gets a new one beside its pin, inside the core.
+proc buffer_port {bterm} {
+    global eco_port_buffer_cell eco_nets
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set buffer ""
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {$buffer eq "" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {$buffer eq ""} {
+        set name eco_port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        set master [[ord::get_db] findMaster $eco_port_buffer_cell]
+        set buffer [odb::dbInst_create $block $master $name]
+        odb::dbNet_create $block ${name}_net
+        [$buffer findITerm Y] connect [$block findNet ${name}_net]
+        [$buffer findITerm A] connect $net
+        set pin [$bterm getBBox]
+        set core [$block getCoreArea]
+        $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setPlacementStatus PLACED
+    }
+    set out ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set out [$iterm getNet]
+        }
+    }
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    lappend eco_nets $net $out
+    puts "eco: [llength $others] loads of [$bterm getName] moved behind [$buffer getName]"
 }
 
 proc cell_state {} {
@@ -52,17 +116,22 @@ while {1} {
     set setup_miss [expr {[worst_slack -max -corner $setup_corner] < $eco_setup_margin_ps}]
     set hold_miss [expr {[worst_slack -min -corner $hold_corner] < $eco_hold_margin_ps}]
     set electrical [electrical_misses]
-    puts "eco misses after round $round: setup $setup_miss, hold $hold_miss, electrical $electrical"
-    if {!$setup_miss && !$hold_miss && $electrical == 0} {
+    set bare [bare_ports]
+    puts "eco misses after round $round: setup $setup_miss, hold $hold_miss, electrical $electrical, bare ports [llength $bare]"
+    if {!$setup_miss && !$hold_miss && $electrical == 0 && $bare eq ""} {
         break
     }
     if {$round == $eco_rounds} {
-        error "eco: misses left after $eco_rounds rounds: setup $setup_miss, hold $hold_miss, electrical $electrical"
+        error "eco: misses left after $eco_rounds rounds: setup $setup_miss, hold $hold_miss, electrical $electrical, bare ports [llength $bare]"
     }
     incr round
 
     set before [cell_state]
     remove_fillers
+    set eco_nets {}
+    foreach bterm $bare {
+        buffer_port $bterm
+    }
     global_route -start_incremental
 
     # Slew repair buffers without regard to slack, so timing is repaired after it
@@ -71,7 +140,13 @@ while {1} {
         repair_design -slew_margin $eco_slew_margin_pct
         set_case_analysis 0 [get_ports scan_en]
     }
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+    # A port's buffer lengthens its paths, so a round that bare ports started
+    # repairs setup up to the margin that the leakage recovery keeps
+    set margin $eco_setup_margin_ps
+    if {$bare ne ""} {
+        set margin $vt_setup_margin_ps
+    }
+    repair_timing -setup -setup_margin $margin -skip_buffer_removal
     repair_hold $eco_hold_margin_ps $eco_hold_buffer_percent
     detailed_placement
     check_placement -verbose
@@ -93,6 +168,9 @@ while {1} {
                 dict set touched [$net getName] $net
             }
         }
+    }
+    foreach net $eco_nets {
+        dict set touched [$net getName] $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -119,6 +197,7 @@ while {1} {
         read_spef -corner $corner $spef
     }
     report_corners eco_$round
+    report_checks -corner $setup_corner -path_delay max -group_path_count 3 -format full_clock_expanded > $layout_dir/reports/eco_${round}_setup.rpt
 }
 file copy -force $spef $layout_dir/eco.spef
 report_corners eco
@@ -171,6 +250,19 @@ proc vt_output_pins {inst} {
     return $pins
 }
 
+# The slowest slew on the net of an output pin, at its far loads as well as at
+# the pin: a long wire reads its worst slew at the far end.
+proc vt_net_slew {pin} {
+    set worst 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 # Cells on the paths under a margin that the recovery made slower go one
 # flavour back. Returns how many did.
 proc vt_restore_paths {kind corner margin_ps} {
@@ -210,7 +302,7 @@ foreach {slack_ps slew_ps} $vt_recover_rounds {
         set keep 0
         foreach pin [vt_output_pins $inst] {
             set slack [get_property $pin slack_max]
-            if {$slack eq "INF" || $slack eq "" || $slack <= $slack_ps || [get_property $pin slew_max] >= $slew_ps} {
+            if {$slack eq "INF" || $slack eq "" || $slack <= $slack_ps || [vt_net_slew $pin] >= $slew_ps} {
                 set keep 1
             }
         }
@@ -244,7 +336,7 @@ for {set round 0} {$round < $vt_restore_rounds && [electrical_misses] > 0} {incr
             continue
         }
         foreach pin [vt_output_pins $inst] {
-            if {[get_property $pin slew_max] > $vt_slew_limit_ps} {
+            if {[vt_net_slew $pin] > $vt_slew_limit_ps} {
                 replace_cell $name [vt_other $now -1]
                 incr restored
                 break

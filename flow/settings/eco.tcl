@@ -9,8 +9,18 @@ set eco_hold_margin_ps 0
 # one of which then read 109 ps short of setup; a miss left after the last
 # round fails the stage.
 set eco_slew_margin_pct 10
+# The sign-off extracts the wires itself, and read a routed slew 2% over this
+# stage's (80.5 against 78.9 ps on a 176 um net, run r21), so data pins count
+# as misses from 78 ps on.
+set eco_slew_limit_ps 78
 set eco_hold_buffer_percent 2
 set eco_rounds 2
+
+# Every input port meets a buffer first. The place stage's repair removed the
+# buffer of out_ready in run r21, and no later stage puts one back. scan_en and
+# test_mode are held by case analysis and keep their loads.
+set eco_port_buffer_cell BUFx3_ASAP7_75t_SL
+set eco_ports_held {scan_en test_mode}
 
 # Detailed routing of the changed nets
 set eco_drc_iterations 64
