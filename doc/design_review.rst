@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it. A second reading later added S1 to S3, the closing runs added C1
 to C4, the review of release 1.0 added F1 to F7, and the area work of release 1.1 added C5 to
 C10. The review of release 1.1 added G1 to G6, and the review of the mixed-quad change of release
-1.2 added E1 to E5, and the work that laid release 1.2 out again from its RTL added H1 to H3.
+1.2 added E1 to E5, the work that laid release 1.2 out again from its RTL added H1 to H3, and
+later work on releases 1.2 and 1.3 added H4 to H8.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs (see
 :doc:`verification`).
@@ -385,10 +386,10 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        took groups two or three cycles apart, so the gather's last descriptor read came late and
        held the next tile's second pass.
      - serious
-     - The compactor reads the draw starts one a cycle ahead of its group register, from the
-       gather's offered group and the complete group behind it, into an eight-entry queue.
-       ``read_tile`` counts a tile once its starts are all read, so ``table_hold`` keeps the
-       ordering rule.
+     - The compactor reads the draw starts one a cycle ahead of its segments, from its group
+       register, the gather's offered group and the complete group behind it, into an
+       eight-entry queue. ``read_tile`` counts a tile once its starts are all read, so
+       ``table_hold`` keeps the ordering rule.
      - The workload holds 8 fine and 8 coarse tiles of 32 draws, whose figures the goals read
        (112 and 94 cycles in run r16, from 141 and 107; 124 and 100 in run r18, with the tiles of
        H6). Run b02 at four, six and eight lanes.
@@ -431,12 +432,10 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        misses setup by 29.2 ps on that path.
      - minor
      - Left as it is. A chain of its own for the rank met placement at +13.7 ps, but its layout
-       missed the power goal through more clock-gate copies, and was taken back. On the layout of
-       run r18 the place stage's worst path is the sorter's prefix instead (-39.0 ps), and the
-       clock tree stage ends at -4.1 ps on the path from the reset synchronizer to ``out_valid``;
-       both are listed for CI's slack gate (``place_setup_slack``, ``cts_setup_slack``), and
-       routing ends at +24.2 ps.
-     - Runs r16, n08 and r18.
+       missed the power goal through more clock-gate copies, and was taken back. The layout of
+       runs r21 and r22 meets setup at the place and clock tree stages (+5.3 and +9.4 ps), where
+       that of run r18 had ended at -39.0 and -4.1 ps on other paths.
+     - Runs r16, n08, r18 and r22.
    * - H6
      - Tiles whose groups of eight quads, in sorted order, start two new draws (two draws a group,
        or the draw before and two new ones) ran at 118 and 128 cycles alternately, and the first
@@ -451,5 +450,33 @@ and the test or run that covers it. Bench runs are named by their plusargs (see
        tile starts in a slot whose lower half the gather has read. The fewer flops and registers
        that load only with data keep the cell area (15,530 um2) and power (256.67 mW) within
        their goals.
-     - The workload ends with 32 such tiles, fine and coarse (100 and 124 cycles, from 116 and
-       157). Runs b05, b06 and r18.
+     - The workload holds 32 such tiles, fine and coarse (100 and 124 cycles in run r18, from 116
+       and 157). Runs b05, b06 and r18.
+   * - H7
+     - Full tiles whose sorted groups start three to eight new draws ran slower than tiles of more
+       warps. With eight new draws in groups 0, 8, 16 and 24 (60 warps a tile), the first warp of
+       the second tile after an idle block left 154 cycles after its last beat, and tiles came
+       115 cycles apart, where tiles of two new draws a group (63 warps) met both limits.
+     - serious
+     - The offered group is taken once its first start is read, and its other starts are read
+       from the compactor's group register while its segments leave. During a hold the gather
+       issues waves only when the compactor expects to take the offered group within two cycles
+       (``take_soon``), so they land as it leaves. The gather's descriptor queue holds 16 groups,
+       so pass 2 of the next tile starts eight groups earlier. The interface promises the limits
+       for full tiles without bank conflicts that make at most 63 warps.
+     - The workload ends with 20 such tiles, whose first warps gave 154 cycles before and 110
+       after. Run b07 sweeps tiles of 10 to 60 warps (at most 97.0 and 124) and gives the tile
+       rates at four to eight lanes; run r22 signs the layout off.
+   * - H8
+     - The sign-off of the layout of that RTL (run r21) failed its electrical check. The place
+       stage's setup repair had taken out the input buffer of ``out_ready``, so the port met
+       logic directly, and a net of 176 um read 80.5 ps at its far end against the limit of 80,
+       after the leakage recovery had made its driver slower. The recovery judged a cell by the
+       slew at its own output, and the flow read 78.9 ps there.
+     - serious
+     - The ECO stage counts an input port whose net reaches a cell other than a buffer as a miss,
+       moves the other loads behind a buffer that the port already drives or a new one, and then
+       repairs setup up to 15 ps. It counts a data pin as a slew miss from 78 ps on, and the
+       recovery judges a cell by the slowest slew on its output net, far loads included.
+     - Run r22: the ECO stage found ``out_ready`` bare and moved its OA21 behind the port's hold
+       buffer; electrical 13 of 13 in the sign-off.

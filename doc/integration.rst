@@ -138,7 +138,7 @@ M2 rails carry the supply down. Signals use M2 to M7 only, so M8 and M9 belong t
 
 The static IR-drop limit of 2.5% applies to the block from its M9 pins inwards, with an ideal
 supply on every one of the 15 shapes of each net, so the GPU's grid must feed all of them. The
-block's own drop is in the port table (run r18). The GPU's drop down to our pins comes on top of
+block's own drop is in the port table (run r22). The GPU's drop down to our pins comes on top of
 it, so the GPU's own share plus the block's figure must stay within the GPU's total limit. If that
 total is also 2.5%, the GPU's grid has only the difference left, which the port table gives. The
 block's figure rests on an assumed 1.5 mW in each of the 25 SRAMs,
@@ -162,7 +162,7 @@ reset directly, timed against ``scan_clk``. ``rst_n`` must be held high during s
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is a scan flop, 20,602 in all, on 16 chains from
+Every flop but the two of the reset synchronizer is a scan flop, 21,206 in all, on 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs with ``test_mode`` and ``scan_en`` high on
 ``scan_clk`` at up to 100 MHz. The tester drives ``scan_in`` and samples ``scan_out`` half a
 period from the edge, as the shift constraints assume. ``scan_en`` also forces every clock gate
@@ -178,27 +178,27 @@ layout puts inverters on some links between flops. Synthesis keeps every registe
 polarity, so the bit a flop holds is the value of its register in the RTL, and the tester must
 count the inversions along each chain. ``make scan-shift`` traces every chain of the final
 netlist and writes its length and its polarity at ``scan_out`` to ``build/sim/scan/chains.txt``.
-For the layout of release 1.2 (run r18) they are:
+For the layout of release 1.3 (run r22) they are:
 
 =====  ======  ==========================
 chain  flops   at ``scan_out``
 =====  ======  ==========================
-0      1,287   the pattern inverted
-1      1,288   the pattern as shifted in
-2      1,287   the pattern inverted
-3      1,288   the pattern as shifted in
-4      1,288   the pattern inverted
-5      1,287   the pattern as shifted in
-6      1,288   the pattern as shifted in
-7      1,288   the pattern inverted
-8      1,287   the pattern as shifted in
-9      1,288   the pattern inverted
-10     1,287   the pattern as shifted in
-11     1,288   the pattern as shifted in
-12     1,288   the pattern as shifted in
-13     1,287   the pattern inverted
-14     1,288   the pattern as shifted in
-15     1,288   the pattern as shifted in
+0      1,325   the pattern inverted
+1      1,325   the pattern inverted
+2      1,326   the pattern as shifted in
+3      1,325   the pattern inverted
+4      1,325   the pattern as shifted in
+5      1,326   the pattern inverted
+6      1,325   the pattern inverted
+7      1,326   the pattern inverted
+8      1,325   the pattern as shifted in
+9      1,325   the pattern as shifted in
+10     1,326   the pattern inverted
+11     1,325   the pattern as shifted in
+12     1,325   the pattern inverted
+13     1,326   the pattern as shifted in
+14     1,325   the pattern inverted
+15     1,326   the pattern as shifted in
 =====  ======  ==========================
 
 Quads and draws
@@ -229,10 +229,10 @@ Figures by corner
 -----------------
 
 The tables hold every figure of this page that depends on the corner, all from the layout of
-release 1.2 (commit d66a716, run r18, final DEF a0543c41). The port groups come from the flat
+release 1.3 (commit 51c9f97, run r22, final DEF 4a6baf9c). The port groups come from the flat
 sessions of ``make check-models`` on that layout (OpenSTA, the functional constraints, the final
 SPEF), the latency from the hand-off SDCs' sessions of ``make handoff``, and the rest from run
-r18's sign-off. Slacks are in ps, with the derates and the
+r22's sign-off. Slacks are in ps, with the derates and the
 constraints of the functional mode.
 
 Clock table. The latency is the mean clock arrival at the block's registers. The mismatch rows
@@ -242,15 +242,15 @@ budget shrinks, and the check that sets each limit.
 =============================================  =====  =====  =====  ================================
 figure (ps)                                    SS     TT     FF     set by
 =============================================  =====  =====  =====  ================================
-``gpu_clk`` latency                            298.4  233.0  198.6
-largest offset of a port register from it      14.7   11.2   10.0   sign-off limit 35.7
-HSR unit clocked late, at most                 39.1   112.1  85.0   ``in_*`` setup at SS,
+``gpu_clk`` latency                            297.0  231.9  197.6
+largest offset of a port register from it      14.3   11.0   9.3    sign-off limit 35.7
+HSR unit clocked late, at most                 39.7   120.9  83.6   ``in_*`` setup at SS,
                                                                     ``in_ready`` hold at TT and FF
-HSR unit clocked early, at most                82.9   36.8   14.8   ``in_ready`` setup at SS,
+HSR unit clocked early, at most                115.7  27.4   11.1   ``in_ready`` setup at SS,
                                                                     ``in_*`` hold at TT and FF
-dispatch clocked late, at most                 36.0   67.3   47.2   ``out_ready`` setup at SS,
+dispatch clocked late, at most                 19.3   65.7   44.4   ``out_ready`` setup at SS,
                                                                     ``out_*`` hold at TT and FF
-dispatch clocked early, at most                78.4   40.1   26.1   ``out_*`` setup at SS,
+dispatch clocked early, at most                48.0   42.6   32.9   ``out_*`` setup at SS,
                                                                     ``out_ready`` hold at TT and FF
 =============================================  =====  =====  =====  ================================
 
@@ -259,24 +259,24 @@ Port table. Each row gives the worst slack of its group of paths.
 =============================================  ========  ========  ========  =====================
 paths                                          SS        TT        FF        budget outside
 =============================================  ========  ========  ========  =====================
-``in_*`` to the input flops, setup             39.1      160.2     226.2     290 ps
-``in_*`` to the input flops, hold              67.5      36.8      14.8      0 ps
-``in_ready`` from its flop, setup              82.9      195.8     254.2     290 ps
-``in_ready`` from its flop, hold               164.6     112.1     85.0      0 ps
-``out_ready`` to the output register, setup    36.0      117.9     160.5     360 ps
-``out_ready`` to the output register, hold     64.2      40.1      26.1      0 ps
-``out_*`` from the output register, setup      78.4      142.9     172.3     360 ps
-``out_*`` from the output register, hold       104.1     67.3      47.2      0 ps
-``rst_n`` to ``out_valid`` and ``in_ready``    101.6     165.6     197.8
-``rst_n`` recovery at the synchronizer         680.2     692.5     695.7
-scan shift, every path, setup                  4,598.9   4,728.0   4,795.3   5 ns
-scan shift, every path, hold                   21.4      11.7      6.6       0 ns
-power on the workload (mW, estimate)           256.7                         with the SRAMs
-static IR drop, VDD / VSS (estimate)           1.22% /                       limit 2.5%. Own
+``in_*`` to the input flops, setup             39.7      162.5     224.4     290 ps
+``in_*`` to the input flops, hold              55.5      27.4      11.1      0 ps
+``in_ready`` from its flop, setup              115.7     213.9     265.2     290 ps
+``in_ready`` from its flop, hold               183.8     120.9     83.6      0 ps
+``out_ready`` to the output register, setup    19.3      112.2     156.2     360 ps
+``out_ready`` to the output register, hold     59.7      42.6      32.9      0 ps
+``out_*`` from the output register, setup      48.0      129.3     173.0     360 ps
+``out_*`` from the output register, hold       100.8     65.7      44.4      0 ps
+``rst_n`` to ``out_valid`` and ``in_ready``    46.3      127.4     170.7
+``rst_n`` recovery at the synchronizer         629.6     659.2     674.6
+scan shift, every path, setup                  4,562.3   4,702.3   4,778.5   5 ns
+scan shift, every path, hold                   20.2      12.4      6.4       0 ns
+power on the workload (mW, estimate)           257.4                         with the SRAMs
+static IR drop, VDD / VSS (estimate)           1.23% /                       limit 2.5%. Own
                                                1.12%                         script at the clock
-                                                                             tree stage 1.66% /
-                                                                             1.37%
-left of 2.5% for the GPU's grid, VDD / VSS     1.28% /
+                                                                             tree stage 1.48% /
+                                                                             1.74%
+left of 2.5% for the GPU's grid, VDD / VSS     1.27% /
                                                1.38%
 =============================================  ========  ========  ========  =====================
 
@@ -292,11 +292,13 @@ of commit a04f990, ended in SIGNOFF PASS, and its views are those of that commit
 Release 1.1 is signed off by run r13, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
 of commit 210057f, which ended in SIGNOFF PASS; the README gives the release run.
 
-Release 1.2, whose layout the figures above describe, is signed off by run r18, ``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout of commit d66a716, which ended in SIGNOFF PASS on
-the workload that ends with tiles whose sorted groups start two new draws, and run r19,
-``signoff run --release`` on CI's build of commit cc40845, the release commit, ended in SIGNOFF
-PASS with nothing open. ``make handoff`` builds
-the views of this layout, and they pass ``check-abstract``, ``check-models`` and
-``check-handoff-sdc`` at both operating points. Outline, pins, pin order and macros are those of
+Release 1.2 is signed off by run r18, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit d66a716, and run r19, ``signoff run --release`` on CI's build of commit cc40845, the
+release commit, both ended in SIGNOFF PASS.
+
+Release 1.3, whose layout the figures above describe, is signed off by run r22, ``make signoff
+SIGNOFF_ARGS=--record`` on commit 51c9f97, which ended in SIGNOFF PASS on the workload that ends
+with tiles whose sorted groups start three to eight new draws. ``make handoff`` builds the views of
+this layout, and they pass ``check-abstract``, ``check-models`` and ``check-handoff-sdc`` at both
+operating points. Outline, pins, pin order and macros are those of
 release 1.1, since the floorplan scripts did not change.

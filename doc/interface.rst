@@ -322,17 +322,19 @@ No warp is lost or sent twice. When ``out_ready`` stays low, the block fills up 
 Throughput and latency
 ----------------------
 
-With eight sort lanes, no bank conflicts and ``out_ready`` held high, full tiles (64 beats) can be
-sent back to back at one tile in about 90 cycles on average, and the first warp of a full tile
-leaves at most 128 cycles after the tile's last input beat was accepted. This holds for tiles
-whose groups of eight quads in sorted order start at most two new draws, fine or coarse (the
-workload's tiles: 100 cycles a tile on average over the run and at most 124 to the first warp).
-Warps leave one a cycle, so a tile that makes more than about 90 warps takes at least a cycle
-a warp, and its first warp and the next tile can come later. A shorter tile has no latency limit. It is padded for 64 - n cycles before it is
-sorted and then waits behind the tile before it, so its first warp can leave well over 128
-cycles after its last beat. These figures are for eight lanes. At fewer lanes a
-tile takes about 768/lanes cycles and the first warp has no limit (see Sizing in
-:doc:`spec`). With bank conflicts a tile can take up to about 768 cycles. Bank conflicts change
+With eight sort lanes, no bank conflicts and ``out_ready`` held high, full tiles (64 beats) that
+make at most 63 warps each can be sent back to back at one tile in at most 106 cycles on average,
+and the first warp of each leaves at most 128 cycles after the tile's last input beat was
+accepted. A source can count a tile's warps from its quads and the draw states that it has sent,
+by the rules under Order of slots and warps. Where the new draws start in the sorted order does
+not matter. The workload runs at 98 cycles a tile on average, with its first warps at most 110
+cycles after the last beat, and tiles of 55 to 60 warps with many new draws in their early
+groups at up to 97 and 124 cycles. Warps leave one a cycle, so a tile that makes more warps can
+take longer, and its first warp and the next tile can come later. A shorter tile has no latency
+limit. It is padded for 64 - n cycles before it is sorted and then waits behind the tile before
+it, so its first warp can leave well over 128 cycles after its last beat. These figures are for
+eight lanes. At fewer lanes a tile takes about 768/lanes cycles and the first warp has no limit
+(see Sizing in :doc:`spec`). With bank conflicts a tile can take up to about 768 cycles. Bank conflicts change
 only the timing, never the warp stream.
 
 Where requests meet

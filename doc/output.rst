@@ -22,9 +22,10 @@ stage                  what happens
 group register         holds the accepted group and a mask of lanes still to send.
                        The head segment is the first pending lane and every pending lane
                        up to the next change of draw.
-table read             runs ahead of the group register. The lanes that start a draw, or
-                       a tile, are read one a cycle in stream order, from the group that
-                       the gather offers and the complete group behind it.
+table read             runs ahead of the segments. The lanes that start a draw, or a
+                       tile, are read one a cycle in stream order, from the group
+                       register, the group that the gather offers and the complete
+                       group behind it.
 stage 1                the segment's entry is queued or on its way. Slot ranks are
                        counted for the three cases below.
 stage 2                the entry is taken from the entry queue. The fine or coarse image
@@ -37,14 +38,17 @@ final register         a finished warp waits here for the fence.
 The table answers three cycles after the request (a register beside the macro, the macro and
 the wrapper's capture register). Every answer goes into an eight-entry queue, and stage 2 takes
 it from there one cycle later, so the coarse bit, which selects every slot image, starts from a
-register. Because a read takes four cycles to reach stage 2, the reads look about two groups
-ahead, and the gather's group is taken once every draw start in it has been read, or in the cycle
-that reads its last start if an earlier start of the group was read before. Only the group's
-first segment, alone or as a pair, leaves the group register in the cycle after the take, and its
-start is among those read before; each later start is needed a cycle or more later and is read
-in time for its segment's stage 2. So a group of two new draws is taken while its second start
-is read, and the group register does not stand empty in between. The queue must hold
-``SORT_LANES`` entries, since a group can start a draw in every lane.
+register. A read takes four cycles to reach stage 2, so the reads look up to two groups ahead.
+Reads go in stream order: first the starts that the group register still holds, then those of the
+offered group, then those of the complete group behind it. The offered group is taken once its
+first start has been read. Its first segment, alone or as a pair, leaves the group register in
+the cycle after the take, with its entry on the way. The group's other starts are then read from
+the group register one a cycle, while its segments leave one a cycle, so each entry reaches the
+queue in time for its segment's stage 2. The group register takes the next group only once all
+its starts are read. So a group that starts eight new draws sends a segment every cycle, and the
+register does not stand empty before it or after it. A group is looked at only when every start
+ahead of it has been read, because its lane 0 starts a draw when its draw differs from the last
+one read.
 A segment of the draw that is already being placed needs no read and no entry. A draw change
 at a group boundary costs no cycle.
 
@@ -62,9 +66,8 @@ third segment, go on one a cycle.
 With eight lanes of fine quads of one draw, eight slots are placed each cycle, so from the
 first warp of a tile on, one warp leaves per cycle. A warp that is exactly full waits in the
 warp register for the next segment, so the first warp of a tile reaches ``out_valid`` about seven
-cycles after the gather offers the tile's first group. The workload gives at most 124 cycles from
-the last input beat to the first warp, against the specification's 128, on its tiles whose
-sorted groups start two new draws, and at most 109 on its other tiles (run b06).
+cycles after the gather offers the tile's first group. The workload gives at most 110 cycles from
+the last input beat to the first warp, against the specification's 128 (run b07).
 
 Forming slots
 ~~~~~~~~~~~~~

@@ -133,7 +133,7 @@ the macros at that edge, and the gather's first read of half B comes three edges
 Gather
 ------
 
-The gather reads the tile's descriptors from half B a group a cycle into an eight-entry group
+The gather reads the tile's descriptors from half B a group a cycle into a 16-entry group
 queue, as long as the queue has a free entry for every read in flight. It takes the descriptors
 from the macros' outputs, a cycle before the registers beside them, which pass 2 reads. The group
 at the head of the queue is issued to the record banks in waves. A wave holds every pending lane
@@ -147,11 +147,17 @@ of its stored record.
 The output register may hold for any number of cycles. If a wave lands while the group register
 is complete and can't move, the wave is dropped, every wave in flight is dropped with it, and the
 issue pointer goes back to the oldest group that has not fully landed. The queue keeps every
-group until its last wave is in the group register, so nothing is lost. A hold costs two cycles
-beyond its own length, and needs no buffer for the 128-bit records in flight.
+group until its last wave is in the group register, so nothing is lost, and no buffer is needed
+for the 128-bit records in flight. While the output register holds, the gather issues waves only
+when the compactor expects to take the offered group within two cycles (``take_soon``), so that
+they land as the group register moves on. A hold that ends as expected costs nothing beyond its
+own length. One that the compactor did not foresee, such as a first segment that turns out to
+start a group of several new draws or ``out_ready`` going low, costs two cycles more.
 
 The gather sends ``descriptors_released`` when it has issued its last descriptor read of the tile,
-and ``slot_release`` when the tile's last group is in the group register, after which no record of
+which, with 16 groups in the queue, comes once the tile's 16th group is in the group register, so
+pass 2 of the next tile does not wait for the warps of the tile's last groups. It sends
+``slot_release`` when the tile's last group is in the group register, after which no record of
 the slot is read again. It counts the covered quads of the slot's lower half (quad index below 128)
 in each group that it completes, and sends ``lower_release`` once the count equals the writer's
 lower-half count of that slot. A tile with no sent quad passes through as one group with no valid lane
@@ -213,7 +219,7 @@ first beat until the gather has read its lower-half records, and the whole slot 
 record read. The writer of the next tile but one waits for the first before its beat 0 and for
 the second before its beat 32, so when the sorted order follows the quad order the two tiles in a
 slot overlap by about half a tile. Full tiles of one draw at eight lanes then run at 76 and 91
-cycles alternately, and tiles of 16 or 32 draws at about 90 (run b06). At fewer lanes each pass
+cycles alternately, and tiles of 16 or 32 draws at about 90 (run b07). At fewer lanes each pass
 and the gather take 256 / ``SORT_LANES`` groups, so both figures grow.
 
 Bank conflicts only stretch the passes and the gather. In the worst case every group of every

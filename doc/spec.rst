@@ -101,24 +101,32 @@ the group registers of the gather and compactor.
 
 The RTL gives these figures for full tiles sent back to back without bank conflicts, with
 ``out_ready`` high and 1, 16 or 32 draws a tile on aligned groups of eight fully covered quads,
-fine or coarse (run b06). The tile rate is the mean time between the last warps of tiles 4 to 29,
-and each column gives the range over the six cases.
+fine or coarse (run b07). The tile rate is the mean time between the last warps of tiles 4 to 29.
+On this input the sorted stream is the same whatever order the draws take in the tile, except for
+the quad indices, so the order changes only when the gather releases the slot's lower half
+(quads 0 to 127) to the next tile. The low end of each rate range is a tile whose sorted order
+follows the quad order, and the high end one whose sorted order reads the upper half first, which
+releases the lower half last. Every other order falls between them. The first-warp range is over
+the six cases.
 
 =====  ============================  ==========================================
 lanes  tile rate, cycles             first warp after the last beat, cycles
 =====  ============================  ==========================================
-8      83.2 to 90.5                  109 to 112
-7      89.8 to 98.0                  129 to 132
-6      98.0 to 107.2                 153 to 157
-5      116.0 to 120.5                189 to 194
+8      83.2 to 90.9                  109 to 112
+7      89.8 to 98.5                  129 to 132
+6      98.0 to 107.6                 153 to 157
+5      116.0 to 121.3                189 to 194
 4      140.0                         238 to 244
 =====  ============================  ==========================================
 
-With a fifth of the quads partly covered and fine and coarse draws mixed, 32 draws a tile run at
-90.4, 102.4, 109.6, 121.0 and 140.0 cycles at eight to four lanes, with first warps at most 109,
-129, 153, 189 and 238 cycles after the last beat. Tiles whose sorted groups of eight each start
-two new draws make two warps a group, and warps leave one a cycle: at eight lanes they run at 91
-cycles, with first warps at most 124 cycles after the last beat (run b06, fine or coarse).
+With a fifth of the quads partly covered and fine and coarse draws mixed, run b07's tiles of 32
+draws run at 83.2 to 90.9, 92.0 to 102.4, 99.0 to 109.6, 116.1 to 121.9 and 140.0 cycles at eight
+to four lanes, from quad order to reversed order, with first warps at most 109, 129, 153, 189 and
+238 cycles after the last beat. Tiles whose sorted groups of eight each start two new draws make
+two warps a group, and warps leave one a cycle: at eight lanes they run at 90.4 cycles, with first
+warps at most 110 cycles after the last beat (run b07, fine or coarse). Tiles in which some groups
+start more new draws are held to the limits by the number of warps they make (see Throughput and
+latency in :doc:`interface`).
 
 Memories
 --------

@@ -412,6 +412,11 @@ logic of ``trailing_full``                     trailing block matters only when 
                                                quads of one draw and one block, at most four,
                                                so they start at lane 4 at the earliest. In a
                                                tile's last group no slot is left open
+``!found`` inverted in the lane-0 term of      ``group_starts[0]`` is never set. The group
+``group_start_draw``                           register takes a group only once its first start
+                                               has been read, and a start in lane 0 is always
+                                               the group's first. The compactor's assertion
+                                               ``no_unread_first_lane`` states it
 =============================================  ================================================
 
 The draw-state macro's clock inverted, which runs the macro on the falling edge, is caught by the

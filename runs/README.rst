@@ -4,7 +4,7 @@ Runs
 One row for each layout or synthesis run that decided something. Slacks are at SS with the
 derates, in ps. Overflow is global-route edges over capacity. Area includes the 6,320 um2 of macros, after synthesis or placement.
 Runs marked scratch were made outside the committed tree, on the RTL of the time.
-``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r18 on d66a716), and is
+``signoff.csv`` holds the figures of the last whole run made with ``--record`` (r22 on 51c9f97), and is
 written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1`` are those of run e1.
 
 .. list-table::
@@ -571,6 +571,16 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      -
      - workload 100 cycles a tile and 124 to the first warp (from 116 and 157); two draws a group 91 and 124; power 256.67 mW, cell area 15,530 um2
      - :doc:`b06_draw_groups_mended`
+   * - b07
+     - 633125f and scratch trials
+     - RTL in the simulator: groups that start three to eight new draws, a sweep of tiles up to 63 warps, tile rates at four to eight lanes and the Sizing table
+     -
+     -
+     -
+     -
+     -
+     - eight new draws in every eighth group 89.9 cycles a tile and 109 to the first warp (from 115.0 and 154); workload 98 and 110 (from 103 and 154); sweep at most 97.0 and 124
+     - :doc:`b07_draw_starts`
    * - n01
      - b54757e
      - release 1.1 RTL with the mixed flag, flow through the ECO stage; failed there
@@ -711,3 +721,23 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF PASS, 29 checks passed; record 18 of 18; mutants 90.0% / 75.0%, the same eight survivors
      - :doc:`r18_draw_groups`
+   * - r21
+     - 3c879ee
+     - RTL of 633125f (run b07), flow of release 1.2; ``make signoff SIGNOFF_ARGS=--record``
+     - +5.3 placed, +9.4 clock tree, +19.0 routed; +24.9 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF FAIL on electrical alone: ``out_ready`` with no port buffer, one data pin at 80.5 ps
+     - :doc:`r21_draw_starts`
+   * - r22
+     - 51c9f97
+     - r21's layout through routing, with the ECO stage's port buffers and slew margin; ``make signoff SIGNOFF_ARGS=--record``
+     - +16.6 after the ECO stage; +21.4 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 28 checks passed; tile rate 98, first warp 110, cell area 15,903 um2, power 257.39 mW; mutants 90.0% / 75.0%; 119,830 placed cells (listed)
+     - :doc:`r21_draw_starts`

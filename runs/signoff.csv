@@ -1,20 +1,20 @@
 name,figure,value
 busselton_vbs,bench_conflict_tile_cycles,196
-busselton_vbs,bench_first_warp_cycles,124
-busselton_vbs,bench_tile_cycles,100
-busselton_vbs,cell_area_um2,15530.5
+busselton_vbs,bench_first_warp_cycles,110
+busselton_vbs,bench_tile_cycles,98
+busselton_vbs,cell_area_um2,15902.7
 busselton_vbs,core_area_um2,31933.1
 busselton_vbs,die_area_um2,32757.8
 busselton_vbs,excepted_endpoints,54
 busselton_vbs,exceptions,10
-busselton_vbs,hold_slack_ns,0.006616
+busselton_vbs,hold_slack_ns,0.006367
 busselton_vbs,max_delays_ns,10.714
 busselton_vbs,period_ns,0.714
-busselton_vbs,power_mw,256.671
-busselton_vbs,setup_slack_ns,0.026481
-busselton_vbs,synth_cells,71731
-busselton_vbs,timed_endpoints,91087
-busselton_vbs,wire_length_um,745098
+busselton_vbs,power_mw,257.393
+busselton_vbs,setup_slack_ns,0.021429
+busselton_vbs,synth_cells,72862
+busselton_vbs,timed_endpoints,93251
+busselton_vbs,wire_length_um,780269
 busselton_vbs_eco1,bench_conflict_tile_cycles,206
 busselton_vbs_eco1,bench_first_warp_cycles,108
 busselton_vbs_eco1,bench_mixed_tile_cycles,92

@@ -8,119 +8,108 @@ four times in the GPU.
 
 ![placed block](doc/images/busselton_vbs_placed.png)
 
-The placed block without wires (`make picture-small`, the 1.2 layout of run r18): SRAM macros in
+The placed block without wires (`make picture-small`, the 1.3 layout of run r22): SRAM macros in
 green in two rows of record storage with the descriptor storage and the draw-state table at the
 east end, the channels between them in black, the logic in grey, the input stream's pins on the
 west edge, the warp output on the east edge and clock, reset, test and scan pins on the south
 edge. The tie trees of the constant macro pins are too small to show at this scale. The routed
-layouts are in `doc/images/`: `busselton_vbs_routed_1_2.png` (run r18's layout,
-`scripts/layout_picture.tcl` on its final DEF, scaled by `scripts/scale_picture.py`), `busselton_vbs_routed_1_1.png` (run r13) and
+layouts are in `doc/images/`: `busselton_vbs_routed_1_3.png` (run r22's layout,
+`scripts/layout_picture.tcl` on its final DEF, scaled by `scripts/scale_picture.py`),
+`busselton_vbs_routed_1_2.png` (run r18), `busselton_vbs_routed_1_1.png` (run r13) and
 `busselton_vbs_routed.png` (release 1.0, run r08).
 
 ## Targets
 
-Release 1.0 was measured by run r11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of a04f990, release 1.1 by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of 210057f, and release 1.2 by run r18, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of d66a716, except where a row names another run. Flow slacks are from the stage logs
-of the same build. Slacks are at SS with the derates unless a corner is named. Figures that rest
-on an SRAM path are estimates, because the macro views are typical-only. The workload of release
-1.2 holds 16 full tiles of 32 draws, which the earlier workload did not hold, and ends with 32
-tiles whose sorted groups start two new draws.
+Release 1.1 was measured by run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of 210057f, release 1.2 by run r18, the same from a clean checkout of d66a716, and release 1.3 by
+run r22, `make signoff SIGNOFF_ARGS=--record` on 51c9f97, except where a row names another run.
+Release 1.0's figures are in its section of `runs/r10_closure.rst` (run r11). Flow slacks are from
+the stage logs of the same build. Slacks are at SS with the derates unless a corner is named.
+Figures that rest on an SRAM path are estimates, because the macro views are typical-only. The
+workload of release 1.2 holds 16 full tiles of 32 draws and 32 tiles whose sorted groups start two
+new draws, and that of release 1.3 ends with 20 more whose sorted groups start three to eight new
+draws.
 
-| target | limit | 1.0 (r11, a04f990) | 1.1 (r13, 210057f) | 1.2 (r18, d66a716) |
+| target | limit | 1.1 (r13, 210057f) | 1.2 (r18, d66a716) | 1.3 (r22, 51c9f97) |
 |---|---|---|---|---|
-| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 91 | 100 (116 on the layout of runs r16 and r17) |
-| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 108 | 124 (157 on the layout of runs r16 and r17) |
-| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +13.0 placed, +18.8 clock tree, +11.3 routed; +22.6 sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | -39.0 placed (listed, `place_setup_slack`), -4.1 clock tree (listed, `cts_setup_slack`), +24.2 routed, +21.4 after the ECO stage; +26.5 sign-off |
-| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +6.3 routed; +6.2 sign-off | +7.1 routed; +6.6 sign-off | +6.8 routed, +6.6 after the ECO stage; +6.6 sign-off |
-| setup slack, shift, SS | 0 ps | +4,610.1 sign-off | +4,571.5 sign-off | +4,598.9 sign-off |
-| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13 | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 41.0 ps |
-| design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) |
-| clock insertion at SS | at most 380 ps | 355.4 ps | 353.1 ps (own script) | 345.8 ps (own script) |
-| clock skew at SS | at most 60 ps | 50.5 ps | 49.8 ps (own script) | 45.6 ps (own script) |
-| clock slew at SS | 45 ps | 40.1 ps clock pins, 41.0 ps tree cells | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 40.6 ps clock pins, 42.5 ps tree cells (own script) |
-| trunk wire on M6 and M7 | at least 95% | 99.4% | 99.3% of 1,448.2 um | 99.3% of 1,363.5 um |
-| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off) | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.12% VSS (sign-off); 1.66% and 1.37% own script at the clock tree stage |
+| tile rate (`bench_tile_cycles`) | at most 106 cycles | 91 | 100 | 98 (103 on the RTL of 1.2) |
+| first-warp latency (`bench_first_warp_cycles`) | at most 128 cycles | 108 | 124 | 110 (154 on the RTL of 1.2) |
+| setup slack, func, SS | 0 ps; from 1.1 at least +10 in sign-off | +16.5 placed, +12.1 clock tree, +12.7 routed; +22.1 sign-off | -39.0 placed, -4.1 clock tree (both listed then), +24.2 routed, +21.4 after the ECO stage; +26.5 sign-off | +5.3 placed, +9.4 clock tree, +19.0 routed, +16.6 after the ECO stage; +21.4 sign-off |
+| hold slack, func and shift, FF | 0 ps; from 1.1 at least +5 in sign-off | +7.1 routed; +6.6 sign-off | +6.8 routed, +6.6 after the ECO stage; +6.6 sign-off | +6.2 routed, +6.2 after the ECO stage; +6.4 sign-off |
+| setup slack, shift, SS | 0 ps | +4,571.5 sign-off | +4,598.9 sign-off | +4,562.3 sign-off |
+| max transition and capacitance | 80 ps data, 45 ps clock | met, electrical 13 of 13; worst clock pin 41.1 ps | met, electrical 13 of 13; worst clock pin 41.0 ps | met, electrical 13 of 13 (run r21 missed one data pin at 80.5 ps, see Status) |
+| design rules | no violation | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 (258 rules) | none, drc 3 of 3 |
+| clock insertion at SS | at most 380 ps | 353.1 ps (own script) | 345.8 ps (own script) | 345.9 ps (own script) |
+| clock skew at SS | at most 60 ps | 49.8 ps (own script) | 45.6 ps (own script) | 43.7 ps (own script) |
+| clock slew at SS | 45 ps | 40.9 ps clock pins, 41.3 ps tree cells (own script) | 40.6 ps clock pins, 42.5 ps tree cells (own script) | 39.8 ps clock pins, 43.4 ps tree cells (own script) |
+| trunk wire on M6 and M7 | at least 95% | 99.3% of 1,448.2 um | 99.3% of 1,363.5 um | 99.3% of 1,334.3 um |
+| static IR drop at SS | at most 2.5% | 1.22% VDD, 1.12% VSS (sign-off); 0.91% and 1.00% own script at the clock tree stage | 1.22% VDD, 1.12% VSS (sign-off); 1.66% and 1.37% own script at the clock tree stage | 1.23% VDD, 1.12% VSS (sign-off); 1.48% and 1.74% own script at the clock tree stage |
 | die area (`die_area_um2`) | 32,750 to 32,760 um2 | 32,757.8 | 32,757.8 | 32,757.8 |
-| SLVT share of the cells | at most 28% | 12.12% (run b01) | 12.23% (run b01) | 9.19% (`check-cells`) |
-| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,759 | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 116,829, missed, listed open (`placed_cells`) |
-| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 17,719.8 | 16,152.0 | 15,530.5 |
-| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 258.9 (logic 33.1); 261.16 on the workload of 1.2 (run b01) | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 256.67 (logic 30.5; SRAMs 226.2) |
-| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.5% / 99.4% | 99.6% / 99.6% |
-| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 93.3% / 80.0% | 90.0% / 75.0% |
-| router violations | 0 | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through place, cts, route and ECO netlists; sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 270 of 20,754 registers' next states on random runs |
-| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a0543c41) |
+| SLVT share of the cells | at most 28% | 12.23% (run b01) | 9.19% (`check-cells`) | 9.41% (`check-cells`) |
+| placed standard cells | from 1.1: at most 90,000 (plan 80,000) | 119,649, missed, listed open (`runs/g02_area_recovery.rst`, `runs/g12_xp_cells.rst`) | 116,829, missed, listed open (`placed_cells`) | 119,830, missed, listed open (`placed_cells`) |
+| cell area (`cell_area_um2`) | from 1.1: at most 16,500 um2 | 16,152.0 | 15,530.5 | 15,902.7 |
+| power on the workload (`power_mw`) | from 1.1: not above 258.9 mW | 256.9 (logic 31.2; SRAMs 225.7); 259.03 on the workload of 1.2 (run b01) | 256.67 (logic 30.5; SRAMs 226.2) | 257.39 (logic 31.2; SRAMs 226.2) |
+| coverage | 90% of lines and branches | 99.5% / 99.4% | 99.6% / 99.6% | 99.6% / 99.6% |
+| mutants | 85% of all, 70% of control | 93.3% / 80.0% | 90.0% / 75.0% | 90.0% / 75.0% |
+| router violations | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
+| equivalence of the routed netlist | proved | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 270 of 20,754 registers' next states on random runs | `make equiv` in CI; sign-off equiv, and rtl with 272 of 21,358 registers' next states on random runs |
+| hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a0543c41) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, 4a6baf9c) |
 
 ## Status
 
-Release 1.2 is signed off. Run r18 (`runs/r18_draw_groups.rst`), `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of d66a716 with `build/` and `HOME` empty, built the
-block (final DEF a0543c41) and ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
-rebuilt, levels, faults and record not applicable): tile rate 100 cycles, first-warp latency 124
-cycles, cell area 15,530 um2 and power 256.67 mW on the workload, setup +26.5 ps at SS, hold
-+6.6 ps at FF and an SLVT share of 9.19%. `runs/signoff.csv` was committed from it. Run r19,
-`signoff run signoff/busselton_vbs.toml -j 4 --release` on CI's build of cc40845 (the same final
-DEF), ended in SIGNOFF PASS with 29 checks passed and nothing open, its record check matching all
-18 figures of `runs/signoff.csv`. The RTL of 94bf24c differs from that of d66a716 in one line:
-the fence's skid update reads `have_warp` in place of the same two terms. Its synthesized netlist is
-byte for byte the same, so the layout is unchanged. Run r20, `make signoff` on 94bf24c, ended in
-SIGNOFF PASS with 29 checks passed, all 18 recorded figures matched, and the same mutant figures.
+Release 1.3 is signed off. Run r22 (`runs/r21_draw_starts.rst`), `make signoff
+SIGNOFF_ARGS=--record` on 51c9f97, with `build/` seeded from the build of the same commit, built
+the block (final DEF 4a6baf9c) and ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
+rebuilt, levels, faults and record not applicable): tile rate 98 cycles, first-warp latency 110
+cycles, cell area 15,903 um2 and power 257.39 mW on the workload, setup +21.4 ps at SS, hold
++6.4 ps at FF and an SLVT share of 9.41%. `runs/signoff.csv` was committed from it, and the
+project's own checks passed but the listed `check-placed`. The commits after 51c9f97 change
+documents, run records, pictures and `runs/signoff.csv`. The README names the run and commit of
+each figure.
 
-Closed for release 1.2: the specification, interface and integration notes, the reference model
-and bench cases, the RTL with the mixed flag, the compactor's read-ahead of table entries and its
-pairing of a group's two segments in one cycle at every lane count, the RTL for tiles whose sorted
-groups start two new draws (run b06: stored records with the quad's draw read straight from the
-macros, a tile starting in a slot whose lower half the gather has read, the compactor's take in
-the cycle that reads a group's last start, pass 2 and the hand-off a cycle earlier, and registers
-that load only with data), synthesis, the layout through routing, the ECO stage with its leakage
-recovery and the GDS, setup and hold in both modes at every corner, electrical limits, drc, lvs,
-IR drop, the equivalence of the routed netlist, the hand-off views and their checks, the
-specification's Sizing table (run b06), and every sign-off check.
+Release 1.3 holds the limits of 128 and 106 cycles for full tiles without bank conflicts that
+make at most 63 warps, wherever their sorted groups start new draws (run b07,
+`doc/interface.rst`). Run r21, `make signoff SIGNOFF_ARGS=--record` on 3c879ee, the same RTL
+before the ECO stage's port and slew rules, ended in SIGNOFF FAIL on its electrical check alone:
+`out_ready` met logic with no buffer, and one data pin read 80.5 ps against 80. The ECO stage now
+mends both on the routed block (51c9f97, review row H8). An earlier attempt on ea5dbbf was stopped
+after its lock and design checks failed on a testbench change, which was taken back (3c879ee).
 
-Open, in `signoff/pending` with their causes, all of them the project's own checks:
+Closed for release 1.3: the RTL for tiles whose sorted groups start three to eight new draws (the
+compactor's reads from its group register, the gather's waves during a hold, 16 descriptor
+groups), the workload's 20 such tiles, the interface's condition for the limits, the
+specification's Sizing table (run b07), the place and clock tree stages' setup, the ECO stage's
+port buffers and slew margin, the hand-off views and their checks on DEF 4a6baf9c, the integration
+notes' tables, and every sign-off check.
 
-- `placed_cells`: 116,829 placed cells against the target of 90,000 (own check `check-placed`).
+Open, in `signoff/pending` with its cause, a project's own check:
+
+- `placed_cells`: 119,830 placed cells against the target of 90,000 (own check `check-placed`).
   The xp cells that took the area of release 1.1 under its goal map the same logic in more,
   smaller cells, and setup buffering for the 714 ps clock keeps most of the rest.
-- `place_setup_slack`: the place stage ends 39.0 ps short of setup, on the sorter's prefix path
-  (the sum of the totals of the groups of four buckets below each group).
-- `cts_setup_slack`: the clock tree stage ends 4.1 ps short, on the path from the reset
-  synchronizer through the gating of `out_valid` to the port. Routing's repair takes the block to
-  +24.2 ps, and sign-off reads +26.5 ps. This stage met at +7.7 ps on the layout of run r16, so
-  the miss is a cost of this layout: the same RTL without the load refinement of the output
-  register, skid and first stage met it at +20.8 ps in a scratch layout, but read 259.24 mW,
-  over the power goal (run b06). The cause, read in the clock tree stage's report of CI's build
-  of a688f1d (DEF a0543c41): the synchronizer stands beside `rst_n` in the lower left corner, on
-  an ungated clock branch that arrives 60 ps after the output budget's reference (348 against
-  288 ps), and `out_valid` leaves from the right edge, so its gating waits at the end of about
-  270 um of the reset net, through seven buffers and inverters ahead of the port's AND gate.
 
-The project's own checks passed in r18 but `check-placed`, which is listed, and CI's slack gate
-passes the place and clock tree stages' listed misses. The hand-off views of that layout pass
-`check-abstract`, `check-models` and `check-handoff-sdc` at both operating points (the same
-checkout after the run, final DEF a0543c41).
+Known weaknesses are listed in `doc/design_review.rst` and in the run records:
 
-Release 1.1 is signed off. Run r13, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-210057f, alone on the machine, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
-rebuilt, levels, faults and record not applicable). Run r14, `signoff run
-signoff/busselton_vbs.toml --release` on that build, ended in SIGNOFF PASS with 29 checks passed
-and nothing open. Run records are in `runs/`, with the table in `runs/README.rst`.
+- The claim for every tile of at most 63 warps rests on run b07's sweep of 61 cases and on an
+  estimate of the worst tile (about 127 cycles to the first warp), not on a proof, and tiles with
+  rank layouts other than the swept family were not run.
+- The half-slot release gains only where the sorted order follows the quad order, so the Sizing
+  table's rates span 83.2 to 90.9 cycles at eight lanes with the order of the draws.
+- Setup at SS stands at +21.4 ps in sign-off, on the path from `out_ready` through the port's hold
+  buffer, which the ECO stage put ahead of the fence's OA21 gate. Hold at FF stands at +6.4 ps.
+- The power goal holds with 1.5 mW in hand (257.39 against 258.9 mW).
+- An H-tree end copy far from its level-2 buffer can break the 45 ps clock slew limit once routed,
+  which no stage repairs (C8; run r15).
+- With a fifth of the quads partly covered and fine and coarse draws mixed, about one pair of
+  segments in ten still takes two cycles at five to seven lanes (H2).
+- The bench's rate rule fails the runs of long full-warp stretches at four and five lanes (runs
+  b04, b06 and b07).
+- The control draw of the mutant check stands at 75% against a bar of 70%, with its survivors
+  reasoned in `doc/verification.rst`.
 
-Known weaknesses are listed in `doc/design_review.rst` and in the run records: an H-tree end copy
-far from its level-2 buffer can break the 45 ps clock slew limit once routed, which no stage
-repairs, and nothing holds the key buffer to the placement that avoids it (C8; run r15); with a
-fifth of the quads partly covered and fine and coarse draws mixed, about one pair of segments in
-ten still takes two cycles at five to seven lanes, so such tiles run at 109.6 cycles against 98.0
-for one draw at six lanes (H2; run b06); a tile whose sorted groups start more than two new draws
-makes more warps than cycles it has at the tile rate, since warps leave one a cycle, and the
-half-slot release gains only where the sorted order follows the quad order (H6); the bench's
-rate rule fails the runs of long full-warp stretches at four and five lanes (runs b04 and b06);
-hold at FF stands at +6.6 ps in sign-off; the sign-off's power estimate counted the output
-register's and skid's clocks at the full rate until their enables needed a warp (run b06); and
-the control draw of the mutant check stands at 75% against a bar of 70%, with its survivors
-reasoned in `doc/verification.rst`.
+Release 1.2 is signed off by runs r18 and r19, release 1.1 by runs r13 and r14, and release 1.0
+by run r11; their sections below give their commits. Run records are in `runs/`, with the table
+in `runs/README.rst`.
 
 ## Release 1.0
 
@@ -176,8 +165,9 @@ went from 119,759 to 119,649, against a target of 90,000 (`runs/g02_area_recover
 Release 1.2 is commit cc40845, on which CI passed and run r19 was made. Its RTL, constraints,
 layout scripts and sign-off configuration are those of d66a716, on which run r18 was made; the
 commits between them change documents, run records, pictures and `runs/signoff.csv`, and the
-floorplan check's spoiled input (cc40845). The commits after cc40845 change only documents and
-run records. Its figures are those of run r18. To rebuild
+floorplan check's spoiled input (cc40845). The commits after cc40845 up to 6c701c3 change
+documents, run records and one line of RTL that gives the same netlist (94bf24c, run r20). Its
+figures are those of run r18. To rebuild
 release 1.2, check out cc40845 and run `make signoff SIGNOFF_ARGS=--release`, which compares its
 figures with that commit's `runs/signoff.csv`. Against release 1.1 it changes:
 
@@ -221,6 +211,36 @@ laid out again. Those files stay in the tree, outside the build and CI. They run
 5f3d7bc, where `make eco1-final` builds the ECO layout.
 
 Release 1.1 is rebuilt from cf185bf and 1.0 from f220581, as their sections say.
+
+## Release 1.3
+
+Release 1.3's RTL, constraints, layout scripts and sign-off configuration are those of 51c9f97,
+on which run r22 was made. The commits after it change only documents, run records, pictures and
+`runs/signoff.csv`. Its figures are those of run r22. To rebuild release 1.3, check out the
+newest of those commits and run `make signoff SIGNOFF_ARGS=--release`, which compares its figures
+with that commit's `runs/signoff.csv`. Against release 1.2 it changes:
+
+- The compactor takes the gather's offered group once its first draw start is read, and reads
+  the group's other starts from its own group register, one a cycle, while the group's segments
+  leave one a cycle. A group that starts eight new draws no longer stands in the offered register
+  while its starts are read.
+- The compactor tells the gather when it expects to take the offered group within two cycles
+  (`take_soon`), and the gather goes on issuing record waves during a hold only then, so they
+  land as the group leaves instead of being dropped and replayed.
+- The gather's descriptor queue holds 16 groups, so pass 2 of the next tile starts eight groups
+  earlier.
+- The interface holds the limits for every full tile without bank conflicts that makes at most
+  63 warps, and the workload ends with 20 tiles whose sorted groups start three to eight new
+  draws. On the RTL of release 1.2 that workload gives a first-warp latency of 154 cycles, which
+  fails the goal of 128 (run b07).
+- The ECO stage moves the loads of an input port that meets logic behind a buffer, counts data
+  slews from 78 ps on, and judges a cell's leakage step by the slowest slew on its output net
+  (run r21, review row H8).
+
+Synthesis gives 72,862 cells against 71,731, 604 more of them flops, for the descriptor queue and
+the read state, and the layout 119,830 placed cells against 116,829. The cell area grew by 372 um2
+to 15,903 um2 and power by 0.72 mW to 257.39 mW. The place and clock tree stages now meet setup
+(+5.3 and +9.4 ps), so their rows left `signoff/pending`.
 
 ## Building
 
