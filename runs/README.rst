@@ -741,3 +741,13 @@ written by the sign-off command, not by hand. Its rows of ``busselton_vbs_eco1``
      - 0
      - SIGNOFF PASS, 28 checks passed; tile rate 98, first warp 110, cell area 15,903 um2, power 257.39 mW; mutants 90.0% / 75.0%; 119,830 placed cells (listed)
      - :doc:`r21_draw_starts`
+   * - r23
+     - 66b1ddd
+     - r22's layout, rebuilt by CI; ``signoff run --release`` on that build
+     - +21.4 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks passed, nothing open; record 18 of 18
+     - :doc:`r21_draw_starts`

@@ -102,3 +102,12 @@ exited 0::
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI runs of release 1.2
+----------------------
+
+``.ci/run`` on clean clones with an empty ``HOME``: c98213e failed only the floorplan check's
+spoiled-input test, since 5,000 added flops no longer took the smaller netlist past the bound
+(cc40845 adds 7,000), with 25 steps passed; cc40845 passed 26 steps in 915 s, a688f1d in 990 s,
+7042244 in 1,059 s and 6c701c3 in 1,137 s, each with final DEF a0543c41 and the three listed items
+``place_setup_slack``, ``cts_setup_slack`` and ``placed_cells`` open.

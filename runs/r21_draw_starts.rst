@@ -1,5 +1,5 @@
-Runs r21 and r22: the layout for groups that start three to eight new draws, signed off
-=======================================================================================
+Runs r21 to r23: the layout for groups that start three to eight new draws, signed off
+======================================================================================
 
 The RTL of 633125f (run b07: the compactor's reads from its group register, the gather's waves
 during a hold, 16 descriptor groups) was laid out with the flow of release 1.2, unchanged. It
@@ -16,7 +16,7 @@ Run r21
 -------
 
 ``make signoff SIGNOFF_ARGS=--record`` on 3c879ee, with ``build/`` seeded from the build of
-633125f, from 01:22 to 02:04 UTC. SIGNOFF FAIL on the electrical check alone, 27 checks passed:
+633125f, from 01:22 to 02:08 UTC. SIGNOFF FAIL on the electrical check alone, 27 checks passed:
 
 ::
 
@@ -56,7 +56,7 @@ Run r22
 -------
 
 ``make signoff SIGNOFF_ARGS=--record`` on 51c9f97, with ``build/`` seeded from the build of the
-same layout, from 02:12 to 02:58 UTC. SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt,
+same layout, from 02:12 to 02:51 UTC. SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt,
 levels, faults and record not applicable), and ``make`` exited 0:
 
 ::
@@ -110,10 +110,23 @@ On the same build (DEF 4a6baf9c), ``make handoff check-abstract check-models che
 scan-shift`` passed: every port group of the models within 2 ps of the flat block at both
 operating points, and 16,200 rows of the hand-off SDCs within 0.001 ps of ours.
 
+Run r23: the release run
+------------------------
+
+CI (``.ci/run`` on a clean clone of 66b1ddd with an empty ``HOME``) rebuilt the same final DEF
+(4a6baf9c) and passed 28 steps in 835 s, with ``placed_cells`` open as listed. 66b1ddd differs
+from 51c9f97 only in documents, run records, pictures and ``runs/signoff.csv`` as r22 wrote it.
+Run r23 was ``signoff run signoff/busselton_vbs.toml -j 4 --release`` on that CI build, from
+03:12 to 03:52 UTC. It ended in SIGNOFF PASS with 29 checks passed and nothing open (frozen,
+antenna, rebuilt, levels and faults not applicable); its record check found all 18 recorded
+figures as ``runs/signoff.csv`` holds them, and the mutant check drew the same eight survivors::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS busselton_vbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 --------
 
-* ``signoff run --release`` was not run on this layout; the record check of r22 wrote the figures
-  and compared none.
 * The hand-off views and their checks ran in a second build of the same commit and DEF, not in
-  r22's.
+  r22's; CI's views step ran them again on its own build.

@@ -52,7 +52,7 @@ draws.
 | coverage | 90% of lines and branches | 99.5% / 99.4% | 99.6% / 99.6% | 99.6% / 99.6% |
 | mutants | 85% of all, 70% of control | 93.3% / 80.0% | 90.0% / 75.0% | 90.0% / 75.0% |
 | router violations | 0 | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage | 0 after routing and after the ECO stage |
-| equivalence of the routed netlist | proved | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 270 of 20,754 registers' next states on random runs | `make equiv` in CI; sign-off equiv, and rtl with 272 of 21,358 registers' next states on random runs |
+| equivalence of the routed netlist | proved | proved through the synthesized, place, cts, route and ECO netlists, scan_en held low in the steps (log excerpt in `tools/`); sign-off equiv and rtl | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI); sign-off equiv, and rtl with 270 of 20,754 registers' next states on random runs | proved through the synthesized, place, cts, route and ECO netlists (`make equiv` in CI on 66b1ddd); sign-off equiv, and rtl with 272 of 21,358 registers' next states on random runs |
 | hand-off timing models | within 2 ps of the flat block | every port group at SS, TT and FF, at the constraints' point and at 20 fF and 30 ps clock transition (`make check-models` in CI on 210057f) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, a0543c41) | every port group at SS, TT and FF, at both points (`make check-models` on the same DEF, 4a6baf9c) |
 
 ## Status
@@ -63,9 +63,11 @@ the block (final DEF 4a6baf9c) and ended in SIGNOFF PASS with 28 checks passed (
 rebuilt, levels, faults and record not applicable): tile rate 98 cycles, first-warp latency 110
 cycles, cell area 15,903 um2 and power 257.39 mW on the workload, setup +21.4 ps at SS, hold
 +6.4 ps at FF and an SLVT share of 9.41%. `runs/signoff.csv` was committed from it, and the
-project's own checks passed but the listed `check-placed`. The commits after 51c9f97 change
-documents, run records, pictures and `runs/signoff.csv`. The README names the run and commit of
-each figure.
+project's own checks passed but the listed `check-placed`. Run r23, `signoff run
+signoff/busselton_vbs.toml -j 4 --release` on CI's build of 66b1ddd (the same final DEF), ended
+in SIGNOFF PASS with 29 checks passed and nothing open, its record check matching all 18 figures
+of `runs/signoff.csv`. The commits after 51c9f97 change documents, run records, pictures and
+`runs/signoff.csv`.
 
 Release 1.3 holds the limits of 128 and 106 cycles for full tiles without bank conflicts that
 make at most 63 warps, wherever their sorted groups start new draws (run b07,
@@ -271,17 +273,11 @@ hold, route and ECO stages.
 CI (`make ci`) runs the sign-off's function checks beside synthesis and the layout, and once the
 layout is built, its checks side by side in lanes. Each step writes `build/ci/STEP.log` and a
 PASS, FAIL or OPEN line, and the summary lists every step with its time. `.ci/run` on a clean
-clone of cc40845 with an empty HOME passed 26 steps with no failure in 915 s, among them the
-layout of release 1.2 (final DEF a0543c41, as in run r18), its equivalence proof and the hand-off
-views with their checks, and reported the three listed items `place_setup_slack` and
-`cts_setup_slack` (the place and clock tree stages' slack gates) and `placed_cells` as open. The
-commits after d66a716, on which run r18 was made, change documents, run records, pictures and
-`runs/signoff.csv`, and give the floorplan check's spoiled input 7,000 added flops instead of
-5,000 (cc40845), since the smaller netlist starts the floorplan at 56.8% and 5,000 no longer
-took the copy past the bound: CI on c98213e failed on that test alone, with 25 steps passed.
-`.ci/run` on a clean clone of a688f1d passed the same 26 steps in 990 s, with the same final DEF,
-and so did a clean clone of 7042244, in 1,059 s. The one later RTL commit, 94bf24c, leaves the
-synthesized netlist byte for byte the same (run r20).
+clone of 66b1ddd with an empty HOME passed 28 steps with no failure in 835 s, among them the
+layout of release 1.3 (final DEF 4a6baf9c, as in run r22), its equivalence proof through the
+synthesized, place, clock tree, route and ECO netlists, and the hand-off views with their checks,
+and reported the listed item `placed_cells` as open. CI runs of release 1.2 are in its run
+records (`runs/r18_draw_groups.rst`).
 
 The sign-off is the machine's `signoff` command (`signoff run signoff/busselton_vbs.toml`), which
 the project needs installed; only its SIGNOFF PASS counts as signed off. Synthesis, layout,
